@@ -1,0 +1,214 @@
+=====================================================
+Kerkrade-IME Intra 4x4 Mode Estimator: Design Review
+=====================================================
+
+1 Result
+========
+
+The plan was reviewed before any design work against the requirements alone,
+by working concrete cases through it and recomputing its budgets. Findings R1
+to R11 come from that review. Cases S1 to S4 were found afterwards, while the
+interfaces were specified. The fixes are part of the specification or the
+interface specification. The findings and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Core reset in mid-macroblock misframes both streams
+     - Serious
+     - Headers marked by ``s_axis_tuser``, framing checks with a sticky error
+       bit, ``m_axis_tuser`` on output headers
+     - Runs core_reset and framing
+   * - R2
+     - BIST start during traffic loses and corrupts data
+     - Serious
+     - Start only when idle, otherwise refused. Stream ports held during the
+       run, enable spacing, picture start required after it
+     - Run bist, enable-spacing assertion in the SRAM wrapper
+   * - R3
+     - Above-right pixels at the right picture edge read an unwritten or stale
+       line-buffer word
+     - Serious
+     - H.264 above-right availability with D copied, no read past the row
+     - Run edges, line-buffer read-address assertion
+   * - R4
+     - Register write changes QP within a macroblock
+     - Serious
+     - Settings snapshot per macroblock, width taken at picture start, QP in
+       the output header (refined by S2)
+     - Run register_traffic
+   * - R5
+     - BIST on all twelve macros at once concentrates test power in one bank
+     - Minor
+     - March in three groups of four
+     - BIST in three groups, BIST case in the power analysis
+   * - R6
+     - One pixel beat needs two writes into one pixel macro
+     - Minor
+     - Pixel beats at half rate, 129 cycles per macroblock
+     - Run workload, cycles_per_macroblock within 480 with the stream offered
+       at full rate
+   * - R7
+     - Most-probable-mode cost needs a 1,920-bit mode line
+     - Minor
+     - Bias per mode scaled by lambda
+     - Run default_modes, bias table compared bit-exactly with the model
+   * - R8
+     - Macro input hold budget used the address pins' figures
+     - Minor
+     - Budget 1.1 ns and 0.40 ns, macro clock advance of about 0.9 ns, mask and
+       unused pins tied
+     - Hold at both corners in placed and sign-off timing
+   * - R9
+     - Centre region is 685 um wide, not 640 um
+     - Minor
+     - Figure corrected
+     - None needed
+   * - R10
+     - 26-cycle loop bound neither held nor measured from block 15 to the next
+       block 0
+     - Serious
+     - Boundary work ahead of block 0, bound across macroblocks
+     - Run workload, loop_cycles over every pair of successive blocks
+   * - R11
+     - Metal1 follow-pin rails run through the keep-out
+     - Minor
+     - Rows cut at the keep-out
+     - Floorplan check script
+   * - S1
+     - Next picture after a core reset encoded with reset width and QP
+     - Serious
+     - ENABLE cleared by core reset holds ``s_axis_tready`` low
+     - Run core_reset
+   * - S2
+     - One working set copied at loop entry mixes settings within and across
+       macroblocks
+     - Serious
+     - Snapshot at header acceptance kept with each macroblock, SEQUENCE in
+       the output header
+     - Run register_traffic
+   * - S3
+     - Resynchronization discards the first picture at power-up
+     - Serious
+     - Discard only until a picture-start header and accept it
+     - Run power_up
+   * - S4
+     - BIST start loses an accepted header or a pending output word
+     - Serious
+     - ``s_axis_tready`` low for a cycle before the idle test, wider busy
+       condition
+     - Run bist
+
+2 Findings
+==========
+
+**R1.** The decoder stalls on beat 40 of a macroblock, a coefficient beat,
+while ``core_rst_n`` is pulsed for 80 ns, and the decoder is not reset. The
+input then takes beat 40 as a header, reads position and flags from coefficient
+bits, and sees ``s_axis_tlast`` long before its 97th beat. Either all later
+macroblocks are off by 40 beats or one false macroblock writes a wrong
+line-buffer column. On the output side the reset cuts the macroblock in the
+FIFO, and the entropy coder would join the stub to the next header. The header
+is now marked by ``s_axis_tuser``, misframed macroblocks are dropped with a
+sticky error bit, ``m_axis_tuser`` marks each output header, and a core reset
+ends the output macroblock without ``m_axis_tlast``.
+
+**R2.** A BIST start is written while the decoder streams. The input keeps
+accepting beats that the macros ignore while their BIST enables are 1, the FIFO
+read data repeats the last march read and is sent as levels, the march wipes
+the line buffer, and a functional access next to a BIST enable change breaks
+the macro datasheet rule. A start is now taken only while the block is idle,
+the stream ports are held during the run, enables are low for one cycle around
+each BIST enable change, and a picture start is required afterwards.
+
+**R3.** At width 1920, block 5 of macroblock 119 would fetch word 480 as its
+above-right, which is address 240 of line macro 0 and never written. At width
+1280 the same read returns pixels of an earlier, wider picture. A winning mode
+3 or 7 then differs from the decoder's reconstruction and the error drifts down
+the picture. Above-right availability now follows H.264, with four copies of
+the last above pixel where it is not available, and no read goes past the last
+word of the row.
+
+**R4.** QP is raised from 26 to 27 in cycle 13 of block 7. Its levels are made
+with QP 26 and dequantized with QP 27, the reconstruction is 7.7% high against
+the decoder's, and blocks 0 to 7 and 8 to 15 of one macroblock carry QPs that
+no output field reports. Software cannot place a write, because the input runs
+ahead of the loop. The settings are now taken per macroblock, the width at a
+picture start, and the QP used is sent in the output header.
+
+**R5.** March C- draws about 3.3 mW per macro at one access per cycle, so the
+eight west macros together would draw about 26.7 mW against about 2.7 mW in the
+workload. The macros are now marched in groups of four, and the BIST run is a
+second case of the drop and current-density analysis.
+
+**R6.** Pixels 0 to 7 of a row fall in one row of two horizontally adjacent 4x4
+blocks. Both rows live in the same pixel macro, and one beat needs two writes
+on one port. Pixel beats are now taken at half rate, which makes 129 cycles per
+macroblock, well within 480.
+
+**R7.** A most-probable-mode cost for blocks 0, 1, 4 and 5 needs the modes of
+blocks 10, 11, 14 and 15 of the macroblock above, 1,920 bits at width 1920,
+while the line macros have 1,024 spare bits. Flops would cost about 0.12 mm2.
+The mode cost is now a bias per mode from a register table, scaled by lambda
+against QP.
+
+**R8.** The data and mask pins of the macro need 1.03 to 1.13 ns of hold at the
+slow corner and 0.40 ns at the fast one. A clock advance sized from the address
+pins' 0.85 ns leaves about 0.24 ns of slow-corner hold violation on about 1,150
+data pins. The budget is now 1.1 ns and 0.40 ns, the advance about 0.9 ns at
+the slow corner, and the mask and unused data pins are tied.
+
+**R9.** The centre region is 2,091 um less two macro widths of 702.83 um,
+which is 685 um. Only the figure was wrong.
+
+**R10.** The plan allowed 16 x 26 cycles for the blocks and gave the other 64
+to the macroblock boundary. Block 15 to the next block 0 could then take 90
+cycles, and a loop figure taken only within a macroblock would not show it. The
+boundary work is now done ahead of block 0, the 26-cycle bound holds across the
+boundary whenever the next macroblock is buffered, and ``loop_cycles`` covers
+every pair of successive blocks.
+
+**R11.** Rows below y = 140 um spanned the whole core width, so about 37
+Metal1 rails ran through the keep-out, which only TopMetal2 may cross. The rows
+are now cut at the edges of the keep-out before the grid is built.
+
+**S1.** The host pulses ``core_rst_n`` while the decoder keeps sending. The
+registers return to QP 26 and WIDTH 120, and the next picture-start header is
+accepted before the host has written its settings again. For a picture 45
+macroblocks wide, block 5 of macroblock 44 then counts its above-right as
+available and reads a stale line-buffer word. Core reset now clears
+CONTROL.ENABLE, which holds ``s_axis_tready`` low until the host has restored
+the settings and set ENABLE again.
+
+**S2.** One working set copied when a macroblock enters the loop cannot serve
+each macroblock alone. The feature unit runs ahead and chooses the candidates
+of the next macroblock with the thresholds and default modes in force at that
+time, which may differ from the set copied later. Block 15 of the previous
+macroblock is also still in the loop when block 0 of the next one starts, and a
+single copy would change under it. The snapshot is now taken when the header
+beat is accepted and is kept with the buffered macroblock through the feature
+unit and the loop. SEQUENCE in the output header names the snapshot.
+
+**S3.** At power-up the decoder is idle when the resets end, and its first
+beat is the header of the first picture. The planned resynchronization drops
+beats up to the next ``s_axis_tlast``, the end of that first macroblock, and
+then waits for the next picture start, so the whole first picture is lost.
+Because ``s_axis_tuser`` marks headers, the drop up to ``s_axis_tlast`` is not
+needed. The input now discards beats only until a header with picture start,
+and accepts that header.
+
+**S4.** A BIST start is performed in the same core cycle in which the input
+accepts a header beat. The planned idle test sees empty slots and an empty
+loop, the run starts, the accepted header is lost, and the rest of the
+macroblock is discarded later. A level word in the FIFO read pipeline or in the
+output register would likewise be lost while ``m_axis_tvalid`` is held low.
+The block now holds ``s_axis_tready`` low for one cycle before the idle test,
+and counts a partly received macroblock, an accepted header, the FIFO read
+pipeline and the output register as busy.

@@ -1,0 +1,894 @@
+=====================================================
+Kerkrade-IME Intra 4x4 Mode Estimator: Specification
+=====================================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+The block selects the intra 4x4 prediction mode of each luma 4x4 block for the
+H.264 re-encoder of a cable set-top transcoder. It receives the MPEG-2 decoder's
+macroblocks, each with its decoded pixels and its dequantized 8x8 DCT
+coefficients. Edge energies taken from the coefficients name a few candidate
+modes for each 4x4 block, and DC is always added. Each candidate is predicted
+from reconstructed neighbors and scored by its Hadamard SATD plus a mode cost.
+The winner's residual is transformed, quantized, dequantized, inverse-transformed
+and added back to the prediction, so that later blocks predict from the same
+pixels as a decoder of the H.264 stream. The winning modes and the quantized
+levels are sent to the entropy coder.
+
+The design is one flat level with the top module ``ime``, implemented in IHP
+SG13G2 with a core clock of 133.3 MHz (7.5 ns). The transcoder contains one
+instance. What is seen at the ports and registers is specified in the interface
+specification of this block.
+
+1.2 Throughput
+--------------
+
+The block takes one macroblock every 480 core cycles. A 1920x1088 picture has
+120 x 68 = 8,160 macroblocks, and 30 pictures per second need 244,800
+macroblocks per second. At 133.3 MHz and 480 cycles per macroblock the block
+processes 277,800 macroblocks per second, which leaves 13% in reserve.
+
+1.3 Lane count and size
+-----------------------
+
+The number of candidate lanes is the parameter ``LANES`` of ``ime`` (2 to 4,
+default 3). Lane 0 always evaluates DC. The lane count changes the area and the
+number of modes tried per block, but not the throughput. The plan is about
+31,000 standard cells with three lanes, plus twelve SRAM macros. ``LANES`` is
+set once, at the first synthesis, to the value whose cell count is nearest
+31,000.
+
+The cell count for each lane count is given in the table below.
+
+=====  ===========================
+LANES  Standard cells
+=====  ===========================
+2      Set at the first synthesis
+3      Set at the first synthesis
+4      Set at the first synthesis
+=====  ===========================
+
+The chosen value of ``LANES`` is entered here from the first synthesis.
+
+2 Units and Data Flow
+=====================
+
+2.1 Units
+---------
+
+The units are listed below in data-flow order. The floorplan and the
+constraints find them by these instance names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 18 42
+
+   * - Unit
+     - Instance
+     - Module
+     - Function
+   * - Input unit
+     - ``u_input``
+     - ``ime_input``
+     - Receives the decoder stream, checks its framing, buffers four
+       macroblocks of pixels and coefficients with their settings, and
+       returns one 4x4 block of original pixels per read
+   * - Feature unit
+     - ``u_feature``
+     - ``ime_feature``
+     - Derives the edge energies of each 4x4 block from the coefficients and
+       names up to ``LANES - 1`` candidate modes besides DC
+   * - Candidate lanes
+     - ``u_lane[i].u_core``
+     - ``ime_lane``
+     - Predict one candidate each, form the residual and its Hadamard SATD,
+       and add the mode cost
+   * - Reconstruction loop
+     - ``u_reconstruct``
+     - ``ime_reconstruct``
+     - Selects the winner, runs transform, quantization, dequantization,
+       inverse transform and reconstruction, and keeps the neighbors and the
+       line buffer
+   * - Output unit
+     - ``u_output``
+     - ``ime_output``
+     - Writes modes and levels into the output FIFO and sends them on the
+       entropy-coder stream
+   * - Register port
+     - ``u_registers``
+     - ``ime_registers``
+     - Handshake port on ``reg_clk`` and the register file in the core domain
+   * - Memory BIST
+     - ``u_bist``
+     - ``ime_bist``
+     - Marches the twelve macros in three groups and collects their fail bits
+
+The lanes are generate blocks of the top level, ``u_lane[0].u_core`` to
+``u_lane[LANES-1].u_core``. ``u_reconstruct`` drives their inputs and collects
+their costs. The macros sit in ``ime_sram_2p`` wrappers, the clock gates are
+``ime_clock_gate`` cells around ``sg13g2_slgcp_1``, and the crossings between
+the clocks use ``ime_synchronizer`` (two flops) or ``ime_reset_synchronizer`` (two
+flops with a test bypass). Shared types and constant tables are in the package
+``ime_pkg``.
+
+2.2 Data Flow
+-------------
+
+The input unit writes each accepted macroblock into one of four slots of the
+pixel and coefficient buffers and keeps the settings snapshot of its header
+with it. The feature unit reads the coefficients of the buffered macroblocks in
+stream order and hands a descriptor and a candidate table for each of them to
+the loop. The feature unit and the original-pixel fetch run ahead of the loop
+and are not part of its latency.
+
+The loop processes the 16 blocks of a macroblock one after another in H.264
+decoding order, because each block predicts from its predecessors. For each
+block it drives the neighbors, the original pixels, the candidate modes and the
+cost settings into the lanes, selects the lowest cost, and reconstructs the
+winner. The block's mode and levels go to the output unit. When the pixels of a
+macroblock are no longer needed, the loop releases its input slot.
+
+2.3 Internal Interfaces
+-----------------------
+
+The units exchange the signals below. Types are defined in ``ime_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signals
+     - From, to
+     - Meaning
+   * - ``mb_descriptor`` (``mb_descriptor_t``), ``mb_candidates``
+       (``candidate_table_t``), ``mb_valid``, ``mb_ready``
+     - ``u_feature`` to ``u_reconstruct``
+     - One descriptor and candidate table per macroblock, in stream order,
+       with a valid and ready handshake
+   * - ``pixel_read_enable``, ``pixel_read_slot[1:0]``,
+       ``pixel_read_block[3:0]``
+     - ``u_reconstruct`` to ``u_input``
+     - Read request for one 4x4 block of original pixels
+   * - ``pixel_read_data[127:0]``
+     - ``u_input`` to ``u_reconstruct``
+     - Valid two cycles after the request. Row r is at bits
+       [32r+31:32r], and pixel x of a row at [8x+7:8x] within it
+   * - ``mb_release``
+     - ``u_reconstruct`` to ``u_input``
+     - One-cycle pulse that frees the oldest slot
+   * - ``header_valid``, ``header_ready``, ``header_word[31:0]``
+     - ``u_reconstruct`` to ``u_output``
+     - Output header word of a macroblock
+   * - ``block_valid``, ``block_ready``, ``block_word[31:0]``,
+       ``block_levels[15:0][15:0]``
+     - ``u_reconstruct`` to ``u_output``
+     - Block word and the 16 levels in scan order. ``block_ready`` means that
+       the output unit can take all nine words of the block
+   * - ``busy``
+     - each unit to ``u_registers`` and ``u_bist``
+     - The unit holds or processes a macroblock or an output word
+   * - ``bist_active``, ``bist_done``
+     - ``u_bist`` to the stream units
+     - Hold the stream ports during a run, and restart the picture-start
+       search after it
+
+The descriptor holds the fields below.
+
+==========================  =====  ==============================================
+Field                       Bits   Content
+==========================  =====  ==============================================
+``slot``                    2      Input slot holding the pixels
+``mb_x``, ``mb_y``          7, 8   Macroblock position
+``picture_start``           1      From the header beat
+``coeff_valid``             1      From the header beat
+``left_available``          1      mb_x > 0
+``top_available``           1      mb_y > 0
+``above_right_available``   1      mb_y > 0 and mb_x < W - 1 (for block 5)
+``qp``                      6      QP of the snapshot
+``sequence``                4      SEQUENCE of the snapshot
+``bias``                    9 x 8  Bias of each mode from the snapshot
+==========================  =====  ==============================================
+
+The candidate table ``candidate_table_t`` is ``logic [15:0][2:0][4:0]``. Entry
+[k][l] holds a valid bit and a 4-bit mode for lane l + 1 of block k. Entries for
+lanes at or above ``LANES`` are 0.
+
+3 Memories
+==========
+
+3.1 Macro and Wrapper
+---------------------
+
+The twelve memories are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros of
+702.83 x 136.97 um, each with 256 words of 32 bits, a write port A and a read
+port B. Each macro is the instance ``u_macro`` of an ``ime_sram_2p`` wrapper,
+which has the ports below.
+
+===================  ===  =====  ====================================================
+Port                 Dir  Width  Function
+===================  ===  =====  ====================================================
+``clk``              in   1      Core clock, to both port clocks and BIST clocks
+``rst_n``            in   1      Synchronized core reset
+``write_enable``     in   1      Port A write
+``write_address``    in   8
+``write_data``       in   32
+``read_enable``      in   1      Port B read
+``read_address``     in   8
+``read_data``        out  32     Valid in cycle n + 2 for a read in cycle n
+``bist_command``     in          ``ime_pkg::bist_command_t`` from ``u_bist``
+``bist_fail``        out  1      Sticky fail bit of this macro
+===================  ===  =====  ====================================================
+
+The wrapper registers the read data in the cycle after the read, at the macro
+pins. It ties ``A_DLY`` and ``B_DLY`` to 1, ``A_BM`` to all ones, and ``B_DIN``,
+``B_BM``, ``B_WEN``, ``A_REN`` and the BIST masks to 0, which also removes their
+hold paths. The parameter ``BIST_GROUP`` (0, 1 or 2) selects the group in which
+the macro is marched. A read and a write to one address in one cycle are not
+issued, because the macro has no conflict handling, and an assertion in the
+wrapper checks this rule.
+
+3.2 Organization
+----------------
+
+The macros are assigned as follows. Slot s is one of the four input slots, b is
+the 8x8 block (0 top-left, 1 top-right, 2 bottom-left, 3 bottom-right) and u is
+the vertical frequency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 14 7 7
+
+   * - Instances
+     - Content of a word
+     - Address
+     - FAIL bit
+     - Group
+   * - ``u_input.u_pixel_ram_0..3``
+     - Macro r holds row r of a 4x4 block, pixel x at bits [8x+7:8x]
+     - 16 s + block
+     - 0 to 3
+     - 1
+   * - ``u_input.u_coefficient_ram_0..3``
+     - Macro m holds F_b(u, 2m) at bits [15:0] and F_b(u, 2m+1) at [31:16]
+     - 32 s + 8 b + u
+     - 4 to 7
+     - 0
+   * - ``u_reconstruct.u_line_ram_0..1``
+     - Four pixels of the line buffer (section 3.3)
+     - w / 2
+     - 8, 9
+     - 2
+   * - ``u_output.u_fifo_ram_0..1``
+     - One output word of a FIFO of 512 words
+     - FIFO pointer
+     - 10, 11
+     - 2
+
+One address of the four pixel macros reads a whole 4x4 block as 128 bits, and
+one address of the coefficient macros reads one row of eight coefficients. A
+decoder pixel beat holds one 8-pixel row of an 8x8 block. Its two halves go to
+the same pixel macro and are written in two cycles. The FIFO holds 512 words,
+about three and a half output macroblocks.
+
+3.3 Line Buffer
+---------------
+
+The line buffer holds the bottom pixel row of the macroblock row above. Word
+w = 4 mb_x + bx holds the pixels at x = 16 mb_x + 4 bx to 16 mb_x + 4 bx + 3,
+pixel k at bits [8k+7:8k]. Even words are in ``u_line_ram_0`` and odd words in
+``u_line_ram_1``, both at address w / 2, so the above and above-right words of
+a block are read in one cycle. The 480 words cover a width of 1920.
+
+After a macroblock is reconstructed, its bottom row (blocks 10, 11, 14 and 15)
+replaces words 4 mb_x to 4 mb_x + 3. The above-left pixel of block 0 is pixel 3
+of word 4 mb_x - 1, which the macroblock to the left has already overwritten.
+That pixel is therefore saved in a register while the left macroblock reads the
+word. No read addresses a word w >= 4 W, where W is the working width, and an
+assertion in ``u_reconstruct`` checks this.
+
+4 Algorithms
+============
+
+All arithmetic below is exact integer arithmetic. ``>>>`` is an arithmetic
+shift right (floor division by a power of two).
+
+4.1 Coefficients
+----------------
+
+F_b(u, v) is the dequantized coefficient of 8x8 block b at vertical frequency u
+and horizontal frequency v, as defined by the inverse DCT of ISO/IEC 13818-2,
+Annex A::
+
+   f(x, y) = sum_u sum_v (C(u)/2) (C(v)/2) F(u, v) cos((2y+1) u pi/16) cos((2x+1) v pi/16)
+
+   C(0) = 1/sqrt(2),  C(n) = 1 for n > 0
+
+4.2 Edge Features
+-----------------
+
+The constants K[h][t][n] project an 8-point basis function onto one half
+(h = 0 for positions 0 to 3, h = 1 for 4 to 7) of an 8x8 block, as a sum (t = 0)
+or as the difference of the outer pairs (t = 1)::
+
+   K[h][t][n] = round(64 * sum over x in half h of w_t(x) (C(n)/2) cos((2x+1) n pi/16))
+
+   w_0 = +1, +1, +1, +1      w_1 = +1, +1, -1, -1   (over the four positions of the half)
+
+Their values are given in the table below.
+
+=  =  ====  ====  ====  ====  ====  ====  ====  ====
+h  t  n=0   1     2     3     4     5     6     7
+=  =  ====  ====  ====  ====  ====  ====  ====  ====
+0  0    91    82     0   -29     0    19     0   -16
+0  1     0    34    84    70     0   -46   -35    -7
+1  0    91   -82     0    29     0   -19     0    16
+1  1     0    34   -84    70     0   -46    35    -7
+=  =  ====  ====  ====  ====  ====  ====  ====  ====
+
+For each 8x8 block b and each of its 4x4 blocks at row half i and column half j
+(H.264 block index 4 b + 2 i + j), the feature unit computes::
+
+   P[u][j][t] = (sum over v = 0..7 of F_b(u, v) K[j][t][v]) >>> 6
+   a  = (sum over u = 0..7 of P[u][j][1] K[i][0][u]) >>> 6     horizontal variation
+   bv = (sum over u = 0..7 of P[u][j][0] K[i][1][u]) >>> 6     vertical variation
+   c  = (sum over u = 0..7 of P[u][j][1] K[i][1][u]) >>> 6     diagonal
+   Eh = min(|a|, 65535),  Ev = min(|bv|, 65535),  Ed = min(|c|, 65535)
+
+With 16-bit coefficients P lies within +/-141,312 and needs 19 bits, and a, bv
+and c lie within +/-609,408 and need 21 bits. No sum is truncated.
+
+4.3 Candidate Modes
+-------------------
+
+Mode numbers are those of ITU-T H.264, clause 8.3.1.2 (0 vertical, 1
+horizontal, 2 DC, 3 diagonal down-left, 4 diagonal down-right, 5 vertical-right,
+6 horizontal-down, 7 vertical-left, 8 horizontal-up). Each block gets an ordered
+list L of three directional modes by the first rule that applies:
+
+#. If ``coeff_valid`` is 0, or Eh + Ev + Ed < THRESHOLD_FLAT, L is the default
+   list of DEFAULT_MODES (first, second, third entry).
+#. If Ed >= THRESHOLD_DIAG, 2 Ed >= Eh and 2 Ed >= Ev, L is (4, 5, 6) for
+   c >= 0 and (3, 7, 8) for c < 0.
+#. If Eh >= Ev, L is (0, 7, 5).
+#. Otherwise L is (1, 8, 6).
+
+A mode is available at the block's position as given below. A default-list
+entry of 9 to 15 marks an unused entry and is never available.
+
+=================  ==============================
+Modes              Available when
+=================  ==============================
+2                  Always
+0, 3, 7            Above is available
+1, 8               Left is available
+4, 5, 6            Above and left are available
+=================  ==============================
+
+Lane 0 evaluates DC. Lanes 1 to ``LANES - 1`` take, in order, the entries of L
+that are available, not yet taken and not 2. When L runs out, the remaining
+lanes are idle for that block, and an idle lane never wins.
+
+For block k at position (bx, by) in 4-pixel units inside the macroblock at
+(mb_x, mb_y), with working width W, the neighbors are available as follows:
+
+* left when bx > 0 or mb_x > 0,
+* above when by > 0 or mb_y > 0,
+* above-left when both left and above are available,
+* above-right never for blocks 3, 7, 11, 13 and 15, for blocks 0, 1 and 4 when
+  mb_y > 0, for block 5 when mb_y > 0 and mb_x < W - 1, and always for the
+  other blocks.
+
+4.4 Prediction
+--------------
+
+The lanes form the intra 4x4 predictions of ITU-T H.264, clause 8.3.1.2, from
+the neighbors A to D (above), E to H (above-right), I to L (left) and M
+(above-left). When above is available and above-right is not, E, F, G and H
+are all equal to D. DC is (A + B + C + D + I + J + K + L + 4) >> 3 with both
+above and left available, (A + B + C + D + 2) >> 2 with only above,
+(I + J + K + L + 2) >> 2 with only left, and 128 with neither.
+
+Neighbors are always reconstructed pixels. Inside the macroblock they come from
+the blocks already reconstructed. Across the top edge they come from the line
+buffer, and across the left edge from the right column of the previously
+processed macroblock.
+
+4.5 SATD and Mode Cost
+----------------------
+
+The residual D is the original block minus the prediction (9 bits signed). Its
+Hadamard transform and SATD are::
+
+   H    = Hd D Hd,   Hd = [[1, 1, 1, 1], [1, 1, -1, -1], [1, -1, -1, 1], [1, -1, 1, -1]]
+   SATD = (sum of |H|) >> 1
+   cost = SATD + BIAS[mode] * lambda[QP]
+
+The winner is the active lane with the lowest cost. A tie goes to the lowest
+lane number. BIAS comes from the registers BIAS_0 to BIAS_2 of the snapshot.
+A most-probable-mode cost is not used, because it would need the bottom-row
+modes of the whole macroblock row above (1,920 bits at width 1920).
+
+The lambda table against QP is given below.
+
+=======  ==================================================
+QP       lambda[QP], lambda[QP + 1], ...
+=======  ==================================================
+0-15     1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
+16-25    2, 2, 2, 2, 3, 3, 3, 4, 4, 4
+26-35    5, 6, 6, 7, 8, 9, 10, 11, 13, 14
+36-45    16, 18, 20, 23, 25, 29, 32, 36, 40, 45
+46-51    51, 57, 64, 72, 81, 91
+=======  ==================================================
+
+4.6 Transform and Quantization
+------------------------------
+
+The winner's residual X (row i, column j) is transformed and quantized as
+follows::
+
+   W      = Cf X Cf^T,   Cf = [[1, 1, 1, 1], [2, 1, -1, -2], [1, -1, -1, 1], [1, -2, 2, -1]]
+   qbits  = 15 + QP / 6
+   f      = (1 << qbits) / 3
+   Z[i][j] = sign(W[i][j]) * ((|W[i][j]| * MF + f) >> qbits)
+
+Divisions are integer divisions. MF depends on QP % 6 and on the position class
+of (i, j): class a when i and j are both even, class b when both are odd, and
+class c otherwise. The values are given below.
+
+======  =====  =====  =====
+QP % 6  a      b      c
+======  =====  =====  =====
+0       13107  5243   8066
+1       11916  4660   7490
+2       10082  4194   6554
+3       9362   3647   5825
+4       8192   3355   5243
+5       7282   2893   4559
+======  =====  =====  =====
+
+4.7 Dequantization, Inverse Transform and Reconstruction
+--------------------------------------------------------
+
+The levels are dequantized with W'[i][j] = (Z[i][j] V) << (QP / 6), with V
+from the table below.
+
+======  ==  ==  ==
+QP % 6  a   b   c
+======  ==  ==  ==
+0       10  16  13
+1       11  18  14
+2       13  20  16
+3       14  23  18
+4       16  25  20
+5       18  29  23
+======  ==  ==  ==
+
+The inverse transform follows ITU-T H.264, clause 8.5.12.2. Each row and then
+each column (d0, d1, d2, d3) is transformed by::
+
+   e0 = d0 + d2          e1 = d0 - d2
+   e2 = (d1 >>> 1) - d3  e3 = d1 + (d3 >>> 1)
+   f0 = e0 + e3          f1 = e1 + e2
+   f2 = e1 - e2          f3 = e0 - e3
+
+and each result x gives r = (x + 32) >>> 6. The reconstructed pixel is
+clip(prediction + r, 0, 255). The right column and bottom row of the block
+become neighbors of the following blocks.
+
+5 Pipeline and Cycle Budgets
+============================
+
+5.1 Macroblock Budget
+---------------------
+
+A macroblock has 480 core cycles. The input unit receives a macroblock in 129
+cycles (one header cycle, 32 pixel beats at two cycles and 64 coefficient beats at one
+cycle). The loop latency from one block's valid neighbors to the next block's
+reconstructed pixels is at most 26 cycles, and this also holds from block 15 to
+block 0 of the next macroblock whenever that macroblock is buffered. The
+boundary work (line-buffer read of the above row, above-left save, descriptor
+intake and pixel prefetch) is done ahead of block 0. The 16 blocks therefore
+take at most 16 x 26 = 416 cycles, and 64 cycles of the 480 are margin.
+
+5.2 Loop Schedule
+-----------------
+
+The planned steps of the loop are listed below. Each step works on all 16
+positions of the block at once.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+Neighbor select and prediction                  2
+Residual and Hadamard transform                 2
+SATD sum and mode cost                          2
+Winner select                                   1
+Forward integer transform                       2
+Quantization                                    3
+Dequantization                                  2
+Inverse transform                               2
+Reconstruction, clip and neighbor update        2
+Total                                           18
+==============================================  ======
+
+The 8 cycles up to 26 are the reserve for stages that placement shows to be
+too long. All stages are inside the loop, and further pipelining would only
+add latency.
+The schedule of the RTL and the measured loop and macroblock figures are given
+in the project README.
+
+5.3 Stage Timing
+----------------
+
+At the slow corner (1.08 V, 125 C) a 7.5 ns cycle loses 0.2 ns to setup
+uncertainty, about 0.35 ns to the 5% derating and about 0.65 ns to
+clock-to-output, setup and the scan multiplexer. About 6.3 ns remain for logic.
+
+The macro read access is about 5.3 ns at the slow corner (5.57 ns with
+derating). The read register is therefore placed at the macro pins and nothing
+else is in that cycle. Macro address and control inputs need about 0.85 ns of
+hold at the slow corner and 0.34 ns at the fast corner, and data and mask
+inputs about 1.1 ns and 0.40 ns. Clocking the macros about 0.9 ns ahead of the
+logic at the slow corner helps both the read path and the input hold, and is
+the first remedy to try. The write paths keep about 4.9 ns for logic and wire
+after that advance.
+
+6 Clocks, Resets and Modes
+==========================
+
+6.1 Clocks and Modes
+--------------------
+
+The block has two clocks, ``core_clk`` and ``reg_clk``, and three timing modes
+with one constraint file each. They are given in the table below.
+
+=========  ============  ===========  ===========  =========  ================================
+Mode       ``core_clk``  ``reg_clk``  test_mode    scan_en    Relation of the clocks
+=========  ============  ===========  ===========  =========  ================================
+func       7.5 ns        20 ns        0            0          Asynchronous
+capture    7.5 ns        20 ns        1            0          As in func
+shift      20 ns         20 ns        1            1          In phase, timed as one clock
+=========  ============  ===========  ===========  =========  ================================
+
+Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns in all modes, with
+5% derating on cells and nets. The period must be met at the slow corner, and
+hold at both the slow and the fast corner (1.32 V, -55 C).
+
+6.2 Clock-Domain Crossings
+--------------------------
+
+In func the only paths between the clocks belong to the register handshake.
+The request and acknowledge levels pass two-flop synchronizers. The held
+address, write flag, write data and read data are stable while the level that
+qualifies them is sampled. These paths are bounded by
+``set_max_delay -ignore_clock_latency`` of at most 7.5 ns with hold cut, and
+the reset ports are bounded in the same way. No clock groups or other false
+paths are used.
+
+6.3 Port Timing
+---------------
+
+The port budgets are given below. They are counted from the mean clock arrival
+at the port registers, with an ``sg13g2_buf_2`` driver and a 20 fF load on
+each port. All inputs are registered in the first stage of logic, and all
+outputs come from a flop through at most one buffer.
+
+====================================  =====  ============  =============  =============
+Interface                             Edge   Clock         Input delay    Output delay
+====================================  =====  ============  =============  =============
+Decoder stream (``s_axis_*``)         West   ``core_clk``  3.0 ns         3.0 ns
+Entropy-coder stream (``m_axis_*``)   East   ``core_clk``  3.4 ns         3.4 ns
+Register port (``reg_*``)             North  ``reg_clk``   10 ns          10 ns
+Test ports                            South  ``core_clk``  40% of period  40% of period
+Clocks and resets                     North                Asynchronous
+====================================  =====  ============  =============  =============
+
+In the test modes all ports have the 40% budget.
+
+6.4 Resets
+----------
+
+Each clock domain has a reset. ``core_rst_n`` and ``reg_rst_n`` are asserted
+asynchronously and released through a two-flop ``ime_reset_synchronizer`` in
+their domain. With ``test_mode`` at 1 the synchronizers are bypassed and the
+reset comes from the port. The behaviour of the ports during and after each
+reset and the minimum reset length are specified in the interface
+specification, section 5.
+
+6.5 Clock Gates
+---------------
+
+Register banks that load rarely may be clocked through ``ime_clock_gate``,
+which wraps ``sg13g2_slgcp_1`` (pins ``CLK``, ``GATE``, ``SCE``, ``GCLK``).
+``SCE`` is driven by ``scan_en``, which opens the gates during shift.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is a rectangle 1.4 times as wide as it is high, sized for 53% starting
+utilization with standard cells and macros counted over the core area. The
+twelve macros cover 12 x 702.83 x 136.97 um = 1.155 mm2. For a standard-cell
+area A, the core area is (A + 1.155 mm2) / 0.53 and its width is the square
+root of 1.4 times that area. The table below gives the size over the expected
+range of A.
+
+==========  ==========  ================  ================  ===============
+A (mm2)     Core (mm2)  Width x height    West channel      Centre region
+==========  ==========  ================  ================  ===============
+0.50        3.12        2,091 x 1,494 um  99.5 um           685 um
+0.60        3.31        2,153 x 1,538 um  110.6 um          748 um
+0.70        3.50        2,214 x 1,581 um  121.4 um          808 um
+==========  ==========  ================  ================  ===============
+
+The channel width is the core height less eight macro heights, divided by
+four, and the centre region is the core width less two macro widths. The
+standard-cell area, and so the core size, is set at the first synthesis and
+entered here. The rest of this section uses the smallest size, and the
+floorplan scripts scale with the core.
+
+7.2 Macro Banks
+---------------
+
+All signal pins of a macro are on one long edge. The macros are therefore
+placed horizontally in facing pairs, with a logic channel between the pin edges
+of each pair. The banks are arranged as shown below.
+
+=====  =======================================================  ================
+Bank   Macros from north to south (orientation)                  Channels
+=====  =======================================================  ================
+West   coefficient 0 (R0), 1 (MX), 2 (R0), 3 (MX),               Four, each
+       pixel 0 (R0), 1 (MX), 2 (R0), 3 (MX)                      about 99 um
+East   FIFO 0 (R0), FIFO 1 (MX), logic region, line 0 (R0),      Two, each
+       line 1 (MX)                                               about 99 um
+=====  =======================================================  ================
+
+The west bank lies flush with the north, west and south core edges. The east
+bank lies flush with the north and east edges, and the lower edge of its line
+pair lies above the keep-out. Each channel holds the read registers and BIST
+collars of its pair, and nothing that does not serve the pair is placed in it,
+because the channels are the only routes between the macro pins and the centre.
+
+7.3 Centre Region
+-----------------
+
+The centre region, about 685 um wide, holds the feature unit in the north, the
+lanes in the south beside the pixel channels, the reconstruction loop east of
+the lanes beside the line buffer, the register port below its north pins, and
+the output unit in the north-east beside the FIFO.
+
+7.4 Pins
+--------
+
+Pins are grouped by interface and edge as given below. Signal pins use Metal2
+to Metal5 as the preferred direction of the layer allows, and no pin lies on
+an edge of the keep-out.
+
+====================================  =====  ==================================================
+Interface                             Edge   Position
+====================================  =====  ==================================================
+Decoder stream                        West   Mouths of the two middle west channels
+                                             (coefficient 2 and 3, pixel 0 and 1)
+Entropy-coder stream                  East   Beside the FIFO pair, clear of the keep-out
+Register port, clocks and resets      North  Over the centre region
+Test ports                            South  Over the centre region
+Supply                                Top    Ten TopMetal2 pins (section 8.1)
+====================================  =====  ==================================================
+
+7.5 Keep-Out
+------------
+
+A 140 x 140 um box at the south-east corner of the die is kept out for the
+chip's process and temperature monitor. The placement rows are cut at its
+edges, so that no follow-pin rail enters it. It carries a hard placement
+blockage and routing obstructions on Metal1 to TopMetal1, and only TopMetal2
+crosses it.
+
+8 Power Grid
+============
+
+8.1 Structure
+-------------
+
+Signals use Metal1 to Metal5. The grid uses the layers below.
+
+==========  ==========  ======================================================
+Layer       Direction   Use
+==========  ==========  ======================================================
+Metal1      Horizontal  Follow-pin rails of the rows
+Metal5      Horizontal  Straps across the upright Metal4 supply pins of each
+                        macro (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to
+                        VSS), sparse over the logic, where Metal5 also
+                        carries signals
+TopMetal1   Vertical    Straps that carry the current north and south from the
+                        centre line
+TopMetal2   Horizontal  Straps and the ten supply pins
+==========  ==========  ======================================================
+
+Supply enters only at ten TopMetal2 pins centred on the horizontal centre line
+of the block, at x = (2i + 1) W / 20 for i = 0 to 9, where W is the block
+width. Pins with even i are VDD and pins with odd i are VSS. Each supply thus has
+five pins at a pitch of W / 5. Metal5 and TopMetal1 stop at the keep-out. The
+strap widths and pitches are derived from the current in the grid script of
+the flow.
+
+8.2 Budgets
+-----------
+
+The requirement is a static drop within 2% per rail and a current density
+within 70% of the DC limit of each layer and via in the technology LEF, both at
+1.25 times peak power. Drop and current density are linear in current, so the
+limits at peak power are:
+
+* static drop 2% / 1.25 = 1.6% per rail, which is 19.2 mV of the nominal
+  1.20 V supply,
+* current density 70% / 1.25 = 56% of the DC limit.
+
+The sign-off limit is the drop of 1.6% at peak power, measured from the block's
+supply pins.
+
+8.3 Analysis Cases
+------------------
+
+The peak case is the testbench's sustained workload on dense, high-detail
+content, which keeps all lanes, the quantizer and all twelve macros busy. Its
+activity drives the power analysis. The BIST run is evaluated as a second case,
+because it concentrates macro power in one group of four.
+
+9 Test
+======
+
+9.1 Scan
+--------
+
+All flip-flops are scan flops in eight chains, on ``scan_in[7:0]`` and
+``scan_out[7:0]``. The block is tested as one module, so its test time is
+T = (sc + 1) p + sc cycles for p patterns, where sc is the length of the
+longest chain (E. Larsson, Design for Test of Digital Systems, TDDC33, sections
+"Scan Test Application" and "Wrapper Design"). The chains are balanced by flop
+count to minimize sc, and their lengths differ by at most ten flops. They are
+stitched in placement order after global placement.
+
+The register-domain flops head one chain and are followed by a lock-up latch,
+which holds their data for half a cycle against the skew between the two clock
+trees. In shift and capture ``test_mode`` is 1, the reset synchronizers are
+bypassed, and the clock gates are opened by ``scan_en``. The scan ports are
+declared in the RTL with ``scan_out`` tied low and are connected when the
+chains are stitched. The chain lengths are set at scan insertion and entered
+here.
+
+9.2 Memory BIST
+---------------
+
+``u_bist`` runs a March C- over the twelve macros through their BIST ports. It
+broadcasts the march element, the address direction and the data background to
+a collar in each wrapper. Each collar steps the address of its macro, drives the macro's
+BIST pins, compares the registered read data and keeps a sticky fail bit. The
+macros are marched one group at a time, in the order group 0 (the west
+coefficient macros), group 1 (the west pixel macros) and group 2 (the east
+FIFO and line macros), so that test power in a bank stays near that of the
+workload. A run takes about 7,700 core cycles (ten operations on each of 256
+words, for three groups).
+
+Functional and BIST enables are both held low for one cycle on each side of
+each change of ``A_BIST_EN`` and ``B_BIST_EN``, as the macro datasheet
+requires, and an assertion in the wrapper checks this spacing. The march leaves
+the macros at its data background. Start, refusal and reporting are specified
+in the interface specification, section 6.
+
+10 Verification and Sign-Off
+============================
+
+10.1 Model and Testbench
+------------------------
+
+A bit-exact reference model and a self-checking top-level testbench are
+written from this specification and the interface specification, independently
+of the RTL. The model computes the 145 output words of each
+macroblock from the stream, the settings snapshot and a copy of the
+neighbor state. The testbench compares each output word with the model, learns
+``LANES`` from the ID register, and ends each run with ``BENCH PASS`` or
+``BENCH FAIL``. It runs on the RTL and on the netlists, which start from random
+flop states.
+
+10.2 Runs
+---------
+
+Each run is selected by the plusarg ``test=NAME`` and is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus and checks
+   * - workload
+     - Sustained dense, high-detail content with all lanes busy, QP near 26,
+       the stream offered at full rate and no back-pressure. Prints
+       ``FIGURE cycles_per_macroblock``, the mean interval between macroblock
+       completions after the first, which must not exceed 480, and
+       ``FIGURE loop_cycles``, the largest interval between the block words of
+       two successive blocks across macroblock boundaries with the next
+       macroblock buffered, which must not exceed 26. Its activity is the peak
+       case of the power analysis.
+   * - stalls
+     - Random gaps in ``s_axis_tvalid`` and random ``m_axis_tready``.
+   * - edges
+     - Width 1920 with the picture edges, then a narrower picture after a wider
+       one, with content that makes modes 3 and 7 win at the right edge.
+   * - qp_limits
+     - QP 0 and QP 51.
+   * - default_modes
+     - Macroblocks with ``coeff_valid`` 0 and flat content, a non-zero bias
+       table and several DEFAULT_MODES values with unused entries.
+   * - register_traffic
+     - Writes of QP, thresholds, bias and default modes at random cycles during
+       traffic. SEQUENCE in each output header names the snapshot, which must
+       have been current at a cycle within the acceptance window of the header.
+   * - core_reset
+     - Core reset alone for 80 ns in mid-macroblock with the stream source and
+       sink not reset, a misplaced ``s_axis_tlast`` and a missing header with
+       FRAMING_ERROR read back, a register access in the first ``reg_clk``
+       cycle after the reset, and a core reset before a picture start, after
+       which ``s_axis_tready`` stays low until ENABLE is written.
+   * - reg_reset
+     - Register-domain reset alone in mid-traffic, during an access and with an
+       access in the first cycle after it. The streams must not be affected.
+   * - both_resets
+     - Both resets together at their minimum length, at each cycle of a
+       register transfer, from a random start state.
+   * - bist
+     - A start during traffic and a start just after a header is accepted
+       (both refused with BIST_REFUSED and the traffic intact), then a start
+       after the block drains (DONE with FAIL 0), then a new picture checked.
+   * - power_up
+     - The first macroblock after reset is a picture start offered while the
+       decoder is idle at the end of reset. It must be accepted and encoded.
+   * - framing
+     - Each framing error of the interface specification, section 2.4, each
+       followed by a good picture that is checked.
+
+10.3 Assertions
+---------------
+
+The RTL contains three assertions that the runs exercise: no read and write to
+one address in one cycle in ``ime_sram_2p``, the one-cycle enable spacing
+around each BIST enable change in the wrapper, and no line-buffer read of a
+word at or above 4 W in ``u_reconstruct``.
+
+10.4 Sign-Off
+-------------
+
+Sign-off is ``signoff run signoff/ime.toml``, which includes the locked limits
+of the block. It checks the testbench on the RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing in all modes at the slow
+and fast corners with extracted parasitics, port budgets, electrical rules,
+placement, routing, antennas, the power grid, static IR drop, DRC and LVS. The
+project's scripts cover the rest: a scan shift simulation through each
+chain, a four-state simulation in which no control output is unknown after
+reset, the BIST run on the final netlist, a floorplan check of utilization,
+aspect ratio, keep-out, pin sides, macro orientation, chain balance and routing
+layers, and the current density and drop at 1.25 times peak power.
+
+On each change, CI runs the lock, design and bench checks of the sign-off, the
+flow through global placement, equivalence of the placed netlist with the RTL,
+the early sign-off checks on the placed design, and the floorplan check. Each
+target that is not yet met is listed with its figure in the pending list of
+the sign-off configuration.
+
+11 References
+=============
+
+* ITU-T H.264, Advanced video coding for generic audiovisual services, clauses
+  8.3.1.2 (intra 4x4 prediction) and 8.5.12.2 (inverse transform).
+* ISO/IEC 13818-2, Generic coding of moving pictures and associated audio
+  information: Video, Annex A (inverse discrete cosine transform).
+* ARM, AMBA 4 AXI4-Stream Protocol Specification.
+* E. Larsson, Design for Test of Digital Systems (TDDC33), sections "Scan Test
+  Application" and "Wrapper Design".
