@@ -287,7 +287,10 @@ After a macroblock is reconstructed, its bottom row (blocks 10, 11, 14 and 15)
 replaces words 4 mb_x to 4 mb_x + 3. The above-left pixel of block 0 is pixel 3
 of word 4 mb_x - 1, which the macroblock to the left has already overwritten.
 That pixel is therefore saved in a register while the left macroblock reads the
-word. No read addresses a word w >= 4 W, where W is the working width, and an
+word. When the macroblock processed before is not the left neighbor in the
+same row (a sparse picture, or the first macroblock after a dropped one), the
+loop reads word 4 mb_x - 1 ahead of block 0 and takes pixel 3 as the line
+buffer holds it at that time. No read addresses a word w >= 4 W, where W is the working width, and an
 assertion in ``u_reconstruct`` checks this.
 
 4 Algorithms
