@@ -6,6 +6,7 @@
     "rtl/ime_bist_collar.sv",
     "rtl/ime_clock_gate.sv",
     "rtl/ime_dequantize.sv",
+    "rtl/ime_edge_filter.sv",
     "rtl/ime_feature.sv",
     "rtl/ime_forward_transform.sv",
     "rtl/ime_input.sv",
