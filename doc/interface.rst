@@ -263,7 +263,7 @@ Addr   Name              Access  Bits                                           
 
 The fields follow these rules:
 
-* ID reads 0x494D4513 with three lanes.
+* ID reads 0x494D4512 with two lanes, the default.
 * A value above 51 written to QP is stored as 51. A value of 0 or above 120
   written to WIDTH is stored as 120.
 * Thresholds and biases are unsigned. A DEFAULT_MODES entry of 9 to 15 is

@@ -35,24 +35,25 @@ processes 277,800 macroblocks per second, which leaves 13% in reserve.
 1.3 Lane count and size
 -----------------------
 
-The number of candidate lanes is the parameter ``LANES`` of ``ime`` (2 to 4,
-default 3). Lane 0 always evaluates DC. The lane count changes the area and the
-number of modes tried per block, but not the throughput. The plan is about
-31,000 standard cells with three lanes, plus twelve SRAM macros. ``LANES`` is
-set once, at the first synthesis, to the value whose cell count is nearest
-31,000.
+The number of candidate lanes is the parameter ``LANES`` of ``ime`` (2 to 4).
+Lane 0 always evaluates DC. The lane count changes the area and the number of
+modes tried per block, but not the throughput. The plan is about 31,000
+standard cells, plus twelve SRAM macros. ``LANES`` is set once, at the first
+synthesis, to the value whose cell count is nearest 31,000.
 
-The cell count for each lane count is given in the table below.
+The first synthesis of the whole RTL (run record R01) gave the cell counts
+below, macros included.
 
-=====  ===========================
-LANES  Standard cells
-=====  ===========================
-2      Set at the first synthesis
-3      Set at the first synthesis
-4      Set at the first synthesis
-=====  ===========================
+=====  ======  =========
+LANES  Cells   Registers
+=====  ======  =========
+2      29,102  5,046
+3      33,350  5,666
+4      37,730  6,286
+=====  ======  =========
 
-The chosen value of ``LANES`` is entered here from the first synthesis.
+``LANES`` is therefore 2, the default of ``ime``. Every block is tried with
+DC and one directional mode.
 
 2 Units and Data Flow
 =====================
