@@ -1,0 +1,70 @@
+# ============================================================================
+#  ime_capture.sdc    Scan capture mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+#  Clocks
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 7.5  [get_ports core_clk]
+create_clock -name reg_clk  -period 20.0 [get_ports reg_clk]
+
+# ----------------------------------------------------------------------------
+#  Test controls
+# ----------------------------------------------------------------------------
+# Capture: reset synchronizers bypassed, so the reset ports reach every register
+set_case_analysis 1 [get_ports test_mode]
+
+# Capture: scan muxes select functional data, clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+#  Ports
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] ime_ports.tcl]
+
+# The tester drives each reset in step with its own clock, so through the
+# bypass they are timed as ordinary inputs, recovery and removal included.
+port_budget core_clk 0.0 [get_ports core_rst_n] {}
+port_budget reg_clk  0.0 [get_ports reg_rst_n]  {}
+
+# ----------------------------------------------------------------------------
+#  Register handshake, reg_clk to core_clk
+# ----------------------------------------------------------------------------
+# Request level into its two-flop synchronizer, bounded to one core period
+set_max_delay 7.5 -ignore_clock_latency \
+  -from [get_cells u_registers.u_port.request*] \
+  -to   [get_cells u_registers.u_request_sync.first_stage*]
+# Request level is asynchronous at the synchronizer, so hold does not apply
+set_false_path -hold \
+  -from [get_cells u_registers.u_port.request*] \
+  -to   [get_cells u_registers.u_request_sync.first_stage*]
+
+# Held address, data and direction are sampled only after the synchronized
+# request rises, two core cycles or more after they settle.
+set_max_delay 7.5 -ignore_clock_latency \
+  -from [get_cells u_registers.u_port.held_*] -to [get_clocks core_clk]
+# Held words change only while the core ignores them
+set_false_path -hold \
+  -from [get_cells u_registers.u_port.held_*] -to [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+#  Register handshake, core_clk to reg_clk
+# ----------------------------------------------------------------------------
+# Acknowledge level into its two-flop synchronizer, bounded to one core period
+set_max_delay 7.5 -ignore_clock_latency \
+  -from [get_cells u_registers.u_file.acknowledge*] \
+  -to   [get_cells u_registers.u_acknowledge_sync.first_stage*]
+# Acknowledge level is asynchronous at the synchronizer, so hold does not apply
+set_false_path -hold \
+  -from [get_cells u_registers.u_file.acknowledge*] \
+  -to   [get_cells u_registers.u_acknowledge_sync.first_stage*]
+
+# Read data is held while the acknowledge is high and is captured only after
+# the acknowledge has passed its synchronizer.
+set_max_delay 7.5 -ignore_clock_latency \
+  -from [get_cells u_registers.u_file.read_data*] \
+  -to   [get_cells u_registers.u_port.reg_rdata*]
+# Read data changes only while the register side ignores it
+set_false_path -hold \
+  -from [get_cells u_registers.u_file.read_data*] \
+  -to   [get_cells u_registers.u_port.reg_rdata*]
