@@ -1,0 +1,34 @@
+# ============================================================================
+#  equivalence.mk    Netlists against the RTL with eqcheck
+# ============================================================================
+
+EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+EQ_INPUTS := $(RTL_FILES) $(KIT_VIEWS) tools/eqcheck.sh tools/equivalence.mk
+
+# ----------------------------------------------------------------------------
+#  Synthesized netlist
+# ----------------------------------------------------------------------------
+EQ_SYNTH_DIR := $(BUILD)/eqcheck/synth
+
+EQ_SYNTH_COMMAND = tools/eqcheck.sh $(SYNTH_NETLIST) $(EQ_SYNTH_DIR) $(LANES) \
+  $(SYNTH_DIR)/stages $(RTL_FILES)
+
+.PHONY: equivalence
+equivalence: synth
+	@mkdir -p $(EQ_SYNTH_DIR)
+	@$(call redo,$(EQ_SYNTH_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST),LANES=$(LANES) $(EQCHECK_VERSION),$(EQ_SYNTH_COMMAND) | tee $(EQ_SYNTH_DIR)/eqcheck.txt)
+
+# ----------------------------------------------------------------------------
+#  Placed netlist
+# ----------------------------------------------------------------------------
+# The stages of synthesis still guide the proof after scan swap and repair
+EQ_PLACE_DIR := $(BUILD)/eqcheck/place
+
+EQ_PLACE_COMMAND = tools/eqcheck.sh $(PLACED_NETLIST) $(EQ_PLACE_DIR) $(LANES) \
+  $(SYNTH_DIR)/stages $(RTL_FILES)
+
+.PHONY: equivalence-place
+equivalence-place: place
+	@mkdir -p $(EQ_PLACE_DIR)
+	@$(call redo,$(EQ_PLACE_DIR)/eqcheck.txt,$(EQ_INPUTS) $(PLACED_NETLIST),LANES=$(LANES) $(EQCHECK_VERSION),$(EQ_PLACE_COMMAND) | tee $(EQ_PLACE_DIR)/eqcheck.txt)
