@@ -44,6 +44,22 @@ from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through two-flop reset synchronizers"
 
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin from the port"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_port.request", "u_registers.u_file.acknowledge"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_port.held_write", "u_registers.u_port.held_address", "u_registers.u_port.held_data", "u_registers.u_file.read_data"]
+reason = "held while the request or acknowledge level that qualifies them is stable"
+
 # ----------------------------------------------------------------------------
 #  Scan insertion
 # ----------------------------------------------------------------------------

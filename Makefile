@@ -1,0 +1,85 @@
+# ============================================================================
+#  Makefile    Build and check entry points of ime
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT must name the folder that holds ihp-sg13g2)
+endif
+
+TOP    := ime
+LANES  ?= 2
+BUILD  := build/$(TOP)
+KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+SYNTH_DIR      := $(BUILD)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/ime.synth.v
+PLACED_DEF     := $(BUILD)/place/ime.place.def
+PLACED_NETLIST := $(BUILD)/place/ime.place.v
+
+.PHONY: all
+all: synth
+
+# ----------------------------------------------------------------------------
+#  Content stamps
+# ----------------------------------------------------------------------------
+# $(call redo,OUTPUT,INPUTS,SETTINGS,COMMAND) runs COMMAND unless OUTPUT
+# exists and OUTPUT.sha256 holds the digest of the inputs' contents and the
+# settings. Dates play no part, so a checkout or a touch redoes nothing.
+redo = digest=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ) && \
+  if [ -f $(1) ] && [ "$$digest" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+    echo "$(1): inputs unchanged"; \
+  else \
+    rm -f $(1).sha256 && ( $(4) ) && echo "$$digest" > $(1).sha256; \
+  fi
+
+# ----------------------------------------------------------------------------
+#  Stages
+# ----------------------------------------------------------------------------
+include tools/synthesis.mk
+include tools/equivalence.mk
+
+ifneq ($(wildcard tools/layout.mk),)
+include tools/layout.mk
+-include tools/backend.mk
+else
+.PHONY: floorplan place
+floorplan place:
+	@echo "$@: tools/layout.mk is missing" >&2
+	@exit 1
+endif
+
+-include tools/checks.mk
+
+# ----------------------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG := signoff/ime.toml
+
+.PHONY: bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/bench
+
+# Early checks judge the placed layout, or EARLY_INPUT where it is given
+EARLY_INPUT ?= $(PLACED_DEF)
+
+.PHONY: early
+early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),place)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(EARLY_INPUT) --out $(BUILD)/early
+
+# ----------------------------------------------------------------------------
+#  Continuous integration
+# ----------------------------------------------------------------------------
+# The steps run one after another, so that no two tools share the cores
+.PHONY: ci
+.NOTPARALLEL: ci
+ci: rtl-lint bench synth place equivalence-place early check-placed
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)
