@@ -33,20 +33,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of static drop and 70% of each layer's DC current limit.
 #   TopVia2   2.2 ohm a cut, 7 mA a cut: 21 mA needs 3 cuts. The 60 or so
 #             cuts under a tap drop under 1 mV.
-#   TopMetal1 0.021 ohm/sq, 10.5 mA/um. A 4 um strap every 25 um, fed at the
-#             centre line, carries 0.6 mA each way (0.06 um) and drops
-#             1.2 mV over 760 um. The rails are fed only where a strap
-#             crosses them, through a via stack, so in dense logic the pitch
-#             sets the drop more than the width does.
+#   TopMetal1 0.021 ohm/sq, 10.5 mA/um. A 4 um strap every 100 um, fed at
+#             the centre line, carries 2.5 mA each way (0.24 um) and drops
+#             about 5 mV over 760 um. Each strap feeds every rail it crosses
+#             through a via stack from Metal1, and at a 25 um pitch those
+#             stacks took 15% of the Metal2 to Metal4 tracks in the centre
+#             region, where global routing overflowed; 100 um routes.
 #   TopMetal2 0.0145 ohm/sq, 11.2 mA/um. 10 um every 100 um moves half of a
 #             tap's current up to 210 um sideways for about 0.1 mV.
 #   Metal5    0.103 ohm/sq, 1.4 mA/um. A macro draws at most 3.4 mA (BIST),
 #             and 2 um straps every 20 um put two or more across each of
 #             its supply bands, 0.5 mA each. Over logic, 1 um every 75.6 um
 #             only ties the TopMetal1 straps together.
-#   Metal1    0.44 um rails fed every 25 um carry under 10 uA at three times
-#             the mean density, against 0.31 mA.
-# The straps alone drop about 2.5 mV. The via stacks and the uneven spread
+#   Metal1    0.44 um rails fed every 100 um carry under 40 uA at three
+#             times the mean density, against 0.31 mA.
+# The straps alone drop about 6 mV. The via stacks and the uneven spread
 # of the cells come on top.
 set die      [[ord::get_db_block] getDieArea]
 set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
@@ -54,7 +55,7 @@ set die_w    [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set die_h    [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 
 set tm1_width   4.0
-set tm1_pitch  25.0
+set tm1_pitch 100.0
 set tm1_offset 10.0
 set tm2_width  10.0
 set tm2_pitch 100.0
