@@ -7,8 +7,8 @@ Kerkrade-IME Intra 4x4 Mode Estimator: Design Review
 
 The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it and recomputing its budgets. Findings R1
-to R11 come from that review. Cases S1 to S4 were found afterwards, while the
-interfaces were specified. The fixes are part of the specification or the
+to R11 come from that review. Cases S1 to S4 come from a second reading of the
+plan against the requirements. The fixes are part of the specification or the
 interface specification. The findings and their coverage are listed below.
 
 .. list-table::
@@ -104,7 +104,8 @@ interface specification. The findings and their coverage are listed below.
      - Serious
      - ``s_axis_tready`` low for a cycle before the idle test, wider busy
        condition
-     - Run bist
+     - Run bist (a start just after a header, and one with the tlast word
+       held at the port)
 
 2 Findings
 ==========
