@@ -1,0 +1,61 @@
+==============
+Table of Runs
+==============
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner in the func mode unless the row says otherwise; a dash marks a figure
+that the stage does not give. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R01
+     - 65e3be4
+     - Synthesis, LANES 2, 3, 4
+     - -0.99 (LANES 2, ideal)
+     - -267
+     - -
+     - -
+     - -
+     - 476,555 (LANES 2)
+     - r01_lanes.rst
+   * - R02
+     - 658c471
+     - Placement, LANES 3
+     - -1.124
+     - -1.124
+     - -
+     - -
+     - -
+     - about 545,000
+     - r02_first_placement.rst
+   * - R03
+     - 65e3be4
+     - Global route, LANES 3
+     - -
+     - -
+     - -
+     - about 110,000
+     - -
+     - -
+     - r03_global_route_overflow.rst
+   * - R04
+     - dd53793
+     - Placement, LANES 2, clean checkout
+     - -1.169
+     - -1.317
+     - -
+     - -
+     - -
+     - 597,056 (movable, with scan)
+     - r04_placement_lanes2.rst
