@@ -73,6 +73,15 @@ early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),place)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(EARLY_INPUT) --out $(BUILD)/early
 
 # ----------------------------------------------------------------------------
+#  README picture
+# ----------------------------------------------------------------------------
+# The committed picture is generated: the layout drawn by the picture stage,
+# scaled down for the README.
+.PHONY: doc-picture
+doc-picture: picture
+	convert $(PLACED_PNG) -resize 640x doc/images/ime_layout.png
+
+# ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 # The steps run one after another, so that no two tools share the cores
