@@ -54,9 +54,7 @@ set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
 set die_w    [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set die_h    [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 
-set tm1_width   4.0
-set tm1_pitch 100.0
-set tm1_offset 10.0
+source $flow_dir/straps.tcl
 set tm2_width  10.0
 set tm2_pitch 100.0
 set m5_width    1.0

@@ -73,7 +73,9 @@ set_io_pin_constraint -group -order \
 set_io_pin_constraint -group -order \
   -pin_names [get_ports {reg_clk reg_rst_n core_rst_n core_clk}] \
   -region top:[span [expr {$centre_x - 20.0}] [expr {$centre_x + 20.0}]]
-set_io_pin_constraint -group -order \
+# The register bus spreads over its span, because the grid's strap columns
+# cut the edge into pieces shorter than the whole group.
+set_io_pin_constraint \
   -pin_names [concat [get_ports {reg_req reg_write reg_ack}] \
     [bits reg_addr 7 0] [bits reg_wdata 31 0] [bits reg_rdata 31 0]] \
   -region top:[span [expr {$west_x2 + 40.0}] [expr {$centre_x - 30.0}]]
@@ -92,6 +94,18 @@ set_io_pin_constraint -group -order \
 
 set die   [$block getDieArea]
 set die_x [expr {double([$die xMax]) / $dbu}]
+
+# The grid drops a via stack from every TopMetal1 strap to the top and bottom
+# rows, and its Metal2 and Metal4 pads short a pin placed under the strap.
+source $flow_dir/straps.tcl
+set strap_excludes {}
+for {set x $tm1_offset} {$x < $die_x} {set x [expr {$x + $tm1_pitch / 2}]} {
+  foreach edge {top bottom} {
+    lappend strap_excludes -exclude $edge:[span [expr {$x - 3.0}] [expr {$x + $tm1_width + 3.0}]]
+  }
+}
+
 place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks \
   -exclude bottom:[span [expr {$die_x - $keepout - $margin}] $die_x] \
-  -exclude right:[span 0 [expr {$keepout + $margin}]]
+  -exclude right:[span 0 [expr {$keepout + $margin}]] \
+  {*}$strap_excludes
