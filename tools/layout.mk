@@ -33,7 +33,7 @@ layout_run = $(LAYOUT_ENV) $(LAYPNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); ex
 #  Floorplan, macros and pins
 # ----------------------------------------------------------------------------
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_VIEWS) tools/layout.mk \
-  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/straps.tcl
 
 .PHONY: floorplan
 floorplan: synth
@@ -44,7 +44,7 @@ floorplan: synth
 # ----------------------------------------------------------------------------
 #  Scan swap and power grid
 # ----------------------------------------------------------------------------
-PDN_INPUTS := $(FLOORPLAN_DB) tools/layout.mk flow/pdn.tcl flow/scan_swap.tcl
+PDN_INPUTS := $(FLOORPLAN_DB) tools/layout.mk flow/pdn.tcl flow/scan_swap.tcl flow/straps.tcl
 
 .PHONY: pdn
 pdn: floorplan
