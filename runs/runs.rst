@@ -59,3 +59,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - -
      - 597,056 (movable, with scan)
      - r04_placement_lanes2.rst
+   * - R05
+     - 6fa06cf
+     - RTL mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r05_mutants.rst
