@@ -50,14 +50,12 @@ fi
 
 cp -r "$stages" "$work/in/stages"
 
-# Where the RTL leaves a value open (an x constant, a read past an end),
-# synthesis picks one, so such an x may take any value in the proof. These
-# findings are printed, since they weaken the claim.
-golden_x=free
+# The reference marks where the RTL leaves a value open (an x constant, a
+# read past an end). The proof still treats such an x as a fixed unknown
+# (golden_x free), so these findings only explain a failure and are printed.
 findings=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ime.ref.findings" || true)
 if [ -n "$findings" ]; then
-  golden_x=dont_care
-  echo "eqcheck.sh: golden_x dont_care, the reference holds:"
+  echo "eqcheck.sh: the reference holds:"
   echo "$findings" | sed 's/^/eqcheck.sh:   /'
 fi
 
@@ -75,7 +73,7 @@ verilog_design1_top: 'ime'
 verilog_design2_top: 'ime'
 liberty_files: ['$cell_lib', '$macro_lib']
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'reg_clk']
 control_rule: off
