@@ -41,5 +41,7 @@ bit. The core reset's recovery path, which was suspected first, meets with
 1.66 ns to spare. The cause is the missing timing repair at placement, not
 the logic depth, so repair_timing joins the placement stage.
 
-Note: the equivalence proof treats the x values that the reference finds in
-the RTL as free (golden_x dont_care), which the proof report states.
+Note: in this run the equivalence proof let the x values that the reference
+finds in the RTL take any value (golden_x dont_care). The strict proof, with
+each x held to one value, passed on the same placed netlist afterwards and
+is the flow's setting from commit 14463ce on.
