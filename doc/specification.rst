@@ -522,8 +522,39 @@ Total                                           18
 The 8 cycles up to 26 are the reserve for stages that placement shows to be
 too long. All stages are inside the loop, and further pipelining would only
 add latency.
-The schedule of the RTL and the measured loop and macroblock figures are given
-in the project README.
+
+The RTL spreads the 16 positions over several cycles where the area demands
+it (two rows or columns a cycle in the transforms, two multipliers in the
+quantizer), which the reserve allows. Its schedule is given below, in cycles
+after the block issues at t0.
+
+===========  ======================================================
+Cycles       Work
+===========  ======================================================
+t0           neighbor select, lane inputs loaded
+t1           shared edge filters, lane prediction
+t2 to t3     residual and row Hadamard, two rows a cycle
+t4 to t5     column Hadamard, two columns a cycle
+t5 to t6     magnitude sums and cost
+t6           next block's original pixels requested
+t7           winner select
+t8           winner's residual and transform rows
+t9 to t16    transform columns, two coefficients a cycle
+t10 to t17   quantizer multiply and rounding, two multipliers
+t11 to t18   quantizer shift and sign
+t12 to t19   rescale
+t14 to t20   inverse transform rows
+t19          block word and levels offered to the output unit
+t21          inverse columns, reconstruction and clip
+t22          line-buffer write, next block issues
+===========  ======================================================
+
+The loop therefore takes 22 cycles, and the next macroblock's descriptor,
+line-buffer reads, first pixel fetch and mode costs are done while block 15
+is in the loop. The DC lane corrects the original block's Hadamard SATD,
+which is computed while the block is fetched, instead of transforming its own
+residual. The measured loop and macroblock figures are given in the project
+README.
 
 5.3 Stage Timing
 ----------------
