@@ -65,6 +65,16 @@ SIGNOFF_CONFIG := signoff/ime.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/bench
 
+# The whole sign-off on the final layout, the BIST power case, and the
+# project's own checks. Every part runs, and any failure fails the target.
+.PHONY: signoff
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run signoff/ime_bist_power.toml -j 4 --only power,ir || status=1; \
+	$(MAKE) check-placed scan-shift four-state bist-netlist ir-density || status=1; \
+	exit $$status
+
 # Early checks judge the placed layout, or EARLY_INPUT where it is given
 EARLY_INPUT ?= $(PLACED_DEF)
 

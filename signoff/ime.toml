@@ -6,10 +6,14 @@ include = "signoff/ime.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A snapshot of a layout can be judged with -D layout=FOLDER
+[vars]
+layout = "build/ime"
+
 [files]
-synth = "build/ime/synth/ime.synth.v"
-def   = "build/ime/final/ime.final.def"
-gds   = "build/ime/final/ime.final.gds"
+synth = "$layout/synth/ime.synth.v"
+def   = "$layout/final/ime.final.def"
+gds   = "$layout/final/ime.final.gds"
 
 # ----------------------------------------------------------------------------
 #  Modes
