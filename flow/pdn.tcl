@@ -112,19 +112,26 @@ foreach net_name {VDD VSS} {
   $bterm($net_name) setSigType [$net getSigType]
   $bterm($net_name) setIoType INOUT
 }
+# Tap corners fall between grid points where W / 20 does, and the DRC deck
+# wants every TopMetal2 shape on the 5 nm manufacturing grid.
+set mfg_grid [[ord::get_db_tech] getManufacturingGrid]
+proc on_grid {microns} {
+  return [expr {round($microns * $::dbu / $::mfg_grid) * $::mfg_grid}]
+}
+
 for {set i 0} {$i < 10} {incr i} {
   set net_name [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
   set centre_x [expr {(2 * $i + 1) * $die_w / 20}]
   set west_x   [expr {$strap_gap + ceil(($centre_x - $tap_length / 2 - $strap_gap) / ($tm1_pitch / 2)) * $tm1_pitch / 2}]
   set east_x   [expr {$strap_gap + floor(($centre_x + $tap_length / 2 - $strap_gap) / ($tm1_pitch / 2)) * $tm1_pitch / 2}]
   set half     [expr {min($centre_x - $west_x, $east_x - $centre_x)}]
-  set y1       [expr {round(($die_h / 2 - $tm2_width / 2) * $dbu)}]
-  set y2       [expr {round(($die_h / 2 + $tm2_width / 2) * $dbu)}]
+  set y1       [on_grid [expr {$die_h / 2 - $tm2_width / 2}]]
+  set y2       [on_grid [expr {$die_h / 2 + $tm2_width / 2}]]
   odb::dbSBox_create $swire($net_name) $tm2 \
-    [expr {round($west_x * $dbu)}] $y1 [expr {round($east_x * $dbu)}] $y2 STRIPE
+    [on_grid $west_x] $y1 [on_grid $east_x] $y2 STRIPE
   set pin [odb::dbBPin_create $bterm($net_name)]
   odb::dbBox_create $pin $tm2 \
-    [expr {round(($centre_x - $half) * $dbu)}] $y1 [expr {round(($centre_x + $half) * $dbu)}] $y2
+    [on_grid [expr {$centre_x - $half}]] $y1 [on_grid [expr {$centre_x + $half}]] $y2
   $pin setPlacementStatus FIRM
 }
 

@@ -2,6 +2,7 @@
 #  place.tcl    Global and detailed placement of ime with reports
 # ==============================================================================
 
+set flow_dir [file dirname [file normalize [info script]]]
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram    RM_IHPSG13_2P_256x32_c2_bm_bist
 set out_dir $::env(BUILD_DIR)/place
@@ -36,102 +37,10 @@ if {[regexp -line {unconstrained endpoint} $setup_log]} {
 }
 
 # ------------------------------------------------------------------------------
-#  Channel fences
-# ------------------------------------------------------------------------------
-
-# The placer leaves a few cells that do not serve a pair in its channel or
-# over its macros, and legalization would then push them behind a macro, away
-# from the pins they talk to. Such cells go to the channel's mouth.
-proc pair_reach {} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      return [expr {[[$inst getMaster] getHeight] + 10 * [$block getDbUnitsPerMicron]}]
-    }
-  }
-}
-
-proc clear_channels {} {
-  set block  [ord::get_db_block]
-  set core   [$block getCoreArea]
-  set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-  set reach  [pair_reach]
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} { continue }
-        set cell [$inst getBBox]
-        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-        if {$x < [$box xMin] || $x >= [$box xMax]
-            || $y < [$box yMin] - $reach || $y >= [$box yMax] + $reach} { continue }
-        if {[$box xMax] < $centre} {
-          $inst setLocation [$box xMax] [$cell yMin]
-        } else {
-          $inst setLocation [expr {[$box xMin] - [$cell getDX]}] [$cell yMin]
-        }
-      }
-    }
-  }
-}
-
-# Repair buffers and tie cells join no fence, and legalization would push
-# those of the pair's pins out of the channel, around the macro. A new cell
-# that lands in a channel or over its two macros, and shares a net with the
-# pair's cells or macros, serves that pair and joins the channel's group.
-proc serves {inst group macros} {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {[$cell getGroup] eq $group || $cell in $macros} { return 1 }
-    }
-  }
-  return 0
-}
-
-proc join_channels {placed} {
-  set block [ord::get_db_block]
-  set reach [pair_reach]
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    set box   [lindex [$region getBoundaries] 0]
-    set macros {}
-    set candidates {}
-    foreach inst [$block getInsts] {
-      set cell [$inst getBBox]
-      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-      if {$x < [$box xMin] || $x >= [$box xMax]
-          || $y < [$box yMin] - $reach || $y >= [$box yMax] + $reach} { continue }
-      if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-      } elseif {![dict exists $placed [$inst getName]] && [$inst getGroup] eq "NULL"} {
-        lappend candidates $inst
-      }
-    }
-    # Buffer chains join one link at a time
-    set joined 1
-    while {$joined} {
-      set joined 0
-      set waiting {}
-      foreach inst $candidates {
-        if {[serves $inst $group $macros]} {
-          $group addInst $inst
-          set joined 1
-        } else {
-          lappend waiting $inst
-        }
-      }
-      set candidates $waiting
-    }
-  }
-}
-
-# ------------------------------------------------------------------------------
 #  Global placement
 # ------------------------------------------------------------------------------
+
+source $flow_dir/channels.tcl
 
 # Cells that exist before placement, as against buffers of the repairs
 set placed {}
@@ -142,8 +51,51 @@ join_channels $placed
 clear_channels
 
 # ------------------------------------------------------------------------------
+#  Scan chains
+# ------------------------------------------------------------------------------
+
+source $flow_dir/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+#  Port buffers
+# ------------------------------------------------------------------------------
+
+# Every port gets a buffer of its own. buffer_ports passes over inputs under
+# case analysis, so test_mode and scan_en get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+  insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# The decoder stream enters at the west ends of two channels, 700 um from the
+# centre. Pushed out of the fence, its buffers left that wire on their gates
+# alone, and 39 inputs broke the antenna rule on Metal5. A buffer whose pin
+# opens into a channel therefore joins the channel's group beside its pin.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$port getBPins]] == 0} { continue }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set pin    [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { continue }
+    [lindex [$region getGroups] 0] addInst $buffer
+    set width [[$buffer getBBox] getDX]
+    $buffer setLocation [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}] $y
+  }
+}
+
+# ------------------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------------------
+
+# scan_en and test_mode are constant in every mode, so the timer gives their
+# trees no slew and repair leaves them alone, while sign-off holds their pins
+# to Liberty's limits. Design repair runs with them free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
 repair_design
@@ -151,9 +103,26 @@ join_channels $placed
 clear_channels
 detailed_placement
 
-# Legalization lengthens some repaired nets, so repair once more
+# Legalization lengthens some repaired nets, so repair once more, and mend
+# the paths that the weak cells of synthesis leave long (slow corner, ideal
+# clocks). The fences are off for it, since a collar's compare logic lies
+# on both sides of its channel's edge.
 estimate_parasitics -placement
 repair_design
+read_sdc $::env(SDC_FILE)
+set channels [open_channels]
+repair_timing -setup
+close_channels $channels
+join_channels $placed
+clear_channels
+detailed_placement
+
+# Gates of a collar's compare logic that stand outside its group go to the
+# channel's mouth, away from both ends of their paths, so repair once more
+# with the fences closed.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+place_ties
 join_channels $placed
 clear_channels
 

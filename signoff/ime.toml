@@ -73,3 +73,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+#  Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "lock-up latch between the register clock's flops and the core clock's flops of scan chain 0"

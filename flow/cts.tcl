@@ -1,0 +1,138 @@
+# ==============================================================================
+#  cts.tcl    Clock trees and timing repair of ime
+# ==============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir  $::env(BUILD_DIR)/cts
+file mkdir $out_dir
+
+array set tool_options {tree {}}
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
+# ------------------------------------------------------------------------------
+#  Corners and design
+# ------------------------------------------------------------------------------
+
+source $flow_dir/scenes.tcl
+source $flow_dir/channels.tcl
+
+read_corners
+read_db $::env(BUILD_DIR)/place/ime.place.odb
+add_mode func
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] { dict set placed [$inst getName] 1 }
+
+# ------------------------------------------------------------------------------
+#  Macro clock advance
+# ------------------------------------------------------------------------------
+
+# At placement (ideal clocks) 297 macro inputs missed hold by up to 0.61 ns,
+# while the macro write paths kept 1.0 ns. The macros are therefore clocked
+# 0.9 ns ahead of the logic at the slow corner, which the read paths gain.
+# The tree builder builds this latency as skew and then drops it.
+set macros       [get_cells -hierarchical -filter "ref_name == $sram"]
+set macro_clocks [get_pins -of_objects $macros -filter "direction == input && name =~ *CLK"]
+set_clock_latency -0.9 $macro_clocks
+
+# ------------------------------------------------------------------------------
+#  Clock trees
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the leaves too
+set channels [open_channels]
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 {*}$tool_options(tree)
+
+# A gated clock of a few flops can be left without a buffer of its own
+set block [ord::get_db_block]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+  set net [[$gate findITerm GCLK] getNet]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+        -buffer_name [$gate getName]_tree -net_name [$net getName]_tree
+      break
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Constraints behind the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets now count from the mean clock arrival at the registers. Scan
+# capture and shift are repaired too: capture times the reset port straight
+# into every register, and shift times the register-port words into the core
+# as within one clock.
+set ::clock_tree_built 1
+foreach mode {func capture shift} { add_mode $mode }
+estimate_parasitics -placement
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    error "no core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Macro advance as built
+set macros       [get_cells -hierarchical -filter "ref_name == $sram"]
+set macro_clocks [get_pins -of_objects $macros -filter "direction == input && name =~ *CLK"]
+foreach corner {slow fast} {
+  set arrivals [lmap pin $macro_clocks {clock_arrival $pin func_$corner}]
+  puts [format "clock arrival %s: registers %.3f ns, macros %.3f to %.3f ns" $corner \
+    [mean_clock_arrival core_clk func_$corner] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# ------------------------------------------------------------------------------
+#  Timing repair
+# ------------------------------------------------------------------------------
+
+# The reset tree came out of placement as strings of sg13g2_buf_1 with slews
+# of 1.8 ns, inside Liberty's 2.5 ns, and missed recovery at the west collars
+# by 1.1 ns, which setup repair did not mend. A 1 ns slew limit cures it.
+repair_design_free -slew_margin 60 -cap_margin 20
+
+# Setup and hold in every mode at both corners
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.08
+
+close_channels $channels
+join_channels $placed
+clear_channels
+detailed_placement
+
+# Legalization inside the closed fences lengthens some repaired nets, so
+# repair once more
+estimate_parasitics -placement
+repair_design_free -slew_margin 60 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.08
+place_ties
+join_channels $placed
+clear_channels
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew -digits 3
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 3
+report_checks -path_delay min -fields {fanout capacitance slew} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db      $out_dir/ime.cts.odb
+write_def     $out_dir/ime.cts.def
+write_verilog $out_dir/ime.cts.v

@@ -1,0 +1,146 @@
+# ==============================================================================
+#  route.tcl    Global and detailed routing of ime
+# ==============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir  $::env(BUILD_DIR)/route
+file mkdir $out_dir
+
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
+# ------------------------------------------------------------------------------
+#  Corners and design
+# ------------------------------------------------------------------------------
+
+source $flow_dir/scenes.tcl
+source $flow_dir/channels.tcl
+
+read_corners
+read_db $::env(BUILD_DIR)/cts/ime.cts.odb
+set ::clock_tree_built 1
+foreach mode {func capture shift} { add_mode $mode }
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] { dict set placed [$inst getName] 1 }
+
+# ------------------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------------------
+
+# Metal1 mostly serves pin access. The macros leave only the centre region
+# and the channels to Metal2 and Metal4, so the vertical layers give up no
+# more than 15% of their tracks.
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal1 0.30
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# The corner of line 0 by the centre region stays a few dozen tracks short
+# after repair. The detailed router has cleared that much every time, so the
+# global routes are taken with it, and its violation count decides.
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+puts "global route, before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ------------------------------------------------------------------------------
+#  Repair on global routes
+# ------------------------------------------------------------------------------
+
+# More setup margin here overfills Metal4 in the centre (0.15 ns left 35
+# gcell edges short of free tracks), so the rest waits for the routed wires.
+global_route -start_incremental
+repair_design_free -slew_margin 60 -cap_margin 20
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+place_ties
+join_channels $placed
+clear_channels
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts "global route, after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ------------------------------------------------------------------------------
+#  Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+#  Detailed route
+# ------------------------------------------------------------------------------
+
+proc route_violations {report} {
+  if {![file exists $report]} { error "the router wrote no report $report" }
+  set file  [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+set route_options {-bottom_routing_layer Metal1 -top_routing_layer Metal5}
+file delete $out_dir/route_drc.rpt
+detailed_route -output_drc $out_dir/route_drc.rpt {*}$route_options
+
+# The router rests once its starts stop gaining. Another seed opened the last
+# knots at the coefficient channel mouth and beside the strap via stacks.
+for {set seed 1} {$seed <= 2 && [route_violations $out_dir/route_drc.rpt] > 0} {incr seed} {
+  file delete $out_dir/route_drc.rpt
+  detailed_route -output_drc $out_dir/route_drc.rpt {*}$route_options -or_seed $seed
+}
+puts "route violations: [route_violations $out_dir/route_drc.rpt]"
+
+# ------------------------------------------------------------------------------
+#  Repair on the routed wires
+# ------------------------------------------------------------------------------
+
+# Extraction reads the reconstruction loop up to 0.5 ns slower than the global
+# routes do. Where the tool can repair, reroute and extract in rounds, its
+# hook does so here.
+if {[info procs repair_routed] ne ""} {
+  repair_routed $out_dir/route_drc.rpt
+  puts "route violations after repair: [route_violations $out_dir/route_drc.rpt]"
+}
+
+# ------------------------------------------------------------------------------
+#  Fill and supplies
+# ------------------------------------------------------------------------------
+
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b)
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
+file delete $out_dir/final_drc.rpt
+detailed_route -check_only -output_drc $out_dir/final_drc.rpt
+puts "route violations after fill: [route_violations $out_dir/final_drc.rpt]"
+report_design_area
+
+# Extraction drops the router's patches, so the database is written first
+write_db  $out_dir/ime.route.odb
+write_def $out_dir/ime.route.def
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $out_dir/ime.route.spef
+read_spef  $out_dir/ime.route.spef
+puts "routed, extracted"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,46 @@
+# ==============================================================================
+#  views.tcl    Parasitics and timing view of ime at one corner
+# ==============================================================================
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     RM_IHPSG13_2P_256x32_c2_bm_bist
+set corner   $::env(VIEW_CORNER)
+set final    $::env(BUILD_DIR)/final
+
+# One corner a session: with several loaded, a view takes the slow corner's
+# clock-to-output for the fast one and hides hold misses at the chip.
+set libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C   RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C}
+}
+lassign [dict get $libraries $corner] cells macro
+read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $kit/sg13g2_sram/lib/$macro.lib
+
+read_db $::env(BUILD_DIR)/route/ime.route.odb
+
+# ------------------------------------------------------------------------------
+#  Parasitics
+# ------------------------------------------------------------------------------
+
+# The platform's extraction rules hold one model, so every corner's SPEF
+# carries the same wires and differs from the others only in name.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/ime_$corner.spef
+read_spef  $final/ime_$corner.spef
+
+# ------------------------------------------------------------------------------
+#  Timing view
+# ------------------------------------------------------------------------------
+
+# The constraints come without set_driving_cell, which would count the
+# port driver into every arc of the view.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ime_$corner -cell_name ime $final/ime_$corner.lib
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
