@@ -44,7 +44,7 @@ floorplan: synth
 # ----------------------------------------------------------------------------
 #  Scan swap and power grid
 # ----------------------------------------------------------------------------
-PDN_INPUTS := $(FLOORPLAN_DB) tools/layout.mk flow/pdn.tcl flow/scan_swap.tcl flow/straps.tcl
+PDN_INPUTS := $(FLOORPLAN_DB) tools/layout.mk flow/pdn.tcl flow/scan_swap.tcl flow/straps.tcl flow/clock_trace.tcl
 
 .PHONY: pdn
 pdn: floorplan

@@ -1,0 +1,109 @@
+# ============================================================================
+#  backend.mk    Clock trees, routing and hand-off views with laypnr
+# ============================================================================
+
+# Detailed routing takes eight threads when it has the machine to itself
+ROUTE_THREADS ?= 4
+
+BACKEND_ENV := $(LAYOUT_ENV) LAYOUT_HOOKS=tools/laypnr_hooks.tcl
+BACKEND_RUN  = $(BACKEND_ENV) $(LAYPNR) -threads $(1) -exit
+
+# Scan stitching and the channel upkeep are sourced by the placement script
+PLACE_INPUTS += flow/scan_stitch.tcl flow/channels.tcl flow/clock_trace.tcl
+
+CORNER_VIEWS := \
+  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+CTS_DIR   := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+
+CTS_DB     := $(CTS_DIR)/ime.cts.odb
+ROUTE_DB   := $(ROUTE_DIR)/ime.route.odb
+FINAL_DEF  := $(FINAL_DIR)/ime.final.def
+FINAL_GDS  := $(FINAL_DIR)/ime.final.gds
+FINAL_PNG  := $(FINAL_DIR)/ime.final.png
+VIEWS_DONE := $(VIEWS_DIR)/views.done
+
+# $(call backend_run_log,THREADS,SCRIPT,LOG) runs one stage and shows the log's end if it fails
+backend_run_log = $(call BACKEND_RUN,$(1)) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+# ----------------------------------------------------------------------------
+#  Clock trees and timing repair
+# ----------------------------------------------------------------------------
+CTS_INPUTS := $(PLACED_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+  flow/cts.tcl flow/scenes.tcl flow/channels.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+.PHONY: cts
+cts: place
+	@mkdir -p $(CTS_DIR)
+	@$(call redo,$(CTS_DB),$(CTS_INPUTS),$(LAYPNR_VERSION),$(call backend_run_log,4,flow/cts.tcl,$(CTS_DIR)/cts.log))
+	@grep -h "^clock arrival\|^worst slack\|^tns" $(CTS_DIR)/cts.log
+
+# ----------------------------------------------------------------------------
+#  Routing
+# ----------------------------------------------------------------------------
+ROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+  flow/route.tcl flow/scenes.tcl flow/channels.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+.PHONY: route
+route: cts
+	@mkdir -p $(ROUTE_DIR)
+	@$(call redo,$(ROUTE_DB),$(ROUTE_INPUTS),$(LAYPNR_VERSION),$(call backend_run_log,$(ROUTE_THREADS),flow/route.tcl,$(ROUTE_DIR)/route.log))
+	@grep -h "^global route\|^worst slack\|^tns\|^route" $(ROUTE_DIR)/route.log
+
+# ----------------------------------------------------------------------------
+#  Final layout, netlists and abstract
+# ----------------------------------------------------------------------------
+# KLayout merges the kit's cell and macro layouts into the GDS, and OpenROAD
+# draws the picture, since laypnr does neither.
+FINAL_INPUTS := $(ROUTE_DB) tools/backend.mk flow/finish.tcl flow/gds_merge.py flow/picture.tcl
+
+FINAL_COMMAND = $(call backend_run_log,4,flow/finish.tcl,$(FINAL_DIR)/finish.log) && \
+  $(PYTHON_EXE) flow/gds_merge.py $(FINAL_DEF) $(FINAL_GDS) > $(FINAL_DIR)/gds.log 2>&1 \
+    || { tail -30 $(FINAL_DIR)/gds.log; exit 1; } && \
+  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(FINAL_PNG) \
+    openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+    || { tail -30 $(FINAL_DIR)/picture.log; exit 1; }
+
+.PHONY: final
+final: route
+	@mkdir -p $(FINAL_DIR)
+	@$(call redo,$(FINAL_DEF),$(FINAL_INPUTS),$(LAYPNR_VERSION),$(FINAL_COMMAND))
+	@grep -h "^gds" $(FINAL_DIR)/gds.log
+
+# ----------------------------------------------------------------------------
+#  Timing views, parasitics and constraints by mode
+# ----------------------------------------------------------------------------
+# The views are timed from a copy of the functional constraints without
+# set_driving_cell, one corner a session.
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func capture shift
+VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
+
+VIEWS_INPUTS := $(ROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk \
+  flow/views.tcl flow/modes.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
+  cp constraints/ime_func.sdc $(VIEW_SDC_DIR)/ && \
+  grep -v "^set_driving_cell" constraints/ime_ports.tcl > $(VIEW_SDC_DIR)/ime_ports.tcl && \
+  for corner in $(VIEW_CORNERS); do \
+    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC_DIR)/ime_func.sdc \
+      $(call backend_run_log,4,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log); \
+  done && \
+  for mode in $(VIEW_MODES); do \
+    VIEW_MODE=$$mode $(call backend_run_log,4,flow/modes.tcl,$(VIEWS_DIR)/modes_$$mode.log); \
+  done && \
+  ls $(FINAL_DIR)/*.lib $(FINAL_DIR)/*.spef $(VIEWS_DIR)/*.sdc > $(VIEWS_DONE)
+
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS_DIR)
+	@$(call redo,$(VIEWS_DONE),$(VIEWS_INPUTS),$(LAYPNR_VERSION),$(VIEWS_COMMAND))
+	@ls $(FINAL_DIR)/*.lib $(FINAL_DIR)/*.spef $(VIEWS_DIR)/*.sdc
