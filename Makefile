@@ -85,11 +85,11 @@ early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),place)
 # ----------------------------------------------------------------------------
 #  README picture
 # ----------------------------------------------------------------------------
-# The committed picture is generated: the layout drawn by the picture stage,
-# scaled down for the README.
+# The committed picture is generated: the routed layout drawn by the final
+# stage, scaled down for the README.
 .PHONY: doc-picture
-doc-picture: picture
-	convert $(PLACED_PNG) -resize 640x doc/images/ime_layout.png
+doc-picture: final
+	convert $(FINAL_PNG) -resize 640x doc/images/ime_layout.png
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

@@ -16,18 +16,23 @@ specification.
 
 The views below are built by the Makefile of the block from a clean checkout.
 
-=================  ============================================================  =========================
+=================  ============================================================  =============================
 View               Content                                                       Corner or mode
-=================  ============================================================  =========================
+=================  ============================================================  =============================
 GDS                Final layout, merged with the standard-cell and macro
                    layouts of the PDK
 Abstract LEF       Outline, pins, supply pins and obstructions
-Liberty            Timing model of the block                                     Slow (1.08 V, 125 C) and
-                                                                                 fast (1.32 V, -55 C)
+Liberty            Timing model of the block                                     Slow (1.08 V, 125 C), typical
+                                                                                 (1.2 V, 25 C) and fast
+                                                                                 (1.32 V, -40 C)
 Netlist            Final Verilog netlist with scan chains and macros
-SPEF               Parasitics extracted from the final routing                   Slow and fast
+SPEF               Parasitics extracted from the final routing                   Slow, typical and fast
 SDC                Constraints of the block                                      func, capture, shift
-=================  ============================================================  =========================
+=================  ============================================================  =============================
+
+``make views`` writes them to ``build/ime/final`` and ``build/ime/views``. The
+three SPEF files come from one extraction, because the PDK's extraction rules
+hold a single model.
 
 Timing figures that rest on an abstract or typical-only SRAM model are
 estimates.
@@ -38,8 +43,9 @@ estimates.
 3.1 Outline and Pins
 --------------------
 
-The outline is a rectangle 1.4 times as wide as it is high. Its size is set at
-the first synthesis (specification, section 7.1) and is entered here. The
+The outline is a rectangle 1.4 times as wide as it is high, 2075.52 x 1481.76
+um, sized at the first synthesis with two lanes (specification, section 7.1).
+The
 decoder stream enters on the west edge, the entropy-coder stream leaves on the
 east edge, the register port, clocks and resets are on the north edge, and the
 test ports on the south edge (specification, section 7.4). Signals inside the
@@ -90,8 +96,9 @@ accepted.
 Scan uses ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
 with eight chains. ``test_mode`` is 1 in shift and capture, and ``scan_en`` is
 1 in shift. The chains are balanced for the test time of the block as one
-module (specification, section 9.1). Their lengths are set at scan insertion
-and are entered here.
+module (specification, section 9.1). Chains 0 and 7 hold 630 flops and the
+other six 631, 5,046 scan flops in all. Chain 0 starts with the 81 flops of
+``reg_clk``, followed by a lock-up latch and core flops.
 
 Memory BIST is run through the register port. The host writes 1 to the BIST
 register while the block is idle, waits for DONE, and reads the 12-bit FAIL
@@ -101,7 +108,7 @@ cycles, and the next picture must begin with a picture-start header.
 6 Status
 ========
 
-The block is not signed off at this revision. No view of section 2 has been
-built from a signed-off database, and the outline, chain lengths and peak
-power are not yet known. This paragraph is updated at each hand-off with the
-result of the sign-off run and the targets that are still open.
+The final layout of run R07 passes the whole sign-off run (SIGNOFF PASS) and
+the project's own checks. The workload draws 38.2 mW, and the block's own drop
+is 0.30% of the supply at that power. The open items are listed in the
+project README.

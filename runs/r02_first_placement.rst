@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 R02 First placement: the BIST broadcast crosses a macro bank
-===========================================================
+============================================================
 
 1 Run
 =====

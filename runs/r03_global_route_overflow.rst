@@ -1,6 +1,6 @@
-===============================================================
+================================================================
 R03 First global route: power via stacks block the centre region
-===============================================================
+================================================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 R04 Placement with two lanes, from a clean checkout
-==================================================
+===================================================
 
 1 Run
 =====

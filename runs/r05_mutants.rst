@@ -1,6 +1,6 @@
-=========================================
+=====================================
 R05 Mutants and coverage on two lanes
-=========================================
+=====================================
 
 1 Run
 =====

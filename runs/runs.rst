@@ -1,6 +1,6 @@
-==============
+=============
 Table of Runs
-==============
+=============
 
 Each row is one run of the flow that decided something. Slack is at the slow
 corner in the func mode unless the row says otherwise; a dash marks a figure
@@ -69,3 +69,23 @@ that the stage does not give. Area is the standard-cell area without macros.
      - -
      - -
      - r05_mutants.rst
+   * - R06
+     - 86dcb7e
+     - Whole sign-off, first routed layout
+     - -0.056
+     - -0.056
+     - +0.105
+     - 0
+     - 16
+     - 666,881
+     - r06_first_signoff.rst
+   * - R07
+     - 5b18d30
+     - Whole sign-off, SIGNOFF PASS
+     - +0.100
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 636,370
+     - r07_signoff_pass.rst
