@@ -102,7 +102,7 @@ interface specification. The findings and their coverage are listed below.
    * - S4
      - BIST start loses an accepted header or a pending output word
      - Serious
-     - ``s_axis_tready`` low for a cycle before the idle test, wider busy
+     - ``s_axis_tready`` low for three cycles before the idle test, wider busy
        condition
      - Run bist (a start just after a header, and one with the tlast word
        held at the port)
@@ -210,6 +210,6 @@ accepts a header beat. The planned idle test sees empty slots and an empty
 loop, the run starts, the accepted header is lost, and the rest of the
 macroblock is discarded later. A level word in the FIFO read pipeline or in the
 output register would likewise be lost while ``m_axis_tvalid`` is held low.
-The block now holds ``s_axis_tready`` low for one cycle before the idle test,
+The block now holds ``s_axis_tready`` low for three cycles before the idle test,
 and counts a partly received macroblock, an accepted header, the FIFO read
 pipeline and the output register as busy.

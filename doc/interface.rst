@@ -89,7 +89,7 @@ coefficient beat take one cycle and each pixel beat takes two, because
 macroblock then takes 129 cycles.
 
 ``s_axis_tready`` is also low while the core is in reset, while CONTROL.ENABLE
-is 0, during a BIST run and for one cycle at each BIST start, and while the
+is 0, during a BIST run and for three cycles at each BIST start, and while the
 input has no free slot for the next macroblock. The input holds up to four
 macroblocks. Beats that the input discards are handshaken like accepted beats.
 
@@ -398,8 +398,9 @@ STATUS.IDLE is 1 when all of the following hold:
 ---------------------
 
 A run is requested by writing BIST with bit 0 at 1. The block first holds
-``s_axis_tready`` at 0 for one cycle, so that no header is accepted during the
-check, and then tests IDLE. If the block is idle, the run starts with DONE 0,
+``s_axis_tready`` at 0 for three cycles, so that no beat accepted before the
+write is still on its way into the input when IDLE is tested, and then tests
+IDLE. If the block is idle, the run starts with DONE 0,
 BUSY 1 and FAIL 0. If not, STATUS.BIST_REFUSED is set and nothing else changes.
 A start while BUSY is 1 is ignored.
 
