@@ -38,14 +38,31 @@ gatesyn ref --top ime -G LANES="$lanes" --lib "$cell_lib" --lib "$macro_lib" \
   -o "$work/in/ime.ref.v" "${rtl_files[@]}" 2> "$work/ref.log" \
   || { cat "$work/ref.log"; exit 1; }
 
-perl -0pe '
-  s/^(\s*module\s+ime\s*\()(.*?)(\)\s*;)/$1 . join(",", grep { !m{^\s*scan_out\s*$} } split(m{,}, $2)) . $3/mse;
-  s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$1wire$2 scan_out;/m
-' "$netlist" > "$work/in/ime.net.v"
+# strip_scan_out NETLIST COPY writes the netlist without its scan outputs
+strip_scan_out() {
+  perl -0pe '
+    s/^(\s*module\s+ime\s*\()(.*?)(\)\s*;)/$1 . join(",", grep { !m{^\s*scan_out\s*$} } split(m{,}, $2)) . $3/mse;
+    s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$1wire$2 scan_out;/m
+  ' "$1" > "$2"
+  if cmp -s "$1" "$2"; then
+    echo "eqcheck.sh: scan_out not found in $1" >&2
+    exit 1
+  fi
+}
 
-if cmp -s "$netlist" "$work/in/ime.net.v"; then
-  echo "eqcheck.sh: scan_out not found in $netlist" >&2
-  exit 1
+strip_scan_out "$netlist" "$work/in/ime.net.v"
+
+# With EQ_GOLDEN set, the golden is that netlist (already proved equal to the
+# RTL) in place of the RTL. The layout's repairs restructure wide adders
+# that a direct proof against the RTL did not settle in 30 minutes, while
+# the netlist against its own synthesis settles in about a minute.
+golden="in/ime.ref.v"
+golden_name="the RTL"
+if [ -n "${EQ_GOLDEN:-}" ]; then
+  strip_scan_out "$(realpath "$EQ_GOLDEN")" "$work/in/ime.golden.v"
+  golden="in/ime.golden.v"
+  golden_name=$EQ_GOLDEN
+  echo "eqcheck.sh: golden is $EQ_GOLDEN"
 fi
 
 cp -r "$stages" "$work/in/stages"
@@ -67,7 +84,7 @@ fi
 # functional mode.
 cat > "$work/job.yaml" <<JOB
 input_paths:
-  - ['in/ime.ref.v', 'in/ime.ref.v.boxes']
+  - ['$golden', 'in/ime.ref.v.boxes']
   - ['in/ime.net.v', 'in/ime.ref.v.boxes']
 verilog_design1_top: 'ime'
 verilog_design2_top: 'ime'
@@ -94,7 +111,7 @@ eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 tail -5 eqcheck.out
 
 case $status in
-  0) echo "eqcheck.sh: PASS, $netlist equals the RTL" ;;
+  0) echo "eqcheck.sh: PASS, $netlist equals $golden_name" ;;
   1) echo "eqcheck.sh: FAIL, not equivalent (see $work/eqcheck.log)" ;;
   2) echo "eqcheck.sh: FAIL, no answer (undecided or over budget)" ;;
   *) echo "eqcheck.sh: FAIL, eqcheck exit $status (job, input or tool refused)" ;;

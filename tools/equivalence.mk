@@ -22,13 +22,15 @@ equivalence: synth
 # ----------------------------------------------------------------------------
 #  Placed netlist
 # ----------------------------------------------------------------------------
-# The stages of synthesis still guide the proof after scan swap and repair
+# The placed netlist is proved equal to the synthesized one, which the
+# target equivalence proves equal to the RTL, so the chain reaches the RTL.
+# The stages of synthesis still guide the proof after scan swap and repair.
 EQ_PLACE_DIR := $(BUILD)/eqcheck/place
 
-EQ_PLACE_COMMAND = tools/eqcheck.sh $(PLACED_NETLIST) $(EQ_PLACE_DIR) $(LANES) \
+EQ_PLACE_COMMAND = EQ_GOLDEN=$(SYNTH_NETLIST) tools/eqcheck.sh $(PLACED_NETLIST) $(EQ_PLACE_DIR) $(LANES) \
   $(SYNTH_DIR)/stages $(RTL_FILES)
 
 .PHONY: equivalence-place
-equivalence-place: place
+equivalence-place: place equivalence
 	@mkdir -p $(EQ_PLACE_DIR)
-	@$(call redo,$(EQ_PLACE_DIR)/eqcheck.txt,$(EQ_INPUTS) $(PLACED_NETLIST),LANES=$(LANES) $(EQCHECK_VERSION),$(EQ_PLACE_COMMAND) | tee $(EQ_PLACE_DIR)/eqcheck.txt)
+	@$(call redo,$(EQ_PLACE_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST) $(PLACED_NETLIST),LANES=$(LANES) $(EQCHECK_VERSION),$(EQ_PLACE_COMMAND) | tee $(EQ_PLACE_DIR)/eqcheck.txt)
