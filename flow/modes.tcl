@@ -13,7 +13,7 @@ read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_db $::env(BUILD_DIR)/route/ime.route.odb
 
 # Port budgets are written against the register clock pin nearest the mean
-# arrival of the built tree, so the file needs no helper procedures.
+# arrival of the built tree, so the file needs no procedures of its own.
 set ::clock_tree_built 1
 read_sdc constraints/ime_$mode.sdc
 set_propagated_clock [all_clocks]
