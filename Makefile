@@ -47,6 +47,7 @@ include tools/equivalence.mk
 ifneq ($(wildcard tools/layout.mk),)
 include tools/layout.mk
 -include tools/backend.mk
+-include tools/abstract.mk
 else
 .PHONY: floorplan place
 floorplan place:
@@ -83,13 +84,20 @@ early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),place)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(EARLY_INPUT) --out $(BUILD)/early
 
 # ----------------------------------------------------------------------------
-#  README picture
+#  Pictures
 # ----------------------------------------------------------------------------
-# The committed picture is generated: the routed layout drawn by the final
-# stage, scaled down for the README.
+PICTURE = $(PYTHON_EXE) flow/floorplan_picture.py \
+  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# The committed README picture is generated from the final DEF of the run in
+# its title, for example make BUILD=build/r07 DOC_RUN=R07 doc-picture
+DOC_RUN ?= $(notdir $(BUILD))
+
 .PHONY: doc-picture
-doc-picture: final
-	convert $(FINAL_PNG) -resize 640x doc/images/ime_layout.png
+doc-picture:
+	@test -f $(FINAL_DEF) || { echo "doc-picture: $(FINAL_DEF) is missing, run make final" >&2; exit 1; }
+	$(PICTURE) --title "ime floorplan, run $(DOC_RUN)" $(FINAL_DEF) doc/images/ime_layout.png
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

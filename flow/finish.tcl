@@ -1,5 +1,5 @@
 # ==============================================================================
-#  finish.tcl    Final DEF, netlists and abstract of ime
+#  finish.tcl    Final DEF and netlists of ime
 # ==============================================================================
 
 set out_dir $::env(BUILD_DIR)/final
@@ -22,11 +22,3 @@ write_def $out_dir/ime.final.def
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_verilog -remove_cells $fill_cells $out_dir/ime.final.v
 write_verilog -include_pwr_gnd $out_dir/ime.final.pg.v
-
-# ------------------------------------------------------------------------------
-#  Abstract
-# ------------------------------------------------------------------------------
-
-# Every routing layer in use is blocked over the whole die, so the chip sees
-# only the pins and the supply straps of the block.
-write_abstract_lef -bloat_occupied_layers $out_dir/ime.lef
