@@ -59,17 +59,16 @@ route: cts
 	@grep -h "^global route\|^worst slack\|^tns\|^route" $(ROUTE_DIR)/route.log
 
 # ----------------------------------------------------------------------------
-#  Final layout, netlists and abstract
+#  Final layout and netlists
 # ----------------------------------------------------------------------------
-# KLayout merges the kit's cell and macro layouts into the GDS, and OpenROAD
-# draws the picture, since laypnr does neither.
-FINAL_INPUTS := $(ROUTE_DB) tools/backend.mk flow/finish.tcl flow/gds_merge.py flow/picture.tcl
+# KLayout merges the kit's cell and macro layouts into the GDS, since laypnr
+# writes none.
+FINAL_INPUTS := $(ROUTE_DB) tools/backend.mk flow/finish.tcl flow/gds_merge.py flow/floorplan_picture.py
 
 FINAL_COMMAND = $(call backend_run_log,4,flow/finish.tcl,$(FINAL_DIR)/finish.log) && \
   $(PYTHON_EXE) flow/gds_merge.py $(FINAL_DEF) $(FINAL_GDS) > $(FINAL_DIR)/gds.log 2>&1 \
     || { tail -30 $(FINAL_DIR)/gds.log; exit 1; } && \
-  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(FINAL_PNG) \
-    openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+  $(PICTURE) $(FINAL_DEF) $(FINAL_PNG) > $(FINAL_DIR)/picture.log 2>&1 \
     || { tail -30 $(FINAL_DIR)/picture.log; exit 1; }
 
 .PHONY: final
@@ -103,7 +102,7 @@ VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
   ls $(FINAL_DIR)/*.lib $(FINAL_DIR)/*.spef $(VIEWS_DIR)/*.sdc > $(VIEWS_DONE)
 
 .PHONY: views
-views: final
+views: final abstract
 	@mkdir -p $(VIEWS_DIR)
 	@$(call redo,$(VIEWS_DONE),$(VIEWS_INPUTS),$(LAYPNR_VERSION),$(VIEWS_COMMAND))
 	@ls $(FINAL_DIR)/*.lib $(FINAL_DIR)/*.spef $(VIEWS_DIR)/*.sdc

@@ -55,23 +55,21 @@ pdn: floorplan
 # ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
-PLACE_INPUTS := $(PDN_DB) $(LAYOUT_VIEWS) $(SDC_FILES) tools/layout.mk flow/place.tcl \
+PLACE_INPUTS := $(PDN_DB) $(LAYOUT_VIEWS) $(SDC_FILES) tools/layout.mk tools/laypnr_hooks.tcl flow/place.tcl \
   $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 .PHONY: place
 place: pdn
 	@mkdir -p $(PLACE_DIR)
-	@$(call redo,$(PLACED_DB),$(PLACE_INPUTS),$(LAYPNR_VERSION),$(call layout_run,flow/place.tcl,$(PLACE_DIR)/place.log))
+	@$(call redo,$(PLACED_DB),$(PLACE_INPUTS),$(LAYPNR_VERSION),LAYOUT_HOOKS=tools/laypnr_hooks.tcl $(call layout_run,flow/place.tcl,$(PLACE_DIR)/place.log))
 	@grep -h "^worst slack\|^tns\|^Design area" $(PLACE_DIR)/place.log
 
 # ----------------------------------------------------------------------------
 #  Picture and floorplan check
 # ----------------------------------------------------------------------------
-# OpenROAD draws the picture, since laypnr has no drawing commands and
-# OpenROAD cannot read laypnr's database, only its DEF.
 .PHONY: picture
 picture: place
-	@$(call redo,$(PLACED_PNG),$(PLACED_DEF) flow/picture.tcl,,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=$(PLACED_PNG) openroad -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -30 $(PLACE_DIR)/picture.log; exit 1; })
+	@$(call redo,$(PLACED_PNG),$(PLACED_DEF) flow/floorplan_picture.py,,$(PICTURE) $(PLACED_DEF) $(PLACED_PNG) > $(PLACE_DIR)/picture.log 2>&1 || { tail -30 $(PLACE_DIR)/picture.log; exit 1; })
 
 # Runs on every call: it is short, and a check that was skipped is no pass
 .PHONY: check-placed
