@@ -18,6 +18,7 @@ source $flow_dir/channels.tcl
 
 read_corners
 read_db $::env(BUILD_DIR)/place/ime.place.odb
+if {[info procs design_settings] ne ""} { design_settings }
 add_mode func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 

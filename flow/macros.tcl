@@ -140,6 +140,16 @@ proc inputs_outside {cell members} {
   return $count
 }
 
+proc drivers {cell} {
+  set cells {}
+  foreach pin [$cell getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} { continue }
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL"} { lappend cells [$driver getInst] }
+  }
+  return $cells
+}
+
 proc pair_cells {macros} {
   set members {}
   foreach inst $macros {
@@ -155,13 +165,8 @@ proc pair_cells {macros} {
   while {$grown} {
     set grown 0
     foreach cell [dict keys $members] {
-      foreach pin [$cell getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} { continue }
-        set driver [[$pin getNet] getFirstOutput]
-        if {$driver eq "NULL"} { continue }
-        set candidate [$driver getInst]
-        if {[dict exists $members $candidate] || [[$candidate getMaster] isBlock]
-            || [[$candidate getMaster] isSequential]} { continue }
+      foreach candidate [drivers $cell] {
+        if {[dict exists $members $candidate] || ![combinational $candidate]} { continue }
         if {[loads_inside $candidate $members] && [inputs_outside $candidate $members] <= 1} {
           dict set members $candidate 1
           set grown 1
@@ -169,8 +174,74 @@ proc pair_cells {macros} {
       }
     }
   }
+  # A gate with several inputs joins only with the rest of its cone, such as
+  # the next-state logic of a collar's address counter, which the rule above
+  # leaves outside. Left there, it was placed behind the macro, and its
+  # counter missed setup by 1.5 ns after the clock tree.
+  foreach cell [dict keys $members] {
+    foreach root [drivers $cell] {
+      if {[dict exists $members $root] || ![combinational $root]
+          || ![loads_inside $root $members]} { continue }
+      set cone [fanin_cone $root $members]
+      if {[crossings_added $cone $members] <= 0} {
+        foreach gate [dict keys $cone] { dict set members $gate 1 }
+      }
+    }
+  }
   foreach inst $macros { dict unset members $inst }
   return [dict keys $members]
+}
+
+proc combinational {cell} {
+  set master [$cell getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential]}]
+}
+
+# Gates in front of a root whose loads all lie in the group or the cone
+proc fanin_cone {root members} {
+  set cone [dict create $root 1]
+  set inside [dict merge $members $cone]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach cell [dict keys $cone] {
+      foreach candidate [drivers $cell] {
+        if {[dict exists $inside $candidate] || ![combinational $candidate]} { continue }
+        if {[loads_inside $candidate $inside]} {
+          dict set cone $candidate 1
+          dict set inside $candidate 1
+          set grown 1
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Change in the number of signal nets that cross the fence's edge
+proc crossings_added {cone members} {
+  set inside [dict merge $members $cone]
+  set nets {}
+  foreach cell [dict keys $cone] {
+    foreach pin [$cell getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets $net 1 }
+    }
+  }
+  set change 0
+  foreach net [dict keys $nets] {
+    set before_in 0
+    set before_out [expr {[llength [$net getBTerms]] > 0}]
+    set after_in 0
+    set after_out $before_out
+    foreach pin [$net getITerms] {
+      set cell [$pin getInst]
+      if {[dict exists $members $cell]} { set before_in 1 } else { set before_out 1 }
+      if {[dict exists $inside $cell]} { set after_in 1 } else { set after_out 1 }
+    }
+    incr change [expr {($after_in && $after_out) - ($before_in && $before_out)}]
+  }
+  return $change
 }
 
 foreach channel $channels {
@@ -186,4 +257,27 @@ foreach channel $channels {
   set cells [pair_cells [list $north $south]]
   foreach cell $cells { $group addInst $cell }
   puts [format "%-40s %8.2f %8.2f %8.2f %8.2f  %5d cells" $name $x1 $y1 $x2 $y2 [llength $cells]]
+}
+
+# ------------------------------------------------------------------------------
+#  Channel mouths
+# ------------------------------------------------------------------------------
+
+# Every wire between a pair and the centre region leaves the channel through
+# its mouth. Packed full, the cells there took the tracks that these wires
+# need where they turn round the macro corners, so the placer may fill only
+# part of the area in front of each mouth.
+set mouth_depth   40.0
+set mouth_margin  20.0
+set mouth_density 40.0
+foreach channel $channels {
+  lassign $channel north south x1 y1 x2 y2
+  if {$x1 <= $core_x1} {
+    set box [list $x2 [expr {$y1 - $mouth_margin}] [expr {$x2 + $mouth_depth}] [expr {$y2 + $mouth_margin}]]
+  } else {
+    set box [list [expr {$x1 - $mouth_depth}] [expr {$y1 - $mouth_margin}] $x1 [expr {$y2 + $mouth_margin}]]
+  }
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+  $blockage setMaxDensity $mouth_density
+  puts [format "mouth blockage %8.2f %8.2f %8.2f %8.2f  %.0f%%" {*}$box $mouth_density]
 }

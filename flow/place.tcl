@@ -8,7 +8,10 @@ set sram    RM_IHPSG13_2P_256x32_c2_bm_bist
 set out_dir $::env(BUILD_DIR)/place
 file mkdir $out_dir
 
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 read_db      $::env(BUILD_DIR)/pdn/ime.pdn.odb
+if {[info procs design_settings] ne ""} { design_settings }
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 

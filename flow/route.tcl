@@ -17,6 +17,7 @@ source $flow_dir/channels.tcl
 
 read_corners
 read_db $::env(BUILD_DIR)/cts/ime.cts.odb
+if {[info procs design_settings] ne ""} { design_settings }
 set ::clock_tree_built 1
 foreach mode {func capture shift} { add_mode $mode }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -38,10 +39,7 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The corner of line 0 by the centre region stays a few dozen tracks short
-# after repair. The detailed router has cleared that much every time, so the
-# global routes are taken with it, and its violation count decides.
-global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion
+global_route -congestion_report_file $out_dir/congestion.rpt -guide_file $out_dir/ime.route.guide
 
 estimate_parasitics -global_routing
 puts "global route, before repair"
