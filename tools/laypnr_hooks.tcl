@@ -7,6 +7,18 @@
 # has a command that OpenROAD lacks.
 
 # ------------------------------------------------------------------------------
+#  Design settings
+# ------------------------------------------------------------------------------
+
+# laypnr's repairs also cure nets against switching neighbours, which no
+# limit of the specification asks for. On the reset trees these cures strung
+# up to 40 sg13g2_buf_16 from the synchronizer to the west collars, and
+# recovery there then missed by 1.5 ns after the clock tree.
+proc design_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# ------------------------------------------------------------------------------
 #  Clock trees
 # ------------------------------------------------------------------------------
 
