@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
 # ============================================================================
-#  power_grid_check.py    Drop and current density at 1.25 times peak
+#  power_grid_check.py    Drop, taps and current density at 1.25 times peak
 # ============================================================================
 
 import argparse
 import collections
 import csv
+import hashlib
+import json
 import math
 import os
+import shutil
+import subprocess
 import sys
+import tempfile
 
 SCALE            = 1.25
 DROP_LIMIT_PCT   = 2.0
@@ -194,9 +199,9 @@ def read_macro_pins(path):
 # ----------------------------------------------------------------------------
 
 def def_sections(path):
-    """The DEF's units and its VIAS, COMPONENTS and SPECIALNETS statements."""
+    """The DEF's units and its DIEAREA, VIAS, COMPONENTS, PINS and SPECIALNETS statements."""
     units = None
-    sections = {"VIAS": [], "COMPONENTS": [], "SPECIALNETS": []}
+    sections = {"VIAS": [], "COMPONENTS": [], "PINS": [], "SPECIALNETS": [], "DIEAREA": []}
     current = None
     statement = []
     for line in open(path):
@@ -206,6 +211,8 @@ def def_sections(path):
         if current is None:
             if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 units = float(words[3])
+            elif words[0] == "DIEAREA":
+                sections["DIEAREA"] = [float(value) for value in words if value.lstrip("-").isdigit()]
             elif words[0] in sections:
                 current = words[0]
             continue
@@ -328,6 +335,46 @@ def read_paths(words, index, units, vias, wires, via_places):
         index += 1
 
 
+PIN_MIRROR = {"N": (1, 1), "S": (-1, -1), "FN": (-1, 1), "FS": (1, -1)}
+
+
+def read_block_pins(statements, units):
+    """Shapes of the VDD and VSS block pins: {net: [(layer, box)]}."""
+    shapes = {net: [] for net in NETS}
+    for words in statements:
+        if words[1] not in NETS:
+            continue
+        boxes = []
+        index = 2
+        while index < len(words):
+            if words[index:index + 2] == ["+", "LAYER"]:
+                layer = words[index + 2]
+                index = words.index("(", index)
+                corners = [value for value in words[index:index + 8] if value not in ("(", ")")]
+                boxes.append((layer, [float(value) / units for value in corners]))
+                index += 8
+            elif words[index:index + 2] in (["+", "POLYGON"], ["+", "VIA"]):
+                raise InputError(f"pin {words[1]}: {words[index + 1]} shapes are not handled")
+            elif words[index:index + 2] in (["+", "FIXED"], ["+", "PLACED"]):
+                x, y = float(words[index + 3]) / units, float(words[index + 4]) / units
+                orientation = words[index + 6]
+                if orientation not in PIN_MIRROR:
+                    raise InputError(f"pin {words[1]}: orientation {orientation} is not handled")
+                sign_x, sign_y = PIN_MIRROR[orientation]
+                for layer, (x0, y0, x1, y1) in boxes:
+                    xs = (x + sign_x * x0, x + sign_x * x1)
+                    ys = (y + sign_y * y0, y + sign_y * y1)
+                    shapes[words[1]].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                boxes = []
+                index += 7
+            else:
+                index += 1
+    for net in NETS:
+        if not shapes[net]:
+            raise InputError(f"no placed block pin on {net}")
+    return shapes
+
+
 def read_layout(def_path, technology, macro_lefs):
     units, sections = def_sections(def_path)
     vias = read_def_vias(sections["VIAS"], units, technology)
@@ -346,7 +393,7 @@ def read_layout(def_path, technology, macro_lefs):
         if net not in pins:
             raise InputError(f"{def_path}: no special net {net}")
 
-    placed_macros = 0
+    placed_macros = []
     for words in sections["COMPONENTS"]:
         if words[2] not in macros:
             continue
@@ -362,8 +409,14 @@ def read_layout(def_path, technology, macro_lefs):
                 for layer, box in supply_pins.get(pin, ()):
                     placed = placed_box(box, origin, orientation, size)
                     wires[net][layer].add(placed, min(placed[2] - placed[0], placed[3] - placed[1]))
-        placed_macros += 1
-    return wires, via_places, placed_macros
+        placed_macros.append(placed_box((0.0, 0.0) + size, origin, orientation, size))
+
+    die = sections["DIEAREA"]
+    if len(die) < 4:
+        raise InputError(f"{def_path}: no DIEAREA")
+    outline = (min(die[0::2]) / units, min(die[1::2]) / units, max(die[0::2]) / units, max(die[1::2]) / units)
+    return {"wires": wires, "via_places": via_places, "macros": placed_macros, "outline": outline,
+            "pin_statements": sections["PINS"], "units": units}
 
 
 # ----------------------------------------------------------------------------
@@ -389,26 +442,34 @@ def read_table(path, columns):
             yield number, row
 
 
-def worst_drop(path, net, supply):
+def pin_drops(path, net, supply):
+    """Drop of every pin, as (x, y, drop) in um and V, and the worst pin's row."""
+    drops = []
     worst = None
-    place = None
     for number, row in read_table(path, VOLTAGE_COLUMNS):
         try:
-            voltage = float(row[5])
+            x, y, voltage = float(row[3]), float(row[4]), float(row[5])
         except ValueError:
-            raise InputError(f"{path}:{number}: voltage '{row[5]}' not understood")
+            raise InputError(f"{path}:{number}: place or voltage not understood")
         drop = supply - voltage if net == "VDD" else voltage
-        if worst is None or drop > worst:
-            worst = drop
-            place = f"{row[0]}/{row[1]}"
+        drops.append((x, y, drop))
+        if worst is None or drop > worst[0]:
+            worst = (drop, row)
     if worst is None:
         raise InputError(f"{path}: no pins")
-    return worst, place
+    return drops, worst
 
 
-def densities(path, net, technology, wires, via_places):
-    """Worst density per layer as a share of its DC limit, at peak."""
+def inside(box, x, y):
+    return (box[0] - TOLERANCE_UM <= x <= box[2] + TOLERANCE_UM
+            and box[1] - TOLERANCE_UM <= y <= box[3] + TOLERANCE_UM)
+
+
+def densities(path, net, technology, wires, via_places, taps=()):
+    """Worst density per layer as a share of its DC limit, at peak, and the
+    current of each tap in taps, a list of (layer, box), in mA."""
     worst = {}
+    tap_current = [0.0] * len(taps)
     unmatched = collections.Counter()
     via_current = collections.defaultdict(float)
     via_cuts = {}
@@ -428,15 +489,21 @@ def densities(path, net, technology, wires, via_places):
             if technology.kind.get(layer) != "ROUTING":
                 raise InputError(f"{path}:{number}: {layer} is no routing layer")
 
+        # Every node inside a pin is held at the supply, so a tap's current
+        # is the sum over the segments that leave the pin.
+        for index, (layer, box) in enumerate(taps):
+            if (lower == layer and inside(box, x0, y0)) != (upper == layer and inside(box, x1, y1)):
+                tap_current[index] += current_ma
+
         if lower == upper:
             start = {id(box): width for box, width in wires[net][lower].at(x0, y0)}
             widths = [width for box, width in wires[net][lower].at(x1, y1) if id(box) in start]
             if widths:
                 value = current_ma / max(widths)
-                note(lower, value / technology.limit[lower], value, f"({x0:.2f}, {y0:.2f})")
+                note(lower, value / technology.limit[lower], value, (x0, y0))
             else:
                 value = current_ma / technology.width[lower]
-                note((lower, "pins"), value / technology.limit[lower], value, f"({x0:.2f}, {y0:.2f})")
+                note((lower, "pins"), value / technology.limit[lower], value, (x0, y0))
                 unmatched[lower] += 1
             continue
 
@@ -449,14 +516,233 @@ def densities(path, net, technology, wires, via_places):
             via_current[(cut, centre)] += current_ma
             via_cuts[(cut, centre)] = cuts
         else:
-            note((cut, "pins"), current_ma / technology.limit[cut], current_ma, f"({x0:.2f}, {y0:.2f})")
+            note((cut, "pins"), current_ma / technology.limit[cut], current_ma, (x0, y0))
             unmatched[cut] += 1
 
     # A via array may carry several segments, so its current is summed first
     for (cut, centre), current_ma in via_current.items():
         value = current_ma / via_cuts[(cut, centre)]
-        note(cut, value / technology.limit[cut], value, f"({centre[0]:.2f}, {centre[1]:.2f})")
-    return worst, unmatched
+        note(cut, value / technology.limit[cut], value, centre)
+    return worst, unmatched, tap_current
+
+
+# ----------------------------------------------------------------------------
+#  Views
+# ----------------------------------------------------------------------------
+
+MAP_BIN_UM     = 10.0
+MAP_ZOOM       = 4
+MAP_MARGIN     = 24
+MAP_TITLE      = 34
+MAP_BAR        = 70
+MAP_EMPTY      = (205, 205, 205)
+MAP_COLOURS    = [(68, 1, 84), (59, 82, 139), (33, 145, 140), (94, 201, 98), (253, 231, 37)]
+
+
+def run_figures(folder):
+    """Power and input digests of the sign-off run that made the ir folder."""
+    path = os.path.join(folder, os.pardir, "report.json")
+    try:
+        report = json.load(open(path))
+        return report["figures"]["power_mw"], report["inputs"]
+    except (OSError, ValueError, KeyError) as error:
+        raise InputError(f"{path}: no power figure or inputs ({error})")
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def text_table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
+             for row in [header, ["-" * width for width in widths]] + rows]
+    return "\n".join(lines)
+
+
+def write_csv(path, header, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(header)
+        writer.writerows(rows)
+
+
+def density_rows(net, technology, worst, unmatched):
+    rows = []
+    for layer in technology.order:
+        if layer not in technology.limit:
+            continue
+        routing = technology.kind[layer] == "ROUTING"
+        unit = "mA/um" if routing else "mA/cut"
+        kinds = [(layer, "grid wire" if routing else "grid via"),
+                 ((layer, "pins"), "cell pin, minimum width" if routing else "single cut")]
+        found = [(key, kind) for key, kind in kinds if key in worst]
+        if not found:
+            rows.append([net, layer, "no segment", "", "", "", unit, f"{technology.limit[layer]:g}", "", "", "", ""])
+        for key, kind in found:
+            share, value, (x, y) = worst[key]
+            entries = unmatched[layer] if key != layer else ""
+            rows.append([net, layer, kind, entries, f"{value:.4f}", f"{value * SCALE:.4f}", unit,
+                         f"{technology.limit[layer]:g}", f"{share * SCALE * 100.0:.1f}",
+                         f"{DENSITY_LIMIT * 100.0:.0f}", f"{x:.2f}", f"{y:.2f}"])
+    return rows
+
+
+# NumPy is imported only for the map, so that the judgement alone runs on any
+# Python 3.
+def colour_ramp(values):
+    """Colours of values between 0 and 1 along MAP_COLOURS."""
+    import numpy
+    stops = numpy.linspace(0.0, 1.0, len(MAP_COLOURS))
+    table = numpy.array(MAP_COLOURS, dtype=float)
+    clipped = numpy.clip(values, 0.0, 1.0)
+    return numpy.stack([numpy.interp(clipped, stops, table[:, channel]) for channel in range(3)], axis=-1)
+
+
+def draw_map(path, case, nets, layout, scale_mv, supply):
+    """One panel of binned drop at 1.25 x peak for each net, stacked, with a colour bar."""
+    import numpy
+    if shutil.which("convert") is None:
+        raise InputError("ImageMagick convert is not installed")
+
+    x_min, y_min, x_max, y_max = layout["outline"]
+    columns = max(int(round((x_max - x_min) / MAP_BIN_UM)), 1)
+    rows = max(int(round((y_max - y_min) / MAP_BIN_UM)), 1)
+    bin_x, bin_y = (x_max - x_min) / columns, (y_max - y_min) / rows
+    panel_width, panel_height = columns * MAP_ZOOM, rows * MAP_ZOOM
+    width = panel_width + 2 * MAP_MARGIN
+    height = len(nets) * (MAP_TITLE + panel_height) + MAP_BAR + MAP_MARGIN
+    image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+    labels = []
+
+    def to_pixel(top, x, y):
+        column = min(int((x - x_min) / bin_x * MAP_ZOOM), panel_width - 1)
+        row = min(int((y - y_min) / bin_y * MAP_ZOOM), panel_height - 1)
+        return MAP_MARGIN + column, top + panel_height - 1 - row
+
+    def outline(top, box, colour, thickness=1):
+        left, bottom = to_pixel(top, box[0], box[1])
+        right, upper = to_pixel(top, box[2], box[3])
+        for step in range(thickness):
+            image[upper + step, left:right + 1] = colour
+            image[bottom - step, left:right + 1] = colour
+            image[upper:bottom + 1, left + step] = colour
+            image[upper:bottom + 1, right - step] = colour
+
+    for order, (net, result) in enumerate(nets.items()):
+        top = order * (MAP_TITLE + panel_height) + MAP_TITLE
+        points = numpy.array(result["drops"])
+        column = numpy.clip(((points[:, 0] - x_min) / bin_x).astype(int), 0, columns - 1)
+        row = numpy.clip(((points[:, 1] - y_min) / bin_y).astype(int), 0, rows - 1)
+        binned = numpy.full((rows, columns), -1.0)
+        numpy.maximum.at(binned, (row, column), points[:, 2] * SCALE * 1000.0)
+        colours = colour_ramp(binned / scale_mv)
+        colours[binned < 0] = MAP_EMPTY
+        panel = numpy.repeat(numpy.repeat(colours[::-1], MAP_ZOOM, axis=0), MAP_ZOOM, axis=1)
+        image[top:top + panel_height, MAP_MARGIN:MAP_MARGIN + panel_width] = panel.astype(numpy.uint8)
+
+        for box in layout["macros"]:
+            outline(top, box, (90, 90, 90))
+        for pin_net, shapes in layout["pins"].items():
+            for _, box in shapes:
+                left, bottom = to_pixel(top, box[0], box[1])
+                right, upper = to_pixel(top, box[2], box[3])
+                image[upper:bottom + 1, left:right + 1] = (255, 255, 255) if pin_net == net else (0, 0, 0)
+                outline(top, box, (0, 0, 0))
+
+        drop, worst = result["worst"]
+        x, y = to_pixel(top, float(worst[3]), float(worst[4]))
+        for reach, thick, colour in ((12, 3, (255, 255, 255)), (10, 1, (220, 0, 0))):
+            image[max(y - thick, 0):y + thick + 1, max(x - reach, 0):x + reach + 1] = colour
+            image[max(y - reach, 0):y + reach + 1, max(x - thick, 0):x + thick + 1] = colour
+        labels.append((MAP_MARGIN, top - 10,
+                       f"{case}, {net}: worst {drop * SCALE * 1000.0:.2f} mV at 1.25 x peak "
+                       f"({drop * SCALE * 100.0 / supply:.2f}%) at ({float(worst[3]):.0f}, {float(worst[4]):.0f}) um"))
+
+    bar_top = height - MAP_BAR + 8
+    ramp = colour_ramp(numpy.linspace(0.0, 1.0, panel_width))
+    image[bar_top:bar_top + 18, MAP_MARGIN:MAP_MARGIN + panel_width] = ramp.astype(numpy.uint8)[None, :, :]
+    for tick in range(6):
+        x = MAP_MARGIN + min(int(tick * panel_width / 5), panel_width - 1)
+        image[bar_top + 18:bar_top + 24, x] = (0, 0, 0)
+        labels.append((min(max(x - 20, 0), width - 70), bar_top + 40, f"{scale_mv * tick / 5:.2f}"))
+    labels.append((MAP_MARGIN, height - 6,
+                   f"Drop at 1.25 x peak (mV), worst pin of each {bin_x:.1f} x {bin_y:.1f} um bin. "
+                   f"Grey: no pins. White bars: the net's taps."))
+
+    with tempfile.TemporaryDirectory() as scratch:
+        raw = os.path.join(scratch, "map.ppm")
+        with open(raw, "wb") as handle:
+            handle.write(f"P6 {width} {height} 255\n".encode())
+            handle.write(image.tobytes())
+        command = ["convert", raw, "-font", "DejaVu-Sans", "-pointsize", "15", "-fill", "black"]
+        for x, y, text in labels:
+            command += ["-annotate", f"+{x}+{y}", text]
+        done = subprocess.run(command + [path], capture_output=True, text=True)
+        if done.returncode != 0 or not os.path.isfile(path):
+            raise InputError(f"convert failed: {done.stderr.strip()}")
+
+
+def write_views(folder, name, source, nets, layout, technology, arguments, scale_mv, report):
+    os.makedirs(folder, exist_ok=True)
+    supply = arguments.supply
+    power_mw, inputs = run_figures(source)
+    expected_ma = power_mw / supply
+    layout_digest = digest(arguments.def_path)
+    read_by_run = [path for path, value in inputs.items() if path.endswith(".def") and value == layout_digest]
+    report(bool(read_by_run), f"{name} layout {arguments.def_path} is the DEF that the drop run read"
+           + (f" ({read_by_run[0]})" if read_by_run else ""))
+
+    drop_header = ["net", "drop_peak_mv", "drop_1p25_mv", "drop_1p25_pct", "limit_pct",
+                   "x_um", "y_um", "layer", "pin"]
+    drop_rows = []
+    tap_header = ["tap", "net", "layer", "x0_um", "y0_um", "x1_um", "y1_um",
+                  "current_peak_ma", "current_1p25_ma", "share_pct"]
+    tap_rows = []
+    density_header = ["net", "layer", "kind", "entries", "density_peak", "density_1p25", "unit",
+                      "dc_limit", "share_1p25_pct", "allowed_pct", "x_um", "y_um"]
+    all_density = []
+
+    shapes = sorted(((shape[1][0], net, shape) for net in NETS for shape in layout["pins"][net]))
+    tap_index = {(net, shape[1]): index for index, (_, net, shape) in enumerate(shapes)}
+    for net, result in nets.items():
+        drop, worst = result["worst"]
+        drop_rows.append([net, f"{drop * 1000.0:.3f}", f"{drop * SCALE * 1000.0:.3f}",
+                          f"{drop * SCALE * 100.0 / supply:.3f}", f"{DROP_LIMIT_PCT:.1f}",
+                          f"{float(worst[3]):.3f}", f"{float(worst[4]):.3f}", worst[2], f"{worst[0]}/{worst[1]}"])
+        total = sum(result["taps"])
+        for (layer, box), current in zip(layout["pins"][net], result["taps"]):
+            tap_rows.append([tap_index[(net, box)], net, layer] + [f"{value:.3f}" for value in box]
+                            + [f"{current:.3f}", f"{current * SCALE:.3f}", f"{current * 100.0 / total:.1f}"])
+        report(abs(total - expected_ma) <= 0.01 * expected_ma,
+               f"{name} {net} taps carry {total:.3f} mA at peak, {expected_ma:.3f} mA from "
+               f"{power_mw:.2f} mW at {supply:.2f} V")
+        report(min(result["taps"]) > 0.0,
+               f"{name} {net} every one of {len(result['taps'])} taps carries current")
+        all_density += density_rows(net, technology, result["worst_density"], result["unmatched"])
+    tap_rows.sort(key=lambda row: row[0])
+
+    write_csv(os.path.join(folder, "drop.csv"), drop_header, drop_rows)
+    write_csv(os.path.join(folder, "taps.csv"), tap_header, tap_rows)
+    write_csv(os.path.join(folder, "density.csv"), density_header, all_density)
+    draw_map(os.path.join(folder, "drop_map.png"), name, nets, layout, scale_mv, supply)
+
+    title = f"Drop and current density at {SCALE:g} x peak: {name}"
+    text = [title, "=" * len(title), "",
+            f"Drop run    {source}, {power_mw:.2f} mW at peak, {expected_ma:.2f} mA at {supply:.2f} V",
+            f"Layout      {arguments.def_path} (sha256 {layout_digest[:16]})",
+            f"DC limits   {arguments.lef}", "",
+            "Worst drop", "", text_table(drop_header, drop_rows), "",
+            "Supply taps (TopMetal2 block pins, numbered from the west edge)", "",
+            text_table(tap_header, tap_rows), "",
+            f"Worst current density (allowed: {DENSITY_LIMIT * 100.0:.0f}% of the DC limit at {SCALE:g} x peak)", "",
+            text_table(density_header, all_density), ""]
+    with open(os.path.join(folder, "summary.txt"), "w") as handle:
+        handle.write("\n".join(text))
 
 
 # ----------------------------------------------------------------------------
@@ -470,7 +756,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--case", nargs=2, action="append", metavar=("NAME", "FOLDER"), required=True)
     parser.add_argument("--supply", type=float, default=SUPPLY_V)
+    parser.add_argument("--views", metavar="FOLDER", help="also write tables and a drop map of each case here")
     arguments = parser.parse_args()
+    check = "power-views" if arguments.views else "ir-density"
 
     failures = 0
     items = 0
@@ -483,29 +771,44 @@ def main():
 
     try:
         technology = Technology(arguments.lef)
-        wires, via_places, macros = read_layout(arguments.def_path, technology, arguments.macro_lef)
+        layout = read_layout(arguments.def_path, technology, arguments.macro_lef)
     except (InputError, OSError, StopIteration, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  layout not read: {error}")
-        print("ir-density FAIL  the layout could not be read")
+        print(f"{check} FAIL  the layout could not be read")
         return 1
-    print(f"layout {arguments.def_path}: {macros} macros, limits from {arguments.lef}")
+    print(f"layout {arguments.def_path}: {len(layout['macros'])} macros, limits from {arguments.lef}")
+
+    # The block pins are read only for the views, so ir-density asks nothing more of the DEF
+    layout["pins"] = {net: [] for net in NETS}
+    if arguments.views:
+        try:
+            layout["pins"] = read_block_pins(layout["pin_statements"], layout["units"])
+        except (InputError, ValueError, IndexError) as error:
+            print(f"FAIL  block pins not read: {error}")
+            print(f"{check} FAIL  the layout could not be read")
+            return 1
 
     drop_limit_mv = arguments.supply * DROP_LIMIT_PCT * 10.0
+    results = {}
     for name, folder in arguments.case:
+        results[name] = {}
         for net in NETS:
+            taps = layout["pins"][net]
             try:
-                drop, place = worst_drop(os.path.join(folder, f"{net}.voltage.csv"), net, arguments.supply)
-                worst, unmatched = densities(os.path.join(folder, f"{net}.current.csv"), net,
-                                             technology, wires, via_places)
+                drops, (drop, row) = pin_drops(os.path.join(folder, f"{net}.voltage.csv"), net, arguments.supply)
+                worst, unmatched, tap_current = densities(os.path.join(folder, f"{net}.current.csv"), net,
+                                                          technology, layout["wires"], layout["via_places"], taps)
             except (InputError, OSError, StopIteration) as error:
                 report(False, f"{name} {net}: {error}")
                 continue
+            results[name][net] = {"drops": drops, "worst": (drop, row), "worst_density": worst,
+                                  "unmatched": unmatched, "taps": tap_current}
 
             scaled_mv = drop * SCALE * 1000.0
             report(scaled_mv <= drop_limit_mv,
                    f"{name} {net} drop {scaled_mv:.2f} mV at 1.25 x peak "
                    f"({scaled_mv / arguments.supply / 10.0:.2f}% of {arguments.supply:.2f} V, "
-                   f"limit {DROP_LIMIT_PCT:.1f}%), {drop * 1000.0:.2f} mV at peak, at {place}")
+                   f"limit {DROP_LIMIT_PCT:.1f}%), {drop * 1000.0:.2f} mV at peak, at {row[0]}/{row[1]}")
 
             for layer in technology.order:
                 for key in (layer, (layer, "pins")):
@@ -521,12 +824,29 @@ def main():
                     report(share * SCALE <= DENSITY_LIMIT,
                            f"{name} {net} {what} {value * SCALE:.3f} {unit} at 1.25 x peak, "
                            f"{share * SCALE * 100.0:.1f}% of {technology.limit[layer]:g} "
-                           f"(limit {DENSITY_LIMIT * 100.0:.0f}%), at {where}")
+                           f"(limit {DENSITY_LIMIT * 100.0:.0f}%), at ({where[0]:.2f}, {where[1]:.2f})")
+
+    if arguments.views:
+        # One colour scale for every map, so that the cases compare at a glance
+        worst_mv = max((result["worst"][0] * SCALE * 1000.0 for nets in results.values()
+                        for result in nets.values()), default=0.0)
+        scale_mv = max(math.ceil(worst_mv * 2.0) / 2.0, 0.5)
+        for name, folder in arguments.case:
+            if len(results[name]) != len(NETS):
+                report(False, f"{name} views not written, because a net could not be read")
+                continue
+            target = os.path.join(arguments.views, name)
+            try:
+                write_views(target, name, folder, results[name], layout, technology, arguments, scale_mv, report)
+            except (InputError, OSError, ValueError) as error:
+                report(False, f"{name} views not written: {error}")
+                continue
+            print(f"{name} views in {target}: summary.txt, drop.csv, taps.csv, density.csv, drop_map.png")
 
     if failures:
-        print(f"ir-density FAIL  {failures} of {items} items failed")
+        print(f"{check} FAIL  {failures} of {items} items failed")
         return 1
-    print(f"ir-density PASS  {items} items")
+    print(f"{check} PASS  {items} items")
     return 0
 
 

@@ -11,8 +11,15 @@ two-port SRAM macros. The transcoder contains one instance. Its function is
 given in the specification and its ports and registers in the interface
 specification.
 
+The figures in these notes are measured on the final layout of run R07 (the
+last layout that passed the whole sign-off) by the make targets of section 6.
+Sign-off's own figures are quoted with the run that made them.
+
 2 Views
 =======
+
+2.1 Content
+-----------
 
 The views below are built by the Makefile of the block from a clean checkout.
 
@@ -28,14 +35,64 @@ Liberty            Timing model of the block                                    
 Netlist            Final Verilog netlist with scan chains and macros
 SPEF               Parasitics extracted from the final routing                   Slow, typical and fast
 SDC                Constraints of the block                                      func, capture, shift
+Power              Drop, tap currents and current density at 1.25 times peak     Workload and BIST window
+                   power, as tables and a drop map (section 3.3)
 =================  ============================================================  =============================
 
-``make views`` writes them to ``build/ime/final`` and ``build/ime/views``. The
-three SPEF files come from one extraction, because the PDK's extraction rules
-hold a single model.
+``make views`` writes the first six to ``build/ime/final`` and
+``build/ime/views``, and ``make power-views`` writes the power views to
+``build/ime/views/power``. The three SPEF files come from one extraction,
+because the PDK's extraction rules hold a single model.
 
 Timing figures that rest on an abstract or typical-only SRAM model are
 estimates.
+
+2.2 Operating Conditions
+------------------------
+
+The block's Liberty views are timed with the PDK's cell and macro views of the
+same corner. At the fast corner these differ in temperature. The nominal
+operating conditions in the headers of the Liberty files are listed below
+(``make integration-figures``, file ``3_views.txt``).
+
+===================================================  ===========  ===============
+Liberty file                                         Voltage (V)  Temperature (C)
+===================================================  ===========  ===============
+sg13g2_stdcell_fast_1p32V_m40C.lib (PDK cells)       1.32         -40
+RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib  1.32         -55
+(PDK macro)
+ime_fast.lib (block)                                 1.32         -40
+===================================================  ===========  ===============
+
+The macro's fast view is characterized at -55 C (operating conditions
+``fast_1p32V_m55C``), while the cells' fast view is at -40 C. The block's fast
+view is labelled -40 C, but its arcs through the macros carry the -55 C data.
+No -40 C view of the macro exists in the PDK. The slow and typical views of
+cells and macro share 125 C and 25 C.
+
+2.3 View Check
+--------------
+
+``make view-check`` loads each SDC view and each Liberty view in a fresh
+timing session with the final netlist, and fails on any warning or error in
+the session's log. An SDC view is read with the slow corner's cell views and
+parasitics and then timed. A Liberty view is read beside the netlist, and its
+cell ``ime`` must have exactly the ports of the netlist, with the same
+directions. The results on the R07 layout are below.
+
+==================  ============================================================
+View                Result
+==================  ============================================================
+ime_func.sdc        Loads without a warning, setup and hold are timed
+ime_capture.sdc     Loads without a warning, setup and hold are timed
+ime_shift.sdc       Loads without a warning, setup and hold are timed
+ime_slow.lib        Loads without a warning, 201 pins equal to the 201 ports
+ime_typ.lib         Loads without a warning, 201 pins equal to the 201 ports
+ime_fast.lib        Loads without a warning, 201 pins equal to the 201 ports
+==================  ============================================================
+
+The check was seen to fail on an SDC view with one misspelled port and on a
+Liberty view without the ``scan_en`` pin.
 
 3 Physical Integration
 ======================
@@ -45,11 +102,10 @@ estimates.
 
 The outline is a rectangle 1.4 times as wide as it is high, 2075.52 x 1481.76
 um, sized at the first synthesis with two lanes (specification, section 7.1).
-The
-decoder stream enters on the west edge, the entropy-coder stream leaves on the
-east edge, the register port, clocks and resets are on the north edge, and the
-test ports on the south edge (specification, section 7.4). Signals inside the
-block use Metal1 to Metal5, and the power grid uses Metal5, TopMetal1 and
+The decoder stream enters on the west edge, the entropy-coder stream leaves on
+the east edge, the register port, clocks and resets are on the north edge, and
+the test ports on the south edge (specification, section 7.4). Signals inside
+the block use Metal1 to Metal5, and the power grid uses Metal5, TopMetal1 and
 TopMetal2.
 
 3.2 Keep-Out
@@ -57,8 +113,20 @@ TopMetal2.
 
 The south-east corner of the block holds a 140 x 140 um keep-out for the chip's
 process and temperature monitor. It contains no rows, cells or shapes other
-than the block's TopMetal2 straps, and no pin lies on its edges. The chip
-places the monitor there and crosses the area only on TopMetal2.
+than the block's TopMetal2 straps, and no pin lies on its edges.
+
+The abstract LEF gives the block a rectilinear footprint. Its OVERLAP
+obstruction covers the outline without the keep-out, so the chip's placer can
+put the monitor in the corner. There the abstract has no obstruction on Metal1
+to TopMetal1, and the chip wires to the monitor on these layers from the south
+and east. Three TopMetal2 supply straps of the block, 10 um wide, cross the
+keep-out from west to east with their lower edges at y = 5.88, 55.88 and
+105.88 um. The abstract gives them as TopMetal2 obstructions, so the chip can
+use TopMetal2 there only between them. Outside the keep-out every layer from
+Metal1 to TopMetal2 is obstructed over the whole footprint, including the via
+stacks that reach up to 0.63 um past the north and south edges, and the pins
+are the only points of access. ``make check-abstract`` reads the written
+abstract and fails where any of this does not hold.
 
 3.3 Supply
 ----------
@@ -70,12 +138,99 @@ even i (specification, section 8.1). The chip grid must land on all ten.
 The static drop of the block is limited to 1.6% of the supply at peak power,
 measured from these pins, which corresponds to 2% at 1.25 times peak power. The
 drop of the chip grid up to the pins adds to it. The chip's budget for the
-supply path to the block must therefore include the block's 1.6%. The peak case is the
-sustained workload of the block's testbench, and the memory BIST run is
-analysed as a second case.
+supply path to the block must therefore include the block's 1.6%. The peak case
+is the sustained workload of the block's testbench (38.19 mW), and the memory
+BIST run is analysed as a second case (27.70 mW).
+
+The figures below come from ``make power-views`` on the R07 layout and the
+segment currents of R07's sign-off drop runs (``signoff/ime.toml`` and
+``signoff/ime_bist_power.toml``). A tap's current is the sum over the grid
+segments that leave its pin. The five taps of each net together carry the
+block's current at 1.2 V to within 0.01%.
+
+===  ===  ======  ===========  ===========  ===========  ===========
+Tap  Net  x (um)  Workload,    Workload,    BIST,        BIST,
+                  peak (mA)    1.25 x (mA)  peak (mA)    1.25 x (mA)
+===  ===  ======  ===========  ===========  ===========  ===========
+0    VDD  103.8   7.04         8.80         5.22         6.53
+1    VSS  311.3   5.58         6.98         4.19         5.24
+2    VDD  518.9   7.47         9.33         5.54         6.92
+3    VSS  726.4   4.45         5.56         3.31         4.14
+4    VDD  934.0   7.36         9.21         5.30         6.63
+5    VSS  1141.5  7.78         9.72         5.50         6.88
+6    VDD  1349.1  4.67         5.84         3.25         4.07
+7    VSS  1556.6  7.67         9.58         5.45         6.82
+8    VDD  1764.2  5.28         6.60         3.78         4.72
+9    VSS  1971.7  6.35         7.94         4.63         5.79
+All  VDD          31.82        39.78        23.09        28.86
+All  VSS          31.82        39.78        23.09        28.86
+===  ===  ======  ===========  ===========  ===========  ===========
+
+The worst drop of each rail at 1.25 times peak power, and the pin where it
+lies, is given below. Every place is a Metal1 cell pin.
+
+========  ===  ===========  ===========  =======  ===================
+Case      Net  Peak (mV)    1.25 x (mV)  1.25 x   Place x, y (um)
+========  ===  ===========  ===========  =======  ===================
+Workload  VDD  3.66         4.57         0.38%    1727.96, 1258.29
+Workload  VSS  3.55         4.44         0.37%    1356.96, 1156.68
+BIST      VDD  2.92         3.65         0.30%    1730.88, 1258.74
+BIST      VSS  2.89         3.61         0.30%    1356.96, 1156.68
+========  ===  ===========  ===========  =======  ===================
+
+The worst current density at 1.25 times peak power, over both rails, is given
+below as a share of the DC limit (DCCURRENTDENSITY AVERAGE of the PDK's
+technology LEF). The check allows 70%. Metal1 is listed twice: the grid's rail
+wires, and the short segments from a rail to a cell pin, which are taken at the
+minimum width. Via1 to Via4 form the stacks from the rails to Metal5 and carry
+the same current. Metal2 and Metal3 carry no grid wire.
+
+==========  ==========  ==============  ========  ==============
+Layer       DC limit    Workload        BIST      Unit
+==========  ==========  ==============  ========  ==============
+Metal1      1           19.3%           18.5%     mA/um, rails
+Metal1      1           34.4%           32.8%     mA/um, pins
+Via1 to 4   0.4         2.3%            2.2%      mA/cut
+Metal4      2           5.2%            3.9%      mA/um
+Metal5      2           9.2%            6.8%      mA/um
+TopVia1     1.4         10.2%           7.6%      mA/cut
+TopMetal1   15          9.5%            6.9%      mA/um
+TopVia2     10          7.0%            5.2%      mA/cut
+TopMetal2   16          2.9%            2.0%      mA/um
+==========  ==========  ==============  ========  ==============
+
+Each case's folder in the power views holds ``summary.txt``, the tables
+``drop.csv``, ``taps.csv`` and ``density.csv`` with the place of every worst
+value, and ``drop_map.png``, a map of the drop at 1.25 times peak power with
+the taps and macros drawn in. The drop is lowest beside the taps and highest
+in the rows between the north-east macros and at the north and south ends of
+the centre channel.
+
+3.4 Decoupling
+--------------
+
+The block carries no decoupling cells. Its free row space is filled with plain
+fill cells only, because the PDK's decap cells can break rule M1.b of the
+PDK's DRC deck, as sign-off's help on its decks notes for IHP. The chip
+provides all decoupling of the supply. The final DEF of R07 holds the cells below
+(``make integration-figures``, file ``4_fill_decap.txt``).
+
+==============  =========
+Master          Instances
+==============  =========
+sg13g2_fill_1   10,305
+sg13g2_fill_2   9,371
+sg13g2_fill_4   8,341
+sg13g2_fill_8   75,865
+sg13g2_decap_4  0
+sg13g2_decap_8  0
+==============  =========
 
 4 Clocks, Resets and Timing
 ===========================
+
+4.1 Clocks and Resets
+---------------------
 
 ``core_clk`` (7.5 ns) and ``reg_clk`` (20 ns) are asynchronous in functional
 operation. In shift both clocks run at 20 ns, in phase, from the tester, and
@@ -90,8 +245,57 @@ released through synchronizers inside the block. Each must be held for at least
 rewrite the settings and set CONTROL.ENABLE before the decoder stream is
 accepted.
 
+4.2 Insertion Delay and Skew
+----------------------------
+
+The clock insertion delay is the propagated arrival of the rising edge at the
+register clock pins, from the block's clock port. It is measured by
+``flow/clock_report.tcl`` on the final netlist with the functional constraints
+and the block's SPEF view, one corner a session, and taken midway between the
+early and the late arrival, which leaves out the 5% derates. The port flops
+are the 212 flops that launch a timed path to an output or capture one from an
+input in the func mode (stream, register port, resets and scan ports). The
+figures on the R07 layout are below (``make integration-figures``, file
+``1_clocks.txt``).
+
+========  ======  =========  ==============  =========  ==============  =========
+Clock     Corner  Flops,     Flops,          Flops,     Port flops,     Port
+                  mean (ns)  range (ns)      skew (ns)  range (ns)      skew (ns)
+========  ======  =========  ==============  =========  ==============  =========
+core_clk  slow    1.925      1.869 to 2.103  0.234      1.869 to 1.987  0.118
+core_clk  typ     1.244      1.208 to 1.377  0.169      1.216 to 1.294  0.078
+core_clk  fast    0.860      0.831 to 0.967  0.137      0.849 to 0.906  0.057
+reg_clk   slow    0.654      0.649 to 0.657  0.007      0.649 to 0.657  0.007
+reg_clk   typ     0.415      0.412 to 0.417  0.005      0.412 to 0.417  0.005
+reg_clk   fast    0.281      0.279 to 0.282  0.003      0.279 to 0.282  0.003
+========  ======  =========  ==============  =========  ==============  =========
+
+``core_clk`` reaches 4,965 flops, 133 of them port flops, and the 24 clock pins
+of the macros, at 1.089, 0.703 and 0.486 ns on average at the slow, typical
+and fast corner. ``reg_clk`` reaches 81 flops, 79 of them port flops.
+
+Sign-off extracts the layout afresh with the PDK's extraction rules and via
+resistances, and scales the capacitance by 1.12 at the slow and 0.88 at the
+fast corner. Its mean arrival of ``core_clk`` on R07 is 7% above the table's
+at the typical corner, as below. The same script gives sign-off's typical
+figures to within 1 ps when it reads sign-off's own SPEF, so the difference
+lies in the extraction of the SPEF view.
+
+========  ===========  ===========  ===========
+Clock     Slow (ns)    Typ (ns)     Fast (ns)
+========  ===========  ===========  ===========
+core_clk  2.053        1.328        0.921
+reg_clk   0.669        0.421        0.284
+========  ===========  ===========  ===========
+
+Sign-off's run of R07 gives a clock skew of 0.262 ns and a port skew of
+0.086 ns (figures ``clock_skew_ns`` and ``port_skew_ns``).
+
 5 Test Access
 =============
+
+5.1 Scan
+--------
 
 Scan uses ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
 with eight chains. ``test_mode`` is 1 in shift and capture, and ``scan_en`` is
@@ -100,12 +304,75 @@ module (specification, section 9.1). Chains 0 and 7 hold 630 flops and the
 other six 631, 5,046 scan flops in all. Chain 0 starts with the 81 flops of
 ``reg_clk``, followed by a lock-up latch and core flops.
 
-Memory BIST is run through the register port. The host writes 1 to the BIST
-register while the block is idle, waits for DONE, and reads the 12-bit FAIL
-mask (interface specification, section 6). A run takes about 7,700 core
-cycles, and the next picture must begin with a picture-start header.
+The block is tested as one module, so for p patterns its test time is
+T = (sc + 1) p + sc cycles, where sc is the length of the longest chain
+(E. Larsson, Design for Test of Digital Systems, TDDC33, sections "Scan Test
+Application" and "Wrapper Design"). With sc = 631 from the chain list of the
+placement and the shift period of 20 ns from the shift constraints
+(``make integration-figures``, file ``5_scan_time.txt``):
 
-6 Status
+  T = 632 p + 631 cycles = (12.64 p + 12.62) us
+
+The capture cycle is counted at the shift period, as the formula does.
+
+5.2 Memory BIST
+---------------
+
+Memory BIST is run through the register port (interface specification,
+section 6). The host proceeds as follows:
+
+1. Wait until the last macroblock of a picture has left the output stream and
+   STATUS.IDLE is 1.
+2. Write 1 to BIST bit 0 (START). The block holds ``s_axis_tready`` at 0 for
+   three cycles and then tests IDLE. If the block is not idle, the start is
+   refused, STATUS.BIST_REFUSED is set and nothing else changes.
+3. Poll BIST until BUSY (bit 17) is 0 and DONE (bit 16) is 1. During the run
+   ``s_axis_tready`` and ``m_axis_tvalid`` are 0.
+4. Read FAIL (BIST bits 11 to 0), one bit per macro. FAIL is 0 when every
+   macro passed.
+5. Resume the decoder stream with a picture-start header, since the input
+   searches for a picture start after a run.
+
+In the testbench's BIST test of R07's sign-off run (``run.test=bist.log``)
+the write of START completed at 31,972 ns, the last read with BUSY at 1 at
+89,652 ns and the first with BUSY at 0 at 90,052 ns. A run therefore takes between 57.68
+and 58.08 us, 7,691 to 7,744 core cycles at 7.5 ns
+(``make integration-figures``, file ``6_bist.txt``). The specification
+expects about 7,700 cycles (section 9.2). The gate-level simulation of the
+final netlist in the same run gives the same two figures.
+
+6 Figures and Their Targets
+===========================
+
+Every figure of these notes is written by a make target, so that it can be
+measured again on a new layout. ``integration-figures`` runs ``power-views``
+and ``view-check`` first and writes one file for each item.
+
+=================================  ========================  ==================================
+Figure                             Target                    File
+=================================  ========================  ==================================
+Insertion delay and port skew      ``integration-figures``   ``integration/1_clocks.txt``
+Tap currents                       ``integration-figures``   ``integration/2_supply_taps.txt``
+View check, operating conditions   ``integration-figures``   ``integration/3_views.txt``
+Fill and decap cells               ``integration-figures``   ``integration/4_fill_decap.txt``
+Scan test time                     ``integration-figures``   ``integration/5_scan_time.txt``
+BIST run time                      ``integration-figures``   ``integration/6_bist.txt``
+Drop, taps, density, drop map      ``power-views``           ``power/workload``, ``power/bist``
+View logs                          ``view-check``            ``check/*.log``
+=================================  ========================  ==================================
+
+The files lie under ``$(BUILD)/views``. ``LAYOUT_BUILD`` names the build
+folder whose layout is measured, and ``SIGNOFF_RUNS`` the folder of the
+sign-off runs (``build/signoff`` by default). The figures above were made by
+the command below, which measures the R07 snapshot and writes to a folder of
+its own.
+
+::
+
+  make integration-figures BUILD=build/handoff LAYOUT_BUILD=build/r07 \
+    SIGNOFF_RUNS=build/r07/signoff
+
+7 Status
 ========
 
 The final layout of run R07 passes the whole sign-off run (SIGNOFF PASS) and

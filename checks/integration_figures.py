@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+# ============================================================================
+#  integration_figures.py    Integration figures of the final layout
+# ============================================================================
+
+import argparse
+import csv
+import os
+import re
+import sys
+
+SCALE = 1.25
+
+
+class InputError(Exception):
+    pass
+
+
+def read(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    return "\n".join("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
+                     for row in [header, ["-" * width for width in widths]] + rows)
+
+
+def clock_period(sdc, clock):
+    match = re.search(rf"create_clock\s+-name\s+{clock}\s+-period\s+([0-9.]+)", read(sdc))
+    if not match:
+        raise InputError(f"{sdc}: no create_clock for {clock}")
+    return float(match.group(1))
+
+
+# ----------------------------------------------------------------------------
+#  Supply taps
+# ----------------------------------------------------------------------------
+
+def supply_taps(arguments):
+    cases = {}
+    for name, folder in arguments.case:
+        path = os.path.join(folder, "taps.csv")
+        try:
+            rows = list(csv.DictReader(open(path)))
+        except OSError as error:
+            raise InputError(f"{path}: {error.strerror}")
+        if len(rows) != 10:
+            raise InputError(f"{path}: {len(rows)} taps, expected 10")
+        cases[name] = {int(row["tap"]): row for row in rows}
+
+    header = ["tap", "net", "x (um)"]
+    for name in cases:
+        header += [f"{name} peak (mA)", f"{name} 1.25 x (mA)"]
+    first = next(iter(cases.values()))
+    rows = []
+    for tap in sorted(first):
+        shape = first[tap]
+        row = [tap, shape["net"], f"{(float(shape['x0_um']) + float(shape['x1_um'])) / 2:.1f}"]
+        for taps in cases.values():
+            if taps[tap]["net"] != shape["net"]:
+                raise InputError(f"tap {tap} lies on different nets in the cases")
+            row += [taps[tap]["current_peak_ma"], taps[tap]["current_1p25_ma"]]
+        rows.append(row)
+    for net in ("VDD", "VSS"):
+        row = ["all", net, ""]
+        for taps in cases.values():
+            peak = sum(float(entry["current_peak_ma"]) for entry in taps.values() if entry["net"] == net)
+            row += [f"{peak:.3f}", f"{peak * SCALE:.3f}"]
+        rows.append(row)
+
+    sources = ", ".join(f"{name} from {folder}" for name, folder in arguments.case)
+    return [f"Current of each supply tap (TopMetal2 block pin), at peak and at {SCALE:g} x peak",
+            f"Read from the power views: {sources}", "", table(header, rows)]
+
+
+# ----------------------------------------------------------------------------
+#  Fill and decoupling cells
+# ----------------------------------------------------------------------------
+
+def fill_cells(arguments):
+    kit_masters = re.findall(r"^MACRO\s+(\S+)", read(arguments.cell_lef), re.MULTILINE)
+    kit_decaps = sorted(name for name in kit_masters if "decap" in name)
+    kit_fills = sorted(name for name in kit_masters if re.match(r"sg13g2_fill_\d+$", name))
+    if not kit_decaps or not kit_fills:
+        raise InputError(f"{arguments.cell_lef}: no fill or no decap masters found")
+
+    counts = {}
+    inside = False
+    for line in open(arguments.def_path):
+        words = line.split()
+        if words[:1] == ["COMPONENTS"]:
+            inside = True
+        elif words[:2] == ["END", "COMPONENTS"]:
+            break
+        elif inside and words[:1] == ["-"]:
+            counts[words[2]] = counts.get(words[2], 0) + 1
+    if not counts:
+        raise InputError(f"{arguments.def_path}: no components")
+
+    rows = [[name, counts.get(name, 0)] for name in kit_fills + kit_decaps]
+    fill = sum(counts.get(name, 0) for name in kit_fills)
+    decap = sum(counts.get(name, 0) for name in kit_decaps)
+    other_decap = sorted(name for name in counts if "decap" in name.lower() and name not in kit_decaps)
+    if other_decap:
+        raise InputError(f"{arguments.def_path}: unknown decap masters {', '.join(other_decap)}")
+    text = [f"Fill and decoupling cells in {arguments.def_path}",
+            f"Kit masters from {arguments.cell_lef}", "",
+            table(["master", "instances"], rows), "",
+            f"fill {fill}, decap {decap}, of {sum(counts.values())} components"]
+    return text, decap == 0
+
+
+# ----------------------------------------------------------------------------
+#  Scan test time
+# ----------------------------------------------------------------------------
+
+def scan_time(arguments):
+    lengths = {}
+    for line in read(arguments.chains).splitlines():
+        words = line.split()
+        if words and words[0].isdigit():
+            lengths[int(words[0])] = int(words[1])
+    if not lengths:
+        raise InputError(f"{arguments.chains}: no chains")
+    longest = max(lengths.values())
+    period = clock_period(arguments.shift_sdc, "core_clk")
+    if clock_period(arguments.shift_sdc, "reg_clk") != period:
+        raise InputError(f"{arguments.shift_sdc}: the two clocks shift at different periods")
+
+    cycles_per_pattern = longest + 1
+    rows = [[chain, lengths[chain]] for chain in sorted(lengths)]
+    return [f"Scan test time T = (sc + 1) p + sc for p patterns",
+            f"Chains from {arguments.chains}, shift period from {arguments.shift_sdc}", "",
+            table(["chain", "flops"], rows), "",
+            f"chains {len(lengths)}, flops {sum(lengths.values())}, sc (longest) {longest}",
+            f"T = {cycles_per_pattern} p + {longest} cycles",
+            f"T = ({cycles_per_pattern * period / 1000.0:.2f} p + {longest * period / 1000.0:.2f}) us "
+            f"at {period:g} ns"]
+
+
+# ----------------------------------------------------------------------------
+#  Memory BIST run time
+# ----------------------------------------------------------------------------
+
+def bist_time(arguments):
+    log = read(arguments.bench_log)
+    figures = dict(re.findall(r"^FIGURE (bist_start_ns|bist_done_ns) (\d+)", log, re.MULTILINE))
+    if len(figures) != 2:
+        raise InputError(f"{arguments.bench_log}: no FIGURE bist_start_ns and bist_done_ns")
+    fell = re.search(r"BUSY fell between ([0-9.]+) and ([0-9.]+) ns", log)
+    if not fell:
+        raise InputError(f"{arguments.bench_log}: no 'BUSY fell' line")
+    period = clock_period(arguments.func_sdc, "core_clk")
+
+    start, done = float(figures["bist_start_ns"]), float(figures["bist_done_ns"])
+    last_busy = float(fell.group(1))
+    rows = [["start written (bist_start_ns)", f"{start:.0f}", ""],
+            ["last read with BUSY 1", f"{last_busy:.1f}", ""],
+            ["first read with BUSY 0 (bist_done_ns)", f"{done:.0f}", ""],
+            ["run, at most", f"{done - start:.0f}", f"{(done - start) / period:.0f}"],
+            ["run, at least", f"{last_busy - start:.0f}", f"{(last_busy - start) / period:.0f}"]]
+    return [f"Memory BIST run time from {arguments.bench_log}",
+            f"Core clock period {period:g} ns from {arguments.func_sdc}", "",
+            table(["event", "time (ns)", "core cycles"], rows)]
+
+
+# ----------------------------------------------------------------------------
+#  Operating conditions of the Liberty views
+# ----------------------------------------------------------------------------
+
+def operating_conditions(arguments):
+    rows = []
+    for path in arguments.liberty:
+        text = read(path)
+        values = {}
+        for key in ("nom_process", "nom_temperature", "nom_voltage"):
+            match = re.search(rf"^\s*{key}\s*:\s*([-0-9.]+)", text, re.MULTILINE)
+            if not match:
+                raise InputError(f"{path}: no {key}")
+            values[key] = float(match.group(1))
+        library = re.search(r"^\s*library\s*\(\s*\"?([^\s\")]+)", text, re.MULTILINE)
+        rows.append([os.path.basename(path), library.group(1) if library else "?",
+                     f"{values['nom_voltage']:g}", f"{values['nom_temperature']:g}", f"{values['nom_process']:g}"])
+    return ["Nominal operating conditions of the Liberty views and of the kit's views they rest on", "",
+            table(["file", "library", "voltage (V)", "temperature (C)", "process"], rows)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("item", choices=["taps", "fill", "scan", "bist", "liberty"])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--append", action="store_true")
+    parser.add_argument("--case", nargs=2, action="append", default=[], metavar=("NAME", "FOLDER"))
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--cell-lef")
+    parser.add_argument("--chains")
+    parser.add_argument("--shift-sdc")
+    parser.add_argument("--func-sdc")
+    parser.add_argument("--bench-log")
+    parser.add_argument("--liberty", action="append", default=[])
+    arguments = parser.parse_args()
+
+    passed = True
+    try:
+        if arguments.item == "taps":
+            text = supply_taps(arguments)
+        elif arguments.item == "fill":
+            text, passed = fill_cells(arguments)
+        elif arguments.item == "scan":
+            text = scan_time(arguments)
+        elif arguments.item == "bist":
+            text = bist_time(arguments)
+        else:
+            text = operating_conditions(arguments)
+    except (InputError, OSError, ValueError, KeyError, TypeError) as error:
+        print(f"{arguments.item} FAIL  {error}")
+        return 1
+
+    with open(arguments.out, "a" if arguments.append else "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    print("\n".join(text))
+    print(f"{arguments.item} {'PASS' if passed else 'FAIL'}  written to {arguments.out}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
