@@ -119,14 +119,121 @@ bist-netlist:
 # ----------------------------------------------------------------------------
 # Both cases read the segment currents of a sign-off power and drop run: the
 # workload of the main configuration, and the BIST run of its variant.
-PYTHON      := $(or $(PYTHON_EXE),python3)
-TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SRAM_LEF    := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-IR_DEF      ?= $(BUILD)/final/ime.final.def
-IR_WORKLOAD ?= build/signoff/ime/ir
-IR_BIST     ?= build/signoff/ime_bist_power/ir
+# LAYOUT_BUILD and SIGNOFF_RUNS point the figures at a snapshot of the layout
+# and its sign-off runs, while their own outputs go under BUILD.
+PYTHON       := $(or $(PYTHON_EXE),python3)
+TECH_LEF     := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF     := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF     := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+LAYOUT_BUILD ?= $(BUILD)
+SIGNOFF_RUNS ?= build/signoff
+IR_DEF       ?= $(LAYOUT_BUILD)/final/ime.final.def
+IR_WORKLOAD  ?= $(SIGNOFF_RUNS)/ime/ir
+IR_BIST      ?= $(SIGNOFF_RUNS)/ime_bist_power/ir
+IR_ARGUMENTS  = --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) --def $(IR_DEF) \
+  --case workload $(IR_WORKLOAD) --case bist $(IR_BIST)
 
 .PHONY: ir-density
 ir-density:
-	@$(PYTHON) checks/power_grid_check.py --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) \
-	  --def $(IR_DEF) --case workload $(IR_WORKLOAD) --case bist $(IR_BIST)
+	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS)
+
+# The same judgement, and for each case a folder of tables and a drop map
+POWER_VIEWS ?= $(BUILD)/views/power
+
+.PHONY: power-views
+power-views:
+	@rm -rf $(POWER_VIEWS)/workload $(POWER_VIEWS)/bist
+	@mkdir -p $(POWER_VIEWS)
+	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS) --views $(POWER_VIEWS)
+
+# ----------------------------------------------------------------------------
+#  Hand-off views in a fresh timing session
+# ----------------------------------------------------------------------------
+# Each SDC view and each Liberty view is loaded on its own with the final
+# netlist. Any warning or error in a log fails the check.
+STA_RUN            := sta -no_init -no_splash -threads 4 -exit
+VIEW_CHECK_DIR     ?= $(BUILD)/views/check
+VIEW_CHECK_MODES   ?= func capture shift
+VIEW_CHECK_CORNERS ?= slow typ fast
+VIEW_NETLIST        = $(LAYOUT_BUILD)/final/ime.final.v
+
+# $(call judge_log,LOG,WHAT) passes a log that ends its script and holds no warning or error
+judge_log = \
+  if grep -qiE 'warning|error' $(1) || ! grep -q '^$(2) done' $(1); then \
+    grep -iE 'warning|error' $(1) | head -5; echo "FAIL  $(1)"; false; \
+  fi
+
+.PHONY: view-check
+view-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@$(call need,$(VIEW_NETLIST),view-check)
+	@{ for mode in $(VIEW_CHECK_MODES); do \
+	  view=$(LAYOUT_BUILD)/views/ime_$$mode.sdc; log=$(VIEW_CHECK_DIR)/sdc_$$mode.log; \
+	  if [ ! -f $$view ]; then echo "FAIL  $$view does not exist"; continue; fi; \
+	  VIEW_KIND=sdc VIEW_FILE=$$view VIEW_CORNER=slow VIEW_NETLIST=$(VIEW_NETLIST) \
+	    VIEW_SPEF=$(LAYOUT_BUILD)/final/ime_slow.spef $(STA_RUN) flow/view_check.tcl > $$log 2>&1 || true; \
+	  if $(call judge_log,$$log,view check); then \
+	    echo "PASS  $$view loads without a warning ($$(grep -h 'worst slack' $$log | paste -sd, -))"; \
+	  fi; \
+	done; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	  view=$(LAYOUT_BUILD)/final/ime_$$corner.lib; log=$(VIEW_CHECK_DIR)/liberty_$$corner.log; \
+	  if [ ! -f $$view ]; then echo "FAIL  $$view does not exist"; continue; fi; \
+	  VIEW_KIND=liberty VIEW_FILE=$$view VIEW_CORNER=$$corner VIEW_NETLIST=$(VIEW_NETLIST) \
+	    $(STA_RUN) flow/view_check.tcl > $$log 2>&1 || true; \
+	  if $(call judge_log,$$log,view check); then \
+	    echo "PASS  $$view loads without a warning ($$(grep -h '^view .*: ' $$log | sed 's/^view [^:]*: //'))"; \
+	  fi; \
+	done; } | tee $(VIEW_CHECK_DIR)/view_check.txt; \
+	passed=$$(grep -c '^PASS' $(VIEW_CHECK_DIR)/view_check.txt || true); \
+	views=$$(( $(words $(VIEW_CHECK_MODES)) + $(words $(VIEW_CHECK_CORNERS)) )); \
+	if [ $$passed -eq $$views ]; then echo "view-check PASS  $$views views on $(VIEW_NETLIST)"; \
+	else echo "view-check FAIL  $$((views - passed)) of $$views views"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+#  Integration figures
+# ----------------------------------------------------------------------------
+# One text file for each figure of the integration notes, measured on the
+# final layout in LAYOUT_BUILD and the sign-off runs in SIGNOFF_RUNS.
+INTEGRATION_DIR ?= $(BUILD)/views/integration
+CHAIN_LIST      ?= $(LAYOUT_BUILD)/place/scan_chains.txt
+BIST_LOG        ?= $(SIGNOFF_RUNS)/ime/bench/run.test=bist.log
+KIT_LIBERTY      = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(corner).lib)
+FIGURES          = $(PYTHON) checks/integration_figures.py
+
+.PHONY: integration-figures
+.NOTPARALLEL: integration-figures
+integration-figures: power-views view-check
+	@mkdir -p $(INTEGRATION_DIR)
+	@failed=0; out=$(INTEGRATION_DIR); rm -f $$out/*.txt $$out/clocks.tmp; \
+	{ echo "Clock insertion delay and port flop skew in the func mode (constraints/ime_func.sdc)"; \
+	  echo "Netlist $(VIEW_NETLIST), parasitics $(LAYOUT_BUILD)/final/ime_CORNER.spef, flow/clock_report.tcl"; \
+	  echo; } > $$out/1_clocks.txt; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	  log=$$out/clock_$$corner.log; \
+	  CLOCK_CORNER=$$corner CLOCK_NETLIST=$(VIEW_NETLIST) CLOCK_SPEF=$(LAYOUT_BUILD)/final/ime_$$corner.spef \
+	    CLOCK_SDC=constraints/ime_func.sdc $(STA_RUN) flow/clock_report.tcl > $$log 2>&1 || true; \
+	  if $(call judge_log,$$log,clock report); then grep -E "^(corner|$$corner) " $$log >> $$out/clocks.tmp; \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	awk '!(/^corner / && seen++)' $$out/clocks.tmp >> $$out/1_clocks.txt; rm -f $$out/clocks.tmp; \
+	for corner in $(VIEW_CHECK_CORNERS); do grep -h "^port flops" $$out/clock_$$corner.log; done \
+	  >> $$out/1_clocks.txt || failed=$$((failed + 1)); \
+	cat $$out/1_clocks.txt; \
+	$(FIGURES) taps --out $$out/2_supply_taps.txt \
+	  --case workload $(POWER_VIEWS)/workload --case bist $(POWER_VIEWS)/bist || failed=$$((failed + 1)); \
+	{ echo "View check (make view-check, logs in $(VIEW_CHECK_DIR))"; echo; \
+	  cat $(VIEW_CHECK_DIR)/view_check.txt; echo; } > $$out/3_views.txt; \
+	$(FIGURES) liberty --out $$out/3_views.txt --append \
+	  $(foreach file,$(KIT_LIBERTY) $(foreach corner,$(VIEW_CHECK_CORNERS),$(LAYOUT_BUILD)/final/ime_$(corner).lib),--liberty $(file)) \
+	  || failed=$$((failed + 1)); \
+	$(FIGURES) fill --out $$out/4_fill_decap.txt --def $(IR_DEF) --cell-lef $(CELL_LEF) || failed=$$((failed + 1)); \
+	$(FIGURES) scan --out $$out/5_scan_time.txt --chains $(CHAIN_LIST) \
+	  --shift-sdc constraints/ime_shift.sdc || failed=$$((failed + 1)); \
+	$(FIGURES) bist --out $$out/6_bist.txt --bench-log '$(BIST_LOG)' \
+	  --func-sdc constraints/ime_func.sdc || failed=$$((failed + 1)); \
+	if [ $$failed -eq 0 ]; then echo "integration-figures PASS  six items in $$out"; \
+	else echo "integration-figures FAIL  $$failed items"; exit 1; fi
