@@ -62,18 +62,26 @@ endif
 # ----------------------------------------------------------------------------
 SIGNOFF_CONFIG := signoff/ime.toml
 
+# The testbench with its mutants and coverage, and the specification checks
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/bench
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 
 # The whole sign-off on the final layout, the BIST power case, and the
 # project's own checks. Every part runs, and any failure fails the target.
+# The drop runs' results are kept beside the layout, where the copies that
+# sign-off makes for its planted faults find them.
+OWN_CHECKS := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
+
 .PHONY: signoff
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	signoff run signoff/ime_bist_power.toml -j 4 --only power,ir || status=1; \
-	$(MAKE) check-placed scan-shift four-state bist-netlist ir-density || status=1; \
+	rm -rf $(BUILD)/ir && mkdir -p $(BUILD)/ir/workload $(BUILD)/ir/bist && \
+	cp build/signoff/ime/ir/*.csv $(BUILD)/ir/workload/ && \
+	cp build/signoff/ime_bist_power/ir/*.csv $(BUILD)/ir/bist/ || status=1; \
+	$(MAKE) $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # Early checks judge the placed layout, or EARLY_INPUT where it is given
@@ -102,10 +110,24 @@ doc-picture:
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-# The steps run one after another, so that no two tools share the cores
+# The test command. Each step runs alone, so that no two tools share the
+# cores, and a failing step does not stop the rest.
+CI_STEPS := rtl-lint bench place equivalence-place early check-placed route check-abstract
+
 .PHONY: ci
-.NOTPARALLEL: ci
-ci: rtl-lint bench synth place equivalence-place early check-placed
+ci:
+	@passed=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step: PASS ($$((SECONDS - start)) s)"; \
+	  else \
+	    failed="$$failed $$step"; echo "=== $$step: FAIL ($$((SECONDS - start)) s)"; \
+	  fi; \
+	done; \
+	echo "failed:$${failed:- none}"; \
+	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
 
 .PHONY: clean
 clean:
