@@ -2,8 +2,9 @@
 #  backend.mk    Clock trees, routing and hand-off views with laypnr
 # ============================================================================
 
-# Detailed routing takes eight threads when it has the machine to itself
-ROUTE_THREADS ?= 4
+# Detailed routing takes eight threads. The router's result depends on the
+# thread count, so every layout that is judged is built with the default.
+ROUTE_THREADS ?= 8
 
 BACKEND_ENV := $(LAYOUT_ENV) LAYOUT_HOOKS=tools/laypnr_hooks.tcl
 BACKEND_RUN  = $(BACKEND_ENV) $(LAYPNR) -threads $(1) -exit
@@ -55,7 +56,7 @@ ROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/la
 .PHONY: route
 route: cts
 	@mkdir -p $(ROUTE_DIR)
-	@$(call redo,$(ROUTE_DB),$(ROUTE_INPUTS),$(LAYPNR_VERSION),$(call backend_run_log,$(ROUTE_THREADS),flow/route.tcl,$(ROUTE_DIR)/route.log))
+	@$(call redo,$(ROUTE_DB),$(ROUTE_INPUTS),$(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/route.tcl,$(ROUTE_DIR)/route.log))
 	@grep -h "^global route\|^worst slack\|^tns\|^route" $(ROUTE_DIR)/route.log
 
 # ----------------------------------------------------------------------------
