@@ -82,3 +82,68 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "latch"
 names  = ["scan_lockup_latch"]
 reason = "lock-up latch between the register clock's flops and the core clock's flops of scan chain 0"
+
+# ----------------------------------------------------------------------------
+#  Faults
+# ----------------------------------------------------------------------------
+# Every own check reads the layout under $layout. The drop check reads copies
+# of the ir folders of the two sign-off runs in $layout/ir, because a fault's
+# copy of the build holds no sign-off run folder. The floorplan and abstract
+# checks run with -o on their stage targets, so that make judges the layout
+# as it stands and redoes no stage in the copy.
+
+[[fault]]
+name    = "macro_in_keepout"
+build   = '''sed -i -E 's/(u_line_ram_1\.u_macro \S+ \+ FIXED \( [0-9]+ )[0-9]+ \)/\10 )/' $layout/place/ime.place.def'''
+command = "make -o place check-placed FLOORPLAN_DEF=$layout/floorplan/ime.floorplan.def PLACED_DEF=$layout/place/ime.place.def"
+says    = "FAIL  keep-out cells"
+needs   = ["$layout/floorplan/ime.floorplan.def", "$layout/place/ime.place.def"]
+release = true
+
+[[fault]]
+name    = "scan_flop_bypassed"
+build   = "python3 tests/faults/scan_flop_bypassed.py $layout/final/ime.final.v"
+command = "make scan-shift CHECK_NETLIST=$layout/final/ime.final.v SCAN_CHAINS=$layout/place/scan_chains.txt"
+says    = "cycles, listed with"
+needs   = ["$layout/final/ime.final.v", "$layout/place/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "enable_reset_tied_off"
+build   = "python3 tests/faults/reset_tied_off.py $layout/final/ime.final.v u_registers.u_file.enable"
+command = "make four-state CHECK_NETLIST=$layout/final/ime.final.v"
+says    = "s_axis_tready unknown at"
+needs   = ["$layout/final/ime.final.v"]
+release = true
+
+[[fault]]
+name    = "bist_data_bits_shorted"
+build   = "python3 tests/faults/bist_bits_shorted.py $layout/final/ime.final.v u_reconstruct.u_line_ram_0.u_macro"
+command = "make bist-netlist CHECK_NETLIST=$layout/final/ime.final.v"
+says    = "u_reconstruct.u_line_ram_0 is 1, expected 0"
+needs   = ["$layout/final/ime.final.v"]
+release = true
+
+[[fault]]
+name    = "ir_pin_voltage_low"
+build   = "sed -i '2s/,[^,]*$/,1.100000/' $layout/ir/workload/VDD.voltage.csv"
+command = "make ir-density IR_DEF=$layout/final/ime.final.def IR_WORKLOAD=$layout/ir/workload IR_BIST=$layout/ir/bist"
+says    = "workload VDD drop 125.00 mV"
+needs   = ["$layout/final/ime.final.def", "$layout/ir/workload/*.csv", "$layout/ir/bist/*.csv"]
+release = true
+
+[[fault]]
+name    = "ir_rail_current_high"
+build   = "sed -i '2s/,[^,]*$/,5e-04/' $layout/ir/bist/VDD.current.csv"
+command = "make ir-density IR_DEF=$layout/final/ime.final.def IR_WORKLOAD=$layout/ir/workload IR_BIST=$layout/ir/bist"
+says    = "FAIL  bist VDD Metal1"
+needs   = ["$layout/final/ime.final.def", "$layout/ir/workload/*.csv", "$layout/ir/bist/*.csv"]
+release = true
+
+[[fault]]
+name    = "abstract_keepout_closed"
+build   = '''sed -i -E '/^ +LAYER Metal1 ;/{n;s/RECT +0 140 /RECT  0 0 /}' $layout/final/ime.lef'''
+command = "make -o abstract -o final check-abstract ABSTRACT_LEF=$layout/final/ime.lef ABSTRACT_DEF=$layout/final/ime.final.def"
+says    = "Metal1 obstructions overlap the keep-out"
+needs   = ["$layout/final/ime.lef", "$layout/final/ime.final.def"]
+release = true
