@@ -48,6 +48,7 @@ ifneq ($(wildcard tools/layout.mk),)
 include tools/layout.mk
 -include tools/backend.mk
 -include tools/abstract.mk
+-include tools/correlation.mk
 else
 .PHONY: floorplan place
 floorplan place:

@@ -15,7 +15,7 @@ set libraries {
   fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C}
 }
 lassign [dict get $libraries $corner] cells macro
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
 read_liberty $kit/sg13g2_sram/lib/$macro.lib
 
 read_verilog $::env(CLOCK_NETLIST)

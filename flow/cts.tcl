@@ -20,7 +20,7 @@ read_corners
 read_db $::env(BUILD_DIR)/place/ime.place.odb
 if {[info procs design_settings] ne ""} { design_settings }
 add_mode func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/parasitics.tcl
 
 set placed {}
 foreach inst [[ord::get_db_block] getInsts] { dict set placed [$inst getName] 1 }
@@ -70,6 +70,7 @@ foreach gate [$block getInsts] {
 # as within one clock.
 set ::clock_tree_built 1
 foreach mode {func capture shift} { add_mode $mode }
+source $flow_dir/parasitics.tcl
 estimate_parasitics -placement
 
 proc clock_arrival {pin corner} {
@@ -99,9 +100,11 @@ foreach corner {slow fast} {
 # by 1.1 ns, which setup repair did not mend. A 1 ns slew limit cures it.
 repair_design_free -slew_margin 60 -cap_margin 20
 
-# Setup and hold in every mode at both corners
+# Setup and hold in every mode at both corners. On the R07 layout the
+# placement estimates read hold within 0.03 ns of sign-off (one standard
+# deviation) but for two scan hops, which global-route repair sees.
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.06
 
 close_channels $channels
 join_channels $placed
@@ -113,7 +116,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design_free -slew_margin 60 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.06
 place_ties
 join_channels $placed
 clear_channels

@@ -8,7 +8,7 @@ set mode    $::env(VIEW_MODE)
 set out_dir $::env(BUILD_DIR)/views
 file mkdir $out_dir
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_db $::env(BUILD_DIR)/route/ime.route.odb
 

@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram    RM_IHPSG13_2P_256x32_c2_bm_bist
 set out_dir $::env(BUILD_DIR)/place
 file mkdir $out_dir
@@ -12,7 +13,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 read_db      $::env(BUILD_DIR)/pdn/ime.pdn.odb
 if {[info procs design_settings] ne ""} { design_settings }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $cells/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 
 # ------------------------------------------------------------------------------
@@ -29,7 +30,7 @@ if {[llength $unmatched] > 0} {
   error "[llength $unmatched] names in $::env(SDC_FILE) match nothing"
 }
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/parasitics.tcl
 set_routing_layers -signal Metal1-Metal5
 
 utl::teeStringBegin

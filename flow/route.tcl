@@ -20,7 +20,7 @@ read_db $::env(BUILD_DIR)/cts/ime.cts.odb
 if {[info procs design_settings] ne ""} { design_settings }
 set ::clock_tree_built 1
 foreach mode {func capture shift} { add_mode $mode }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/parasitics.tcl
 
 set placed {}
 foreach inst [[ord::get_db_block] getInsts] { dict set placed [$inst getName] 1 }
@@ -104,9 +104,8 @@ puts "route violations: [route_violations $out_dir/route_drc.rpt]"
 #  Repair on the routed wires
 # ------------------------------------------------------------------------------
 
-# Extraction reads the reconstruction loop up to 0.5 ns slower than the global
-# routes do. Where the tool can repair, reroute and extract in rounds, its
-# hook does so here.
+# Where the tool can repair, reroute and extract in rounds, its hook does so
+# here.
 if {[info procs repair_routed] ne ""} {
   repair_routed $out_dir/route_drc.rpt
   puts "route violations after repair: [route_violations $out_dir/route_drc.rpt]"
@@ -134,9 +133,9 @@ report_design_area
 write_db  $out_dir/ime.route.odb
 write_def $out_dir/ime.route.def
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/ime.route.spef
-read_spef  $out_dir/ime.route.spef
+read_corner_spef $out_dir/ime.route.spef
 puts "routed, extracted"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -2,13 +2,17 @@
 #  scenes.tcl    Timing modes and corners for clock trees and repair
 # ==============================================================================
 
-set kit  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram     RM_IHPSG13_2P_256x32_c2_bm_bist
 
+# The cells' timing is the platform's copy of the kit's libraries, which
+# sign-off reads. The kit's later revision gives each input a range of pin
+# capacitance, and its late ends time setup about 0.25 ns slower.
 set corner_libraries [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib \
              $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  fast [list $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]]
 
 proc read_corners {} {

@@ -2,6 +2,7 @@
 #  views.tcl    Parasitics and timing view of ime at one corner
 # ==============================================================================
 
+set flow_dir [file dirname [file normalize [info script]]]
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -16,18 +17,22 @@ set libraries {
   fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C}
 }
 lassign [dict get $libraries $corner] cells macro
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $platform/lib/$cells.lib
 read_liberty $kit/sg13g2_sram/lib/$macro.lib
 
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 read_db $::env(BUILD_DIR)/route/ime.route.odb
+if {[info procs design_settings] ne ""} { design_settings }
 
 # ------------------------------------------------------------------------------
 #  Parasitics
 # ------------------------------------------------------------------------------
 
-# The platform's extraction rules hold one model, so every corner's SPEF
-# carries the same wires and differs from the others only in name.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The rules hold one nominal model, which is scaled to the corner as
+# sign-off scales it.
+source $flow_dir/parasitics.tcl
+extract_parasitics -ext_model_file [corner_rules $corner $final]
 write_spef $final/ime_$corner.spef
 read_spef  $final/ime_$corner.spef
 
