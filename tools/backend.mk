@@ -13,9 +13,9 @@ BACKEND_RUN  = $(BACKEND_ENV) $(LAYPNR) -threads $(1) -exit
 PLACE_INPUTS += flow/scan_stitch.tcl flow/channels.tcl flow/clock_trace.tcl
 
 CORNER_VIEWS := \
-  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
@@ -39,7 +39,7 @@ backend_run_log = $(call BACKEND_RUN,$(1)) $(2) > $(3) 2>&1 || { tail -30 $(3); 
 #  Clock trees and timing repair
 # ----------------------------------------------------------------------------
 CTS_INPUTS := $(PLACED_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
-  flow/cts.tcl flow/scenes.tcl flow/channels.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  flow/cts.tcl flow/scenes.tcl flow/channels.tcl flow/parasitics.tcl
 
 .PHONY: cts
 cts: place
@@ -51,7 +51,7 @@ cts: place
 #  Routing
 # ----------------------------------------------------------------------------
 ROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
-  flow/route.tcl flow/scenes.tcl flow/channels.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  flow/route.tcl flow/scenes.tcl flow/channels.tcl flow/parasitics.tcl
 
 .PHONY: route
 route: cts
@@ -88,7 +88,8 @@ VIEW_MODES   := func capture shift
 VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
 
 VIEWS_INPUTS := $(ROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk \
-  flow/views.tcl flow/modes.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  flow/views.tcl flow/modes.tcl flow/parasitics.tcl tools/laypnr_hooks.tcl \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
   cp constraints/ime_func.sdc $(VIEW_SDC_DIR)/ && \

@@ -10,7 +10,7 @@ LAYOUT_VIEWS := \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # The stage scripts find their inputs and outputs through these
@@ -56,7 +56,7 @@ pdn: floorplan
 #  Placement
 # ----------------------------------------------------------------------------
 PLACE_INPUTS := $(PDN_DB) $(LAYOUT_VIEWS) $(SDC_FILES) tools/layout.mk tools/laypnr_hooks.tcl flow/place.tcl \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  flow/parasitics.tcl
 
 .PHONY: place
 place: pdn

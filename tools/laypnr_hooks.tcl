@@ -14,8 +14,13 @@
 # limit of the specification asks for. On the reset trees these cures strung
 # up to 40 sg13g2_buf_16 from the synchronizer to the west collars, and
 # recovery there then missed by 1.5 ns after the clock tree.
+#
+# With sign-off's rules, the current extraction engine reads 2.4% more
+# capacitance than sign-off's extractor (median over the nets of run R07),
+# and the earlier engine e6c046fa 0.3%.
 proc design_settings {} {
   set_signoff_parts -noise_cures 0
+  set_extraction_version e6c046fa
 }
 
 # ------------------------------------------------------------------------------
@@ -33,11 +38,13 @@ set tool_options(tree) {-max_skew 0.15 -latency_as_skew}
 
 # repair_routed_timing repairs on extracted wires, routes and extracts again,
 # and takes back a round that loses. Its router calls write the caller's
-# violation report anew. Sign-off timed a long wire path of the line buffer
-# 0.35 ns slower than this extraction, so setup keeps 0.45 ns in hand.
+# violation report anew. Its one extraction serves both corners, so it takes
+# the rules scaled to the slow corner, as sign-off scales them for setup.
+# The fast corner then reads hold up to 35 ps better than sign-off does,
+# which the hold margin covers (run R08).
 proc repair_routed {drc_report} {
-  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  repair_routed_timing -setup_margin 0.45 -hold_margin 0.05 \
+  set rules [corner_rules slow [file dirname $drc_report]]
+  repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 \
     -extract_args [list -ext_model_file $rules] \
     -design_args {-slew_margin 20 -cap_margin 20} \
     -route_args [list -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5]
