@@ -101,8 +101,10 @@ foreach corner {slow fast} {
 repair_design_free -slew_margin 60 -cap_margin 20
 
 # Setup and hold in every mode at both corners. On the R07 layout the
-# placement estimates read hold within 0.03 ns of sign-off (one standard
-# deviation) but for two scan hops, which global-route repair sees.
+# placement estimates read setup a little better than sign-off, which turns
+# into about 0.2 ns of pessimism at global route, and hold within 0.03 ns
+# (one standard deviation) but for two scan hops, which global-route repair
+# sees.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.06
 

@@ -123,7 +123,9 @@ detailed_placement
 
 # Gates of a collar's compare logic that stand outside its group go to the
 # channel's mouth, away from both ends of their paths, so repair once more
-# with the fences closed.
+# with the fences closed. The margin covers the placement estimate, which
+# read the median endpoint of R07's routed netlist 0.055 ns better than
+# sign-off, and more where wires detour round the macros.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
 place_ties

@@ -53,6 +53,8 @@ report_tns -digits 3
 
 # More setup margin here overfills Metal4 in the centre (0.15 ns left 35
 # gcell edges short of free tracks), so the rest waits for the routed wires.
+# The global-route estimate reads typical endpoints 0.14 to 0.23 ns worse
+# than sign-off and hold at most 0.04 ns better (run R08).
 global_route -start_incremental
 repair_design_free -slew_margin 60 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
