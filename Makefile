@@ -113,7 +113,7 @@ doc-picture:
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the
 # cores, and a failing step does not stop the rest.
-CI_STEPS := rtl-lint bench place equivalence-place early check-placed route check-abstract
+CI_STEPS := rtl-lint bench place equivalence-place early check-placed eco check-abstract
 
 .PHONY: ci
 ci:

@@ -5,7 +5,7 @@
 set out_dir $::env(BUILD_DIR)/final
 file mkdir $out_dir
 
-read_db $::env(BUILD_DIR)/route/ime.route.odb
+read_db $::env(BUILD_DIR)/eco/ime.eco.odb
 
 # ------------------------------------------------------------------------------
 #  Layout

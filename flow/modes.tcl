@@ -10,7 +10,7 @@ file mkdir $out_dir
 
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-read_db $::env(BUILD_DIR)/route/ime.route.odb
+read_db $::env(BUILD_DIR)/eco/ime.eco.odb
 
 # Port budgets are written against the register clock pin nearest the mean
 # arrival of the built tree, so the file needs no procedures of its own.

@@ -22,7 +22,7 @@ read_liberty $kit/sg13g2_sram/lib/$macro.lib
 
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
-read_db $::env(BUILD_DIR)/route/ime.route.odb
+read_db $::env(BUILD_DIR)/eco/ime.eco.odb
 if {[info procs design_settings] ne ""} { design_settings }
 
 # ------------------------------------------------------------------------------
