@@ -2,9 +2,9 @@
 #  abstract.mk    Abstract LEF with laypnr and its check
 # ============================================================================
 
-# ABSTRACT_DB and ABSTRACT_OUT may point at a snapshot. The route stage runs
+# ABSTRACT_DB and ABSTRACT_OUT may point at a snapshot. The ECO stage runs
 # only for the default database, and the final stage only for the default DEF.
-ABSTRACT_DB  ?= $(BUILD)/route/ime.route.odb
+ABSTRACT_DB  ?= $(BUILD)/eco/ime.eco.odb
 ABSTRACT_OUT ?= $(BUILD)/final/ime.lef
 ABSTRACT_DEF ?= $(BUILD)/final/ime.final.def
 ABSTRACT_LEF ?= $(ABSTRACT_OUT)
@@ -32,7 +32,7 @@ ABSTRACT_COMMAND = \
   fi
 
 .PHONY: abstract
-abstract: $(if $(filter $(BUILD)/route/ime.route.odb,$(ABSTRACT_DB)),route)
+abstract: $(if $(filter $(BUILD)/eco/ime.eco.odb,$(ABSTRACT_DB)),eco)
 	@test -f $(ABSTRACT_DB) || { echo "abstract: $(ABSTRACT_DB) does not exist"; exit 1; }
 	@mkdir -p $(ABSTRACT_DIR)
 	@$(call redo,$(ABSTRACT_OUT),$(ABSTRACT_INPUTS),$(LAYPNR_VERSION),$(ABSTRACT_COMMAND))

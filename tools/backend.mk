@@ -27,6 +27,8 @@ VIEWS_DIR := $(BUILD)/views
 
 CTS_DB     := $(CTS_DIR)/ime.cts.odb
 ROUTE_DB   := $(ROUTE_DIR)/ime.route.odb
+ECO_DIR    := $(BUILD)/eco
+ECO_DB     := $(ECO_DIR)/ime.eco.odb
 FINAL_DEF  := $(FINAL_DIR)/ime.final.def
 FINAL_GDS  := $(FINAL_DIR)/ime.final.gds
 FINAL_PNG  := $(FINAL_DIR)/ime.final.png
@@ -60,11 +62,23 @@ route: cts
 	@grep -h "^global route\|^worst slack\|^tns\|^route" $(ROUTE_DIR)/route.log
 
 # ----------------------------------------------------------------------------
+#  Metal ECO
+# ----------------------------------------------------------------------------
+ECO_INPUTS := $(ROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+  flow/eco.tcl flow/scenes.tcl flow/parasitics.tcl
+
+.PHONY: eco
+eco: route
+	@mkdir -p $(ECO_DIR)
+	@$(call redo,$(ECO_DB),$(ECO_INPUTS),$(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/eco.tcl,$(ECO_DIR)/eco.log))
+	@grep -h "^eco\|^worst slack\|^tns" $(ECO_DIR)/eco.log
+
+# ----------------------------------------------------------------------------
 #  Final layout and netlists
 # ----------------------------------------------------------------------------
 # KLayout merges the kit's cell and macro layouts into the GDS, since laypnr
 # writes none.
-FINAL_INPUTS := $(ROUTE_DB) tools/backend.mk flow/finish.tcl flow/gds_merge.py flow/floorplan_picture.py
+FINAL_INPUTS := $(ECO_DB) tools/backend.mk flow/finish.tcl flow/gds_merge.py flow/floorplan_picture.py
 
 FINAL_COMMAND = $(call backend_run_log,4,flow/finish.tcl,$(FINAL_DIR)/finish.log) && \
   $(PYTHON_EXE) flow/gds_merge.py $(FINAL_DEF) $(FINAL_GDS) > $(FINAL_DIR)/gds.log 2>&1 \
@@ -73,7 +87,7 @@ FINAL_COMMAND = $(call backend_run_log,4,flow/finish.tcl,$(FINAL_DIR)/finish.log
     || { tail -30 $(FINAL_DIR)/picture.log; exit 1; }
 
 .PHONY: final
-final: route
+final: eco
 	@mkdir -p $(FINAL_DIR)
 	@$(call redo,$(FINAL_DEF),$(FINAL_INPUTS),$(LAYPNR_VERSION),$(FINAL_COMMAND))
 	@grep -h "^gds" $(FINAL_DIR)/gds.log
@@ -87,7 +101,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func capture shift
 VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
 
-VIEWS_INPUTS := $(ROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk \
+VIEWS_INPUTS := $(ECO_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk \
   flow/views.tcl flow/modes.tcl flow/parasitics.tcl tools/laypnr_hooks.tcl \
   $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 

@@ -6,7 +6,7 @@
 # stage does it, one corner in each laypnr session, and joined endpoint by
 # endpoint with the reports of the sign-off run in CORRELATION_SIGNOFF.
 CORRELATION_SIGNOFF ?= build/signoff/ime
-CORRELATION_DB      ?= $(BUILD)/route/ime.route.odb
+CORRELATION_DB      ?= $(BUILD)/eco/ime.eco.odb
 CORRELATION_DIR     ?= $(BUILD)/correlation
 CORRELATION_COUNT   ?= 50
 
