@@ -689,6 +689,14 @@ bank lies flush with the north and east edges, and the lower edge of its line
 pair lies above the keep-out. Each channel holds the read registers and BIST
 collars of its pair, and nothing that does not serve the pair is placed in it,
 because the channels are the only routes between the macro pins and the centre.
+The channel is a fence for the pair's wrapper cells and for every logic cone
+that feeds only the pair, where taking the cone in lets no more nets cross the
+fence's edge, such as the next-state logic of a collar's address counter.
+
+Every wire between a pair and the centre region turns round the macro corners
+at the channel's mouth. The centre region therefore keeps an area 40 um deep
+in front of each mouth, reaching 20 um beyond the channel on either side, free
+of cells.
 
 7.3 Centre Region
 -----------------

@@ -356,10 +356,10 @@ margins.
 7 Not checked
 =============
 
-* The flow was not rebuilt with the new settings, so no repair ran on them
-  and no sign-off judged a layout made with them. The margins rest on the
-  R07 layout alone and should be checked with ``make correlation`` on the
-  next routed layout and its sign-off run.
+* This run did not rebuild the flow with the new settings. Run R12 did, and
+  ``make correlation`` on its layout and sign-off run gave a worst
+  difference of -0.046 ns for setup and -0.015 ns for hold, with no endpoint
+  optimistic (``runs/r12_signoff_extraction.rst``).
 * The estimates were measured on the routed netlist, not on each stage's
   own, and the routed repair's quicker extraction was not measured (the
   comparison used the full extraction).

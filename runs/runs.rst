@@ -89,3 +89,53 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 636,370
      - r07_signoff_pass.rst
+   * - R08
+     - 04160c9
+     - Flow and sign-off timing compared on the R07 database
+     - +0.537 (worst flow minus sign-off)
+     - -
+     - -0.050 (worst flow minus sign-off)
+     - -
+     - -
+     - -
+     - r08_timing_correlation.rst
+   * - R09
+     - bfc394f
+     - Whole sign-off, channel mouths open, no crosstalk cures
+     - +0.693
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 626,012
+     - r09_route_without_overflow.rst
+   * - R10
+     - 0c9abb0
+     - Drop and density views on the R07 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r10_power_views.rst
+   * - R11
+     - 366f294
+     - Own checks on planted faults, R07 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r11_own_check_faults.rst
+   * - R12
+     - 5754228
+     - Whole sign-off, timed and extracted as sign-off is
+     - +0.501
+     - 0
+     - +0.078
+     - 0
+     - 0 (1 router fault)
+     - 627,244
+     - r12_signoff_extraction.rst

@@ -3,16 +3,16 @@ ime,bench_bist_done_ns,90052
 ime,bench_bist_start_ns,31972
 ime,bench_cycles_per_macroblock,352
 ime,bench_loop_cycles,22
-ime,cell_area_um2,636370
+ime,cell_area_um2,627244
 ime,core_area_um2,3.07542e+06
 ime,die_area_um2,3.07542e+06
 ime,excepted_endpoints,828
 ime,exceptions,28
-ime,hold_slack_ns,0.079241
+ime,hold_slack_ns,0.077766
 ime,max_delays_ns,7.5
 ime,period_ns,7.5
-ime,power_mw,38.1871
-ime,setup_slack_ns,0.099589
+ime,power_mw,36.6423
+ime,setup_slack_ns,0.501565
 ime,synth_cells,28964
 ime,timed_endpoints,35627
-ime,wire_length_um,2.56639e+06
+ime,wire_length_um,2.46657e+06
