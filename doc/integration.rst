@@ -100,8 +100,10 @@ Liberty view without the ``scan_en`` pin.
 3.1 Outline and Pins
 --------------------
 
-The outline is a rectangle 1.4 times as wide as it is high, 2075.52 x 1481.76
-um, sized at the first synthesis with two lanes (specification, section 7.1).
+The outline is a rectangle of 2075.52 x 1483.44 um around a core of
+2075.52 x 1481.76 um, 1.4 times as wide as it is high and sized at the first
+synthesis with two lanes (specification, section 7.1). No shape of the block
+lies outside the outline.
 The decoder stream enters on the west edge, the entropy-coder stream leaves on
 the east edge, the register port, clocks and resets are on the north edge, and
 the test ports on the south edge (specification, section 7.4). Signals inside
@@ -123,9 +125,8 @@ and east. Three TopMetal2 supply straps of the block, 10 um wide, cross the
 keep-out from west to east with their lower edges at y = 5.88, 55.88 and
 105.88 um. The abstract gives them as TopMetal2 obstructions, so the chip can
 use TopMetal2 there only between them. Outside the keep-out every layer from
-Metal1 to TopMetal2 is obstructed over the whole footprint, including the via
-stacks that reach up to 0.63 um past the north and south edges, and the pins
-are the only points of access. ``make check-abstract`` reads the written
+Metal1 to TopMetal2 is obstructed over the whole footprint, and the pins are
+the only points of access. ``make check-abstract`` reads the written
 abstract and fails where any of this does not hold.
 
 3.3 Supply

@@ -21,14 +21,14 @@ source $flow_dir/parasitics.tcl
 #  Cells to flip
 # ------------------------------------------------------------------------------
 
+# A listed cell is mirrored in its row and every net on it is routed anew.
 # Sign-off's routing check of run R12 found one Metal1 spacing fault at a
 # small patch that the router adds where it reaches the Q pin of
 # u_feature.first_tag[0] at the cell's east edge, which the router's own
-# check passes. Routed again, the net took the same patch, so the flop is
-# mirrored in its row and every net on it is routed anew.
-set eco_flips {
-  {u_feature.first_tag[0]$_DFF_PP0_}
-}
+# check passes. Routed again alone, the net took the same patch, and
+# mirrored, the flop routed clean (run R13). The layout of the present
+# floorplan passes that check as routed (run R14), so no cell is listed.
+set eco_flips {}
 
 set block [ord::get_db_block]
 set nets {}
@@ -54,23 +54,25 @@ foreach name $eco_flips {
 #  Reroute
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal Metal1-Metal5
-global_route -start_incremental
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-
-set route_options {-bottom_routing_layer Metal1 -top_routing_layer Metal5}
-file delete $out_dir/eco_drc.rpt
-detailed_route -output_drc $out_dir/eco_drc.rpt {*}$route_options
-
 proc route_violations {report} {
   if {![file exists $report]} { error "the router wrote no report $report" }
   set file  [open $report]
   set count [regexp -all -line {^violation type:} [read $file]]
   close $file
   return $count
+}
+
+set_routing_layers -signal Metal1-Metal5
+if {[llength $nets] > 0} {
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+
+  set route_options {-bottom_routing_layer Metal1 -top_routing_layer Metal5}
+  file delete $out_dir/eco_drc.rpt
+  detailed_route -output_drc $out_dir/eco_drc.rpt {*}$route_options
 }
 
 file delete $out_dir/final_drc.rpt

@@ -64,12 +64,18 @@ if {$channel < 80.0} {
   error "core height [format %.2f $core_h] um leaves channels of [format %.1f $channel] um"
 }
 
+# The follow-pin rails on the north and south core edges, and the TopMetal1
+# straps that reach their vias, stand 0.63 um beyond the rows. The die
+# leaves two horizontal track pitches for them on both edges, so that no
+# metal lies outside the outline and the rows stay on the track grid.
+set edge_margin 0.84
+set die_h [expr {$core_h + 2 * $edge_margin}]
 initialize_floorplan -site CoreSite \
-  -die_area  [list 0 0 $core_w $core_h] \
-  -core_area [list 0 0 $core_w $core_h]
+  -die_area  [list 0 0 $core_w $die_h] \
+  -core_area [list 0 $edge_margin $core_w [expr {$core_h + $edge_margin}]]
 
-puts [format "outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%, channel %.1f um" \
-  $core_w $core_h $cell_area $macro_area \
+puts [format "outline %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%, channel %.1f um" \
+  $core_w $die_h $core_w $core_h $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}] $channel]
 
 # ------------------------------------------------------------------------------

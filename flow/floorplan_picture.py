@@ -49,6 +49,7 @@ MACRO_EDGE     = (60, 60, 60)
 VDD_COLOUR     = (200, 0, 0)
 VSS_COLOUR     = (0, 0, 0)
 KEEPOUT_COLOUR = (190, 30, 30)
+MOUTH_COLOUR   = (40, 90, 200)
 DIE_EDGE       = (0, 0, 0)
 TEXT_COLOUR    = "#1a1a1a"
 NOTE_COLOUR    = "#555555"
@@ -131,7 +132,7 @@ def oriented(rect, orient):
 
 
 def read_def(path):
-    design = {"die": None, "dbu": None, "cells": [], "supply": [], "keepouts": [], "nets": [], "unplaced": 0}
+    design = {"die": None, "dbu": None, "cells": [], "supply": [], "keepouts": [], "mouths": [], "nets": [], "unplaced": 0}
     for section, text in statements(path):
         words = text.replace("(", " ( ").replace(")", " ) ").split()
         if section == "HEADER":
@@ -165,7 +166,7 @@ def read_def(path):
         elif section == "BLOCKAGES":
             numbers = [int(word) for word in words[words.index("RECT"):] if re.fullmatch(r"-?\d+", word)]
             if "PLACEMENT" in words and len(numbers) == 4:
-                design["keepouts"].append(tuple(numbers))
+                design["mouths" if "PARTIAL" in words else "keepouts"].append(tuple(numbers))
         elif section == "NETS":
             pins = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", text)
             design["nets"].append([unescape(pin) for pin in pins if pin != "PIN"])
@@ -274,6 +275,8 @@ def legend_entries(design, counts, names, palette, macros):
     for rect in sorted(set(design["keepouts"])):
         size = f"{(rect[2] - rect[0]) / dbu:g} x {(rect[3] - rect[1]) / dbu:g} um"
         shapes.append(("keep-out", KEEPOUT_COLOUR, f"monitor keep-out, {size}"))
+    if design["mouths"]:
+        shapes.append(("mouth", MOUTH_COLOUR, f"no cells at the channel mouths ({len(design['mouths'])})"))
 
     rows = max((len(cells) + 1) // 2, len(shapes))
     columns = [cells[:rows], cells[rows:], shapes]
@@ -358,6 +361,10 @@ def draw(design, sizes, colour_of, macros, title, out_path):
     for rect in set(design["keepouts"]):
         hatch(*box(*(value / dbu for value in rect)), KEEPOUT_COLOUR)
 
+    # channel mouths
+    for rect in set(design["mouths"]):
+        outline(*box(*(value / dbu for value in rect)), MOUTH_COLOUR)
+
     # supply taps, drawn no thinner than MIN_TAP_PX
     for net, layer, rect in design["supply"]:
         px0, py0, px1, py1 = box(*(value / dbu for value in rect))
@@ -376,6 +383,8 @@ def draw(design, sizes, colour_of, macros, title, out_path):
             y = legend_top + row * ROW_HEIGHT
             if key == "keep-out":
                 hatch(x, y + 2, x + 16, y + 14, colour)
+            elif key == "mouth":
+                outline(x, y + 2, x + 16, y + 14, colour)
             elif key == "tap":
                 image[y + 6:y + 11, x:x + 16] = colour
             else:
