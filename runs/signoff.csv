@@ -3,16 +3,16 @@ ime,bench_bist_done_ns,90052
 ime,bench_bist_start_ns,31972
 ime,bench_cycles_per_macroblock,352
 ime,bench_loop_cycles,22
-ime,cell_area_um2,627244
-ime,core_area_um2,3.07542e+06
-ime,die_area_um2,3.07542e+06
+ime,cell_area_um2,619993
+ime,core_area_um2,3.06758e+06
+ime,die_area_um2,3.07891e+06
 ime,excepted_endpoints,828
 ime,exceptions,28
-ime,hold_slack_ns,0.077766
+ime,hold_slack_ns,0.055636
 ime,max_delays_ns,7.5
 ime,period_ns,7.5
-ime,power_mw,36.6423
-ime,setup_slack_ns,0.501565
+ime,power_mw,36.2268
+ime,setup_slack_ns,0.916941
 ime,synth_cells,28964
 ime,timed_endpoints,35627
-ime,wire_length_um,2.46657e+06
+ime,wire_length_um,2.42489e+06
