@@ -139,3 +139,23 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0 (1 router fault)
      - 627,244
      - r12_signoff_extraction.rst
+   * - R13
+     - 80b06b0
+     - Whole sign-off after the metal ECO, SIGNOFF PASS
+     - +0.502
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 627,244
+     - r13_eco.rst
+   * - R14
+     - 6901b84
+     - Whole sign-off, die edges beyond the grid, SIGNOFF PASS
+     - +0.917
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 619,993
+     - r14_outline_margin.rst
