@@ -11,9 +11,9 @@ two-port SRAM macros. The transcoder contains one instance. Its function is
 given in the specification and its ports and registers in the interface
 specification.
 
-The figures in these notes are measured on the final layout of run R07 (the
-last layout that passed the whole sign-off) by the make targets of section 6.
-Sign-off's own figures are quoted with the run that made them.
+The figures in these notes are measured on the release layout (runs R14 and
+R15) by the make targets of section 6. Sign-off's own figures are quoted from
+run R14.
 
 2 Views
 =======
@@ -41,8 +41,11 @@ Power              Drop, tap currents and current density at 1.25 times peak    
 
 ``make views`` writes the first six to ``build/ime/final`` and
 ``build/ime/views``, and ``make power-views`` writes the power views to
-``build/ime/views/power``. The three SPEF files come from one extraction,
-because the PDK's extraction rules hold a single model.
+``build/ime/views/power``. The PDK's extraction rules hold a single nominal
+model. Each SPEF file is extracted with a copy of these rules whose
+capacitance is scaled to the corner, by 1.12 at the slow and 0.88 at the fast
+corner, while the resistance stays nominal. This is the scaling that sign-off
+applies to its own extraction.
 
 Timing figures that rest on an abstract or typical-only SRAM model are
 estimates.
@@ -78,14 +81,15 @@ timing session with the final netlist, and fails on any warning or error in
 the session's log. An SDC view is read with the slow corner's cell views and
 parasitics and then timed. A Liberty view is read beside the netlist, and its
 cell ``ime`` must have exactly the ports of the netlist, with the same
-directions. The results on the R07 layout are below.
+directions. The results on the release layout are below, with the worst
+slacks of the SDC views at the slow corner.
 
 ==================  ============================================================
 View                Result
 ==================  ============================================================
-ime_func.sdc        Loads without a warning, setup and hold are timed
-ime_capture.sdc     Loads without a warning, setup and hold are timed
-ime_shift.sdc       Loads without a warning, setup and hold are timed
+ime_func.sdc        Loads without a warning, setup 0.877 ns, hold 0.194 ns
+ime_capture.sdc     Loads without a warning, setup 0.877 ns, hold 0.194 ns
+ime_shift.sdc       Loads without a warning, setup 7.163 ns, hold 0.194 ns
 ime_slow.lib        Loads without a warning, 201 pins equal to the 201 ports
 ime_typ.lib         Loads without a warning, 201 pins equal to the 201 ports
 ime_fast.lib        Loads without a warning, 201 pins equal to the 201 ports
@@ -102,7 +106,8 @@ Liberty view without the ``scan_en`` pin.
 
 The outline is a rectangle of 2075.52 x 1483.44 um around a core of
 2075.52 x 1481.76 um, 1.4 times as wide as it is high and sized at the first
-synthesis with two lanes (specification, section 7.1). No shape of the block
+synthesis with two lanes (specification, section 7.1). The rows run from
+y = 3.78 to 1481.76 um. No shape of the block
 lies outside the outline.
 The decoder stream enters on the west edge, the entropy-coder stream leaves on
 the east edge, the register port, clocks and resets are on the north edge, and
@@ -122,8 +127,8 @@ obstruction covers the outline without the keep-out, so the chip's placer can
 put the monitor in the corner. There the abstract has no obstruction on Metal1
 to TopMetal1, and the chip wires to the monitor on these layers from the south
 and east. Three TopMetal2 supply straps of the block, 10 um wide, cross the
-keep-out from west to east with their lower edges at y = 5.88, 55.88 and
-105.88 um. The abstract gives them as TopMetal2 obstructions, so the chip can
+keep-out from west to east with their lower edges at y = 10.5, 60.5 and
+110.5 um. The abstract gives them as TopMetal2 obstructions, so the chip can
 use TopMetal2 there only between them. Outside the keep-out every layer from
 Metal1 to TopMetal2 is obstructed over the whole footprint, and the pins are
 the only points of access. ``make check-abstract`` reads the written
@@ -140,11 +145,11 @@ The static drop of the block is limited to 1.6% of the supply at peak power,
 measured from these pins, which corresponds to 2% at 1.25 times peak power. The
 drop of the chip grid up to the pins adds to it. The chip's budget for the
 supply path to the block must therefore include the block's 1.6%. The peak case
-is the sustained workload of the block's testbench (38.19 mW), and the memory
-BIST run is analysed as a second case (27.70 mW).
+is the sustained workload of the block's testbench (36.23 mW), and the memory
+BIST run is analysed as a second case (25.99 mW).
 
-The figures below come from ``make power-views`` on the R07 layout and the
-segment currents of R07's sign-off drop runs (``signoff/ime.toml`` and
+The figures below come from ``make power-views`` on the release layout and
+the segment currents of R14's sign-off drop runs (``signoff/ime.toml`` and
 ``signoff/ime_bist_power.toml``). A tap's current is the sum over the grid
 segments that leave its pin. The five taps of each net together carry the
 block's current at 1.2 V to within 0.01%.
@@ -153,18 +158,18 @@ block's current at 1.2 V to within 0.01%.
 Tap  Net  x (um)  Workload,    Workload,    BIST,        BIST,
                   peak (mA)    1.25 x (mA)  peak (mA)    1.25 x (mA)
 ===  ===  ======  ===========  ===========  ===========  ===========
-0    VDD  103.8   7.04         8.80         5.22         6.53
-1    VSS  311.3   5.58         6.98         4.19         5.24
-2    VDD  518.9   7.47         9.33         5.54         6.92
-3    VSS  726.4   4.45         5.56         3.31         4.14
-4    VDD  934.0   7.36         9.21         5.30         6.63
-5    VSS  1141.5  7.78         9.72         5.50         6.88
-6    VDD  1349.1  4.67         5.84         3.25         4.07
-7    VSS  1556.6  7.67         9.58         5.45         6.82
-8    VDD  1764.2  5.28         6.60         3.78         4.72
-9    VSS  1971.7  6.35         7.94         4.63         5.79
-All  VDD          31.82        39.78        23.09        28.86
-All  VSS          31.82        39.78        23.09        28.86
+0    VDD  103.8   6.484        8.105        4.765        5.956
+1    VSS  311.3   5.189        6.486        3.859        4.824
+2    VDD  518.9   6.777        8.471        4.981        6.226
+3    VSS  726.4   4.461        5.576        3.298        4.123
+4    VDD  934.0   7.494        9.367        5.362        6.703
+5    VSS  1141.5  7.722        9.652        5.424        6.780
+6    VDD  1349.1  4.695        5.869        3.214        4.018
+7    VSS  1556.6  7.017        8.771        4.903        6.129
+8    VDD  1764.2  4.740        5.925        3.339        4.174
+9    VSS  1971.7  5.802        7.253        4.176        5.220
+All  VDD          30.190       37.737       21.661       27.076
+All  VSS          30.191       37.739       21.660       27.075
 ===  ===  ======  ===========  ===========  ===========  ===========
 
 The worst drop of each rail at 1.25 times peak power, and the pin where it
@@ -173,10 +178,10 @@ lies, is given below. Every place is a Metal1 cell pin.
 ========  ===  ===========  ===========  =======  ===================
 Case      Net  Peak (mV)    1.25 x (mV)  1.25 x   Place x, y (um)
 ========  ===  ===========  ===========  =======  ===================
-Workload  VDD  3.66         4.57         0.38%    1727.96, 1258.29
-Workload  VSS  3.55         4.44         0.37%    1356.96, 1156.68
-BIST      VDD  2.92         3.65         0.30%    1730.88, 1258.74
-BIST      VSS  2.89         3.61         0.30%    1356.96, 1156.68
+Workload  VDD  3.310        4.137        0.345%   1911.360, 1285.200
+Workload  VSS  3.344        4.180        0.348%   903.120, 185.220
+BIST      VDD  2.600        3.250        0.271%   1911.360, 1285.200
+BIST      VSS  2.652        3.315        0.276%   1357.920, 1107.246
 ========  ===  ===========  ===========  =======  ===================
 
 The worst current density at 1.25 times peak power, over both rails, is given
@@ -184,19 +189,21 @@ below as a share of the DC limit (DCCURRENTDENSITY AVERAGE of the PDK's
 technology LEF). The check allows 70%. Metal1 is listed twice: the grid's rail
 wires, and the short segments from a rail to a cell pin, which are taken at the
 minimum width. Via1 to Via4 form the stacks from the rails to Metal5 and carry
-the same current. Metal2 and Metal3 carry no grid wire.
+the same current. Metal2 and Metal3 carry no grid wire. The highest share is
+that of the Metal1 segments to the cell pins, 43.4% of the limit in the
+workload case.
 
 ==========  ==========  ==============  ========  ==============
 Layer       DC limit    Workload        BIST      Unit
 ==========  ==========  ==============  ========  ==============
-Metal1      1           19.3%           18.5%     mA/um, rails
-Metal1      1           34.4%           32.8%     mA/um, pins
-Via1 to 4   0.4         2.3%            2.2%      mA/cut
-Metal4      2           5.2%            3.9%      mA/um
-Metal5      2           9.2%            6.8%      mA/um
-TopVia1     1.4         10.2%           7.6%      mA/cut
-TopMetal1   15          9.5%            6.9%      mA/um
-TopVia2     10          7.0%            5.2%      mA/cut
+Metal1      1           19.7%           14.9%     mA/um, rails
+Metal1      1           43.4%           40.9%     mA/um, pins
+Via1 to 4   0.4         2.1%            1.8%      mA/cut
+Metal4      2           4.8%            3.5%      mA/um
+Metal5      2           7.8%            5.8%      mA/um
+TopVia1     1.4         8.7%            6.4%      mA/cut
+TopMetal1   15          6.1%            4.5%      mA/um
+TopVia2     10          6.5%            4.8%      mA/cut
 TopMetal2   16          2.9%            2.0%      mA/um
 ==========  ==========  ==============  ========  ==============
 
@@ -213,16 +220,17 @@ the centre channel.
 The block carries no decoupling cells. Its free row space is filled with plain
 fill cells only, because the PDK's decap cells can break rule M1.b of the
 PDK's DRC deck, as sign-off's help on its decks notes for IHP. The chip
-provides all decoupling of the supply. The final DEF of R07 holds the cells below
+provides all decoupling of the supply. The final DEF of the release layout
+holds the cells below
 (``make integration-figures``, file ``4_fill_decap.txt``).
 
 ==============  =========
 Master          Instances
 ==============  =========
-sg13g2_fill_1   10,305
-sg13g2_fill_2   9,371
-sg13g2_fill_4   8,341
-sg13g2_fill_8   75,865
+sg13g2_fill_1   10,429
+sg13g2_fill_2   9,410
+sg13g2_fill_4   8,476
+sg13g2_fill_8   74,113
 sg13g2_decap_4  0
 sg13g2_decap_8  0
 ==============  =========
@@ -256,41 +264,40 @@ and the block's SPEF view, one corner a session, and taken midway between the
 early and the late arrival, which leaves out the 5% derates. The port flops
 are the 212 flops that launch a timed path to an output or capture one from an
 input in the func mode (stream, register port, resets and scan ports). The
-figures on the R07 layout are below (``make integration-figures``, file
+figures on the release layout are below (``make integration-figures``, file
 ``1_clocks.txt``).
 
 ========  ======  =========  ==============  =========  ==============  =========
 Clock     Corner  Flops,     Flops,          Flops,     Port flops,     Port
                   mean (ns)  range (ns)      skew (ns)  range (ns)      skew (ns)
 ========  ======  =========  ==============  =========  ==============  =========
-core_clk  slow    1.925      1.869 to 2.103  0.234      1.869 to 1.987  0.118
-core_clk  typ     1.244      1.208 to 1.377  0.169      1.216 to 1.294  0.078
-core_clk  fast    0.860      0.831 to 0.967  0.137      0.849 to 0.906  0.057
-reg_clk   slow    0.654      0.649 to 0.657  0.007      0.649 to 0.657  0.007
-reg_clk   typ     0.415      0.412 to 0.417  0.005      0.412 to 0.417  0.005
-reg_clk   fast    0.281      0.279 to 0.282  0.003      0.279 to 0.282  0.003
+core_clk  slow    1.605      1.497 to 1.709  0.211      1.551 to 1.673  0.122
+core_clk  typ     1.029      0.959 to 1.107  0.148      0.988 to 1.078  0.090
+core_clk  fast    0.703      0.660 to 0.770  0.110      0.672 to 0.739  0.067
+reg_clk   slow    0.511      0.501 to 0.519  0.018      0.501 to 0.519  0.018
+reg_clk   typ     0.325      0.320 to 0.332  0.012      0.320 to 0.332  0.012
+reg_clk   fast    0.218      0.214 to 0.225  0.010      0.214 to 0.225  0.010
 ========  ======  =========  ==============  =========  ==============  =========
 
 ``core_clk`` reaches 4,965 flops, 133 of them port flops, and the 24 clock pins
-of the macros, at 1.089, 0.703 and 0.486 ns on average at the slow, typical
+of the macros, at 0.764, 0.500 and 0.349 ns on average at the slow, typical
 and fast corner. ``reg_clk`` reaches 81 flops, 79 of them port flops.
 
-Sign-off extracts the layout afresh with the PDK's extraction rules and via
-resistances, and scales the capacitance by 1.12 at the slow and 0.88 at the
-fast corner. Its mean arrival of ``core_clk`` on R07 is 7% above the table's
-at the typical corner, as below. The same script gives sign-off's typical
-figures to within 1 ps when it reads sign-off's own SPEF, so the difference
-lies in the extraction of the SPEF view.
+Sign-off extracts the layout itself and scales its capacitance by the same
+factors as the SPEF views. Its mean arrivals in run R14 (figures
+``clock_arrival_*``, equal in the three modes) are given below.
 
 ========  ===========  ===========  ===========
 Clock     Slow (ns)    Typ (ns)     Fast (ns)
 ========  ===========  ===========  ===========
-core_clk  2.053        1.328        0.921
-reg_clk   0.669        0.421        0.284
+core_clk  1.619        1.038        0.708
+reg_clk   0.512        0.325        0.219
 ========  ===========  ===========  ===========
 
-Sign-off's run of R07 gives a clock skew of 0.262 ns and a port skew of
-0.086 ns (figures ``clock_skew_ns`` and ``port_skew_ns``).
+Sign-off's arrivals of ``core_clk`` lie 5 to 14 ps (0.7 to 0.9%) above the
+flop means of the SPEF views, and those of ``reg_clk`` within 1 ps of them.
+Sign-off's run R14 gives a clock skew of 0.212 ns and a port skew of
+0.103 ns (figures ``clock_skew_ns`` and ``port_skew_ns``).
 
 5 Test Access
 =============
@@ -334,7 +341,7 @@ section 6). The host proceeds as follows:
 5. Resume the decoder stream with a picture-start header, since the input
    searches for a picture start after a run.
 
-In the testbench's BIST test of R07's sign-off run (``run.test=bist.log``)
+In the testbench's BIST test of R14's sign-off run (``run.test=bist.log``)
 the write of START completed at 31,972 ns, the last read with BUSY at 1 at
 89,652 ns and the first with BUSY at 0 at 90,052 ns. A run therefore takes between 57.68
 and 58.08 us, 7,691 to 7,744 core cycles at 7.5 ns
@@ -363,20 +370,23 @@ View logs                          ``view-check``            ``check/*.log``
 =================================  ========================  ==================================
 
 The files lie under ``$(BUILD)/views``. ``LAYOUT_BUILD`` names the build
-folder whose layout is measured, and ``SIGNOFF_RUNS`` the folder of the
-sign-off runs (``build/signoff`` by default). The figures above were made by
-the command below, which measures the R07 snapshot and writes to a folder of
-its own.
+folder whose layout is measured (``$(BUILD)`` by default), and
+``SIGNOFF_RUNS`` the folder of the sign-off runs (``build/signoff`` by
+default). With these defaults the figures of the current build are measured
+by the command below.
 
 ::
 
-  make integration-figures BUILD=build/handoff LAYOUT_BUILD=build/r07 \
-    SIGNOFF_RUNS=build/r07/signoff
+  make integration-figures
+
+The release run's ``make signoff`` runs this target among the project's own
+checks, after the two sign-off runs. The figures of these notes were measured
+by it on the layout and the sign-off runs of R14.
 
 7 Status
 ========
 
-The final layout of run R07 passes the whole sign-off run (SIGNOFF PASS) and
-the project's own checks. The workload draws 38.2 mW, and the block's own drop
-is 0.30% of the supply at that power. The open items are listed in the
-project README.
+The release layout (runs R14 and R15) is the layout of release 1.0. It passes
+the whole sign-off run (SIGNOFF PASS) and the project's own checks. The
+workload draws 36.2 mW, and the block's own drop is 0.28% of the supply at
+that power. The open items are listed in the project README.

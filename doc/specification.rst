@@ -664,11 +664,15 @@ A (mm2)     Core (mm2)  Width x height    West channel      Centre region
 
 The channel width is the core height less eight macro heights, divided by
 four, and the centre region is the core width less two macro widths. The die
-is as wide as the core and 1.68 um higher. Its north and south edges stand
-0.84 um (two horizontal track pitches) beyond the core, which holds the
-follow-pin rails of the outer rows and the TopMetal1 strap ends at their vias
-inside the outline. With the synthesized area of 475,781 um2 the core is
-2075.52 x 1481.76 um and the die 2075.52 x 1483.44 um (3.079 mm2). The
+is as wide as the core and 1.68 um higher, and the core stands 0.84 um (two
+horizontal track pitches) inside its north and south edges. The rows start on
+whole row heights from the die's origin, so they run from y = 3.78 um to
+1481.76 um, and the follow-pin rails of the outer rows and the TopMetal1 strap
+ends at their vias lie inside the outline. With the synthesized area of
+475,781 um2 the core is 2075.52 x 1481.76 um and the die 2075.52 x 1483.44 um
+(3.079 mm2). The rows cover 2075.52 x 1477.98 um, which the floorplan check
+and sign-off read as the core of the layout (53.17% utilization at the
+floorplan, aspect 1.404). The
 standard-cell area, and so the core size, is set at the first synthesis and
 entered here. The rest of this section uses the smallest size, and the
 floorplan scripts scale with the core.

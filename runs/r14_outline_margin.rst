@@ -16,9 +16,12 @@ was written from this run.
 The follow-pin rails on the north and south edges of the core straddle the
 edge, and pdngen extends the TopMetal1 straps to cover their vias, so in runs
 up to R13 grid metal stood up to 0.63 um outside the die, which was the core.
-The die is now 0.84 um (two Metal1 track pitches) higher than the core on
+The die is now 0.84 um (two horizontal track pitches) higher than the core on
 each of these edges, 2075.52 x 1483.44 um (3.079 mm2, goal 3.07 to 3.08 mm2).
-The rows stay on the track grid. With the new floorplan the routed layout
+The rows start on whole row heights from the die's origin, so the 391 rows run
+from y = 3.78 to 1481.76 um, one row fewer than before, and the macros, placed
+from the core's edge, stand 0.84 um off the row grid. Sign-off counts the
+rows' extent as the core (3.068 mm2). With the new floorplan the routed layout
 passed sign-off's routing check with no ECO (``--only routing`` on a copy of
 the routed database), so the ECO stage lists no cell.
 
