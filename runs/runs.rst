@@ -159,3 +159,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 619,993
      - r14_outline_margin.rst
+   * - R15
+     - 7ef0022
+     - Release 1.0: clean checkout, make signoff and signoff --release, SIGNOFF PASS
+     - +0.917
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 619,993
+     - r15_release_1_0.rst
