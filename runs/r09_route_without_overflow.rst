@@ -108,8 +108,8 @@ sign-off's figures on this layout.
 5 Sign-off
 ==========
 
-``signoff run signoff/ime.toml -j 8 -D layout=build/r08`` judged a copy of
-this layout. Every check passed but ``record``, whose figures were those of
+``signoff run signoff/ime.toml -j 8``, with ``-D layout=`` set to a copy of
+this layout, judged it. Every check passed but ``record``, whose figures were those of
 R07 (wire length 2.456 m against 2.566 m recorded, for example), so the
 verdict was SIGNOFF FAIL. The run's main figures:
 
