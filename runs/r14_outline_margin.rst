@@ -107,3 +107,22 @@ The flow's own reports along the stages:
 The first global route and the one after repair ended without overflow. The
 repair on routed wires left 3 gcell edges over their adjusted capacity in its
 incremental route (all with free tracks), which detailed routing cleared.
+
+4 Flow Against Sign-off
+=======================
+
+``make correlation`` on this layout and its sign-off run gave the table
+below (flow minus sign-off over sign-off's 50 worst endpoints of each mode).
+
+.. code-block:: text
+
+   mode     check  corner           ends  sign-off      flow    worst     mean   spread
+   func     setup  slow_1p08V_125C    50     0.917     0.877   -0.055   -0.031    0.012
+   func     hold   fast_1p32V_m40C    50     0.056     0.055   +0.005   +0.001    0.002
+   capture  setup  slow_1p08V_125C    50     0.917     0.877   -0.055   -0.031    0.012
+   capture  hold   fast_1p32V_m40C    50     0.056     0.055   +0.005   +0.001    0.002
+   shift    setup  slow_1p08V_125C    50     7.178     7.163   -0.055   -0.013    0.010
+   shift    hold   fast_1p32V_m40C    50     0.056     0.055   +0.005   +0.001    0.002
+
+Setup reads at most 0.055 ns worse in the flow, and hold at most 5 ps better,
+which the routed repair's hold margin of 0.05 ns covers.
