@@ -49,6 +49,7 @@ include tools/layout.mk
 -include tools/backend.mk
 -include tools/abstract.mk
 -include tools/correlation.mk
+-include tools/header_qp.mk
 else
 .PHONY: floorplan place
 floorplan place:
@@ -68,14 +69,21 @@ SIGNOFF_CONFIG := signoff/ime.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 
+# The same for version 2, on the patched copy of the source
+.PHONY: header-qp-bench
+header-qp-bench: header-qp-source
+	signoff run signoff/ime_header_qp.toml -j 8 --only lock,design,bench,mutants,coverage --out $(HEADER_QP_BUILD)/bench
+
 # The whole sign-off on the final layout, the BIST power case, and the
 # project's own checks. Every part runs, and any failure fails the target.
 # The drop runs' results are kept beside the layout, where the copies that
 # sign-off makes for its planted faults find them.
 OWN_CHECKS := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
 
-.PHONY: signoff
-signoff: views
+.PHONY: signoff signoff-release signoff-header-qp
+signoff: signoff-release signoff-header-qp
+
+signoff-release: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	signoff run signoff/ime_bist_power.toml -j 4 --only power,ir || status=1; \
@@ -83,6 +91,18 @@ signoff: views
 	cp build/signoff/ime/ir/*.csv $(BUILD)/ir/workload/ && \
 	cp build/signoff/ime_bist_power/ir/*.csv $(BUILD)/ir/bist/ || status=1; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# Version 2, the functional ECO on the release layout, with its own BIST
+# power case and the own checks on its layout
+signoff-header-qp: header-qp-views
+	status=0; \
+	signoff run signoff/ime_header_qp.toml -j 8 || status=1; \
+	signoff run signoff/ime_header_qp_bist_power.toml -j 4 --only power,ir || status=1; \
+	rm -rf $(HEADER_QP_BUILD)/ir && mkdir -p $(HEADER_QP_BUILD)/ir/workload $(HEADER_QP_BUILD)/ir/bist && \
+	cp build/signoff/ime_header_qp/ir/*.csv $(HEADER_QP_BUILD)/ir/workload/ && \
+	cp build/signoff/ime_header_qp_bist_power/ir/*.csv $(HEADER_QP_BUILD)/ir/bist/ || status=1; \
+	$(MAKE) header-qp-checks || status=1; \
 	exit $$status
 
 # Early checks judge the placed layout, or EARLY_INPUT where it is given
@@ -113,7 +133,8 @@ doc-picture:
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the
 # cores, and a failing step does not stop the rest.
-CI_STEPS := rtl-lint bench place equivalence-place early check-placed eco check-abstract
+CI_STEPS := rtl-lint bench place equivalence-place early check-placed eco check-abstract \
+  header-qp-lint header-qp-bench
 
 .PHONY: ci
 ci:
