@@ -2,6 +2,12 @@
 Kerkrade-IME Intra 4x4 Mode Estimator: Interface Specification
 ===============================================================
 
+This document covers versions 1 and 2 of the block. Version 2 takes the QP
+of each macroblock from its header when CONTROL.HEADER_QP is 1, so that the
+host's rate control can set it macroblock by macroblock. Ports, pins, clocks,
+throughput and the loop are the same in both, and the text names the version
+wherever the two differ.
+
 1 Ports
 =======
 
@@ -68,6 +74,10 @@ Bits    Field              Meaning
 1       ``coeff_valid``    1 when the coefficient beats hold usable coefficients
 14:8    ``mb_x``           Macroblock column, 0 to 119 (bit 15 is ignored)
 23:16   ``mb_y``           Macroblock row, 0 to 255
+29:24   ``qp``             Version 2: the macroblock's QP, 0 to 63, used while
+                           CONTROL.HEADER_QP is 1 (section 4.4). A value above 51
+                           is taken as 51. Ignored in version 1 and while
+                           HEADER_QP is 0
 ======  =================  =====================================================
 
 Pixel beat p holds row r = p % 8 of 8x8 block b = p / 8, where block 0 is
@@ -162,7 +172,7 @@ The words have the layout below. Bits not listed are 0.
 ==============  ========  ==========================================================
 Word            Bits      Field
 ==============  ========  ==========================================================
-Header          5:0       QP of the snapshot
+Header          5:0       QP that the macroblock used (section 4.4)
 \               14:8      ``mb_x``
 \               23:16     ``mb_y``
 \               27:24     SEQUENCE of the snapshot
@@ -243,8 +253,9 @@ read 0.
 =====  ================  ======  ================================================  ====================
 Addr   Name              Access  Bits                                              Reset
 =====  ================  ======  ================================================  ====================
-0x00   ID                R       [31:8] 0x494D45, [7:4] version 1, [3:0] LANES     0x494D4510 + LANES
-0x01   CONTROL           RW      [0] ENABLE                                        0x0
+0x00   ID                R       [31:8] 0x494D45, [7:4] version, [3:0] LANES       0x494D4500 +
+                                                                                   16 version + LANES
+0x01   CONTROL           RW      [0] ENABLE, [1] HEADER_QP (version 2)             0x0
 0x02   STATUS            R, W1C  [0] FRAMING_ERROR, [1] BIST_REFUSED, [2] IDLE     0x4
 0x03   BIST              R, W    W: [0] START. R: [11:0] FAIL, [16] DONE,          0x0
                                  [17] BUSY
@@ -263,7 +274,10 @@ Addr   Name              Access  Bits                                           
 
 The fields follow these rules:
 
-* ID reads 0x494D4512 with two lanes, the default.
+* ID reads 0x494D4512 in version 1 and 0x494D4522 in version 2 with two
+  lanes, the default. In version 1 CONTROL bit 1 reads 0 and writes to it are
+  ignored. Software written for version 1 must write CONTROL bit 1 as 0, so
+  that it runs unchanged on version 2.
 * A value above 51 written to QP is stored as 51. A value of 0 or above 120
   written to WIDTH is stored as 120.
 * Thresholds and biases are unsigned. A DEFAULT_MODES entry of 9 to 15 is
@@ -291,21 +305,60 @@ streams begins as given below.
    * - CONTROL
      - ``s_axis_tready`` follows ENABLE before ``reg_ack`` of the write rises.
        Clearing ENABLE pauses the intake at a beat boundary without changing
-       the framing, and buffered macroblocks are still processed.
+       the framing, and buffered macroblocks are still processed. HEADER_QP
+       (version 2) is part of the snapshot, as QP is.
    * - STATUS, BIST
      - The cleared bits, and the run or refusal of a BIST start, are seen by
        any access that starts after the write has completed.
    * - QP, THRESHOLD_FLAT, THRESHOLD_DIAG, DEFAULT_MODES, BIAS_0 to BIAS_2
-     - Used for each macroblock whose header beat is accepted after the write.
+     - Used for each macroblock whose snapshot is taken after the write, as
+       given below.
    * - WIDTH
-     - Used from the next header with ``picture_start`` 1 that is accepted
-       after the write.
+     - Used from the next header with ``picture_start`` 1 whose position check
+       is made after the write, as given below.
 
 The settings of a macroblock are a snapshot of QP, THRESHOLD_FLAT,
-THRESHOLD_DIAG, DEFAULT_MODES, BIAS_0 to BIAS_2 and SEQUENCE, taken in the core
-cycle in which its header beat is accepted, and they are kept with the
-macroblock until its output is complete. The output header reports the QP and
-SEQUENCE of the snapshot, so the host can tell which settings a macroblock used.
+THRESHOLD_DIAG, DEFAULT_MODES, BIAS_0 to BIAS_2, SEQUENCE and, in version 2,
+HEADER_QP. Let cycle N be the core cycle in which the header beat is accepted
+(``s_axis_tvalid`` and ``s_axis_tready`` both 1 at the rising edge that ends
+it). The snapshot is taken at the end of cycle N + 2, so a write that the core
+performs in cycle N + 1 or earlier is used by that macroblock, and a write
+performed in cycle N + 2 or later is not. The position check of the header,
+and the load of W on a picture start, are made in cycle N + 1, so a WIDTH write
+performed in cycle N or earlier is used and one performed in cycle N + 1 or
+later is not. SEQUENCE increments in the cycle in which the write that it
+counts is performed, so a snapshot never holds a new value with an old
+SEQUENCE. The settings are kept with the macroblock until its output is
+complete.
+
+The core performs a write in the cycle that begins at the second or third
+rising edge of ``core_clk`` after the ``reg_clk`` edge of step 2 of the
+handshake (section 4.1), depending on the phase of the clocks. The output
+header reports the QP used and the SEQUENCE of the snapshot, so the host can
+tell which settings a macroblock used. A CONTROL write does not change
+SEQUENCE, so the QP in the output header is the only sign of the QP source
+(section 4.4).
+
+4.4 Macroblock QP
+-----------------
+
+The QP that a macroblock uses is chosen when its snapshot is taken, as given
+below. In version 1 it is always the QP register.
+
+=========  ====================================================================
+HEADER_QP  QP used by the macroblock (version 2)
+=========  ====================================================================
+0          The QP register, exactly as in version 1. Header bits 29:24 are
+           ignored.
+1          The header's ``qp`` field, with values above 51 taken as 51.
+=========  ====================================================================
+
+HEADER_QP is sampled with the rest of the snapshot, so a CONTROL write takes
+effect as a QP write does. A host that changes HEADER_QP in mid-stream and must
+know the first macroblock that uses the new source either keeps the header's
+``qp`` and the QP register different around the write, or clears ENABLE first,
+writes CONTROL and sets ENABLE again. A macroblock that is dropped for a
+framing error produces no output, and its ``qp`` has no effect.
 
 5 Resets
 ========
@@ -338,8 +391,9 @@ apply.
      - ``reg_rst_n`` at 0
    * - Cleared
      - All core-domain control state: the register map to its reset values
-       (ENABLE 0), the input slots and framing, the feature unit, the loop,
-       the FIFO pointers, the BIST sequencer and any run in progress
+       (ENABLE 0, and HEADER_QP 0 in version 2), the input slots and
+       framing, the feature unit, the loop, the FIFO pointers, the BIST
+       sequencer and any run in progress
      - The register side of the handshake
    * - Not cleared
      - Macro contents and neighbor registers
@@ -376,9 +430,11 @@ core leaves reset.
 
 A core reset clears ENABLE, so ``s_axis_tready`` stays 0 until the host writes
 CONTROL with ENABLE at 1. The host writes the settings, including WIDTH, before
-ENABLE, so that the next picture uses them. The input then searches for a
-header with ``picture_start`` 1 (section 2.3), and accepts that header even
-when it is the first beat offered after the reset.
+ENABLE, so that the next picture uses them. In version 2 the reset also clears
+HEADER_QP, so a host that uses the header's QP writes CONTROL with both bits
+at 1, or macroblocks after the reset take the QP register. The input then
+searches for a header with ``picture_start`` 1 (section 2.3), and accepts that
+header even when it is the first beat offered after the reset.
 
 6 Memory BIST
 =============
@@ -443,10 +499,18 @@ given below.
      - Outcome
    * - Read and write of one macro address in one cycle
      - Not issued by the design. An assertion in the wrapper checks this.
-   * - A settings write and a header acceptance in the same core cycle
-     - The snapshot holds the values before the write. Seen from the host, a
-       write in flight may land on either side of a header, and SEQUENCE in the
-       output header tells which.
+   * - A settings write and a header acceptance
+     - A write that the core performs in the acceptance cycle N or in cycle
+       N + 1 is used by that macroblock, and a later one is not (section 4.3).
+       Seen from the host, a write in flight may land on either side of a
+       header, and SEQUENCE in the output header tells which.
+   * - A WIDTH write and the acceptance of a header with ``picture_start`` 1
+     - A write that the core performs in the acceptance cycle N is used by that
+       picture, and one in cycle N + 1 or later is not.
+   * - A CONTROL write of HEADER_QP and a header acceptance (version 2)
+     - As for a settings write. SEQUENCE does not change, and the QP in the
+       output header tells which source the macroblock used when the header's
+       ``qp`` and the QP register differ.
    * - Two register accesses
      - Cannot overlap, because a request starts only after ``reg_ack`` is seen
        at 0.
