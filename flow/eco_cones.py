@@ -11,8 +11,8 @@ random values on the register outputs, macro outputs and input ports, which
 are keyed by name, so that equal names draw equal values. A register of the
 patched netlist whose inputs carry signatures that the released netlist does
 not give its register of that name is changed. Its cone is copied back from
-the patched netlist as far as a net whose signature the released netlist
-also has, and that net is then taken from the routed netlist. The copy is
+the patched netlist as far as a net whose signature a net of the routed
+netlist also has, and that net is taken. The copy is
 proved later against the patched netlist, so a signature that matches by
 chance makes that proof fail and is never taken silently.
 """
@@ -339,18 +339,22 @@ def main():
     patched = Design(Netlist(options.patched), directions, functions, sequential)
     routed = Design(Netlist(options.routed), directions, functions, sequential)
 
-    # Nets of the release by signature, those with stable driver names first
+    # Nets of the routed release by signature. Repair renames, remaps and
+    # buffers the synthesized logic, so no net is found by name. Nets that
+    # only serve the scan path and hold buffers' outputs are not taken.
     by_signature = defaultdict(list)
-    for net in list(released.driver) + sorted(released.netlist.inputs):
-        value = released.signature(net)
-        if net in released.netlist.inputs:
-            rank = 0
+    for net in list(routed.driver) + sorted(routed.netlist.inputs):
+        if net in routed.netlist.inputs:
+            if net not in routed.loads:
+                continue
         else:
-            name, _ = released.driver[net]
-            rank = 1 if released.is_leaf_cell(name) else 2
-        by_signature[value].append((rank, net))
-    for value in by_signature:
-        by_signature[value].sort()
+            name, _ = routed.driver[net]
+            if name.startswith("hold") or routed.netlist.cells[name] == "sg13g2_antennanp":
+                continue
+        loads = routed.loads.get(net, [])
+        if loads and all(pin == "SCD" for _, pin in loads):
+            continue
+        by_signature[routed.signature(net)].append(net)
 
     released_registers = {register_key(name): name for name in released.netlist.cells
                           if released.is_register(name)}
@@ -414,32 +418,9 @@ def main():
         taken[net] = reference
         return reference
 
-    def routed_candidates(ranked):
-        """Nets of the routed netlist that carry a released net's function."""
-        for _, net in ranked:
-            found = routed_net(net)
-            if found:
-                return buffer_tree(found)
-        return None
-
-    def routed_net(net):
-        if net in released.netlist.inputs:
-            return net if net in routed.loads else None
-        name, pin = released.driver[net]
-        if name not in routed.netlist.connections:
-            return None
-        return routed.netlist.connections[name].get(pin)
-
-    def buffer_tree(net):
-        tree = [net]
-        for current in tree:
-            for name, _ in routed.loads.get(current, []):
-                cell = routed.netlist.cells[name]
-                if re.match(r"sg13g2_buf_\d+$", cell):
-                    output = routed.netlist.connections[name]["X"]
-                    if output not in tree:
-                        tree.append(output)
-        return tree
+    def routed_candidates(nets):
+        """Nets of the routed netlist that carry a function, fewest loads first."""
+        return sorted(nets, key=lambda net: (len(routed.loads.get(net, [])), net))[:40]
 
     # A new register's clock, reset and scan pins take a branch of the tree
     # that serves its peers, chosen by place in the layout stage
