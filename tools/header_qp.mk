@@ -102,7 +102,8 @@ header-qp-views: header-qp-final
 # ----------------------------------------------------------------------------
 # Each reads the version 2 layout and the sign-off runs of version 2. The
 # floorplan check reads the ECO's placement without wires and fill.
-HEADER_QP_CHECKS := $(addprefix header-qp-,check-placed scan-shift four-state bist-netlist ir-density check-abstract)
+HEADER_QP_CHECKS := $(addprefix header-qp-,check-placed scan-shift four-state bist-netlist ir-density check-abstract \
+  integration-figures view-changes)
 HEADER_QP_CHECK_MAKE = $(HEADER_QP_MAKE) -o place -o final -o abstract CHECK_DIR=$(HEADER_QP_BUILD)/checks \
   LAYOUT_BUILD=$(HEADER_QP_BUILD)
 
@@ -132,3 +133,15 @@ header-qp-check-abstract:
 	@$(HEADER_QP_CHECK_MAKE) check-abstract ABSTRACT_LEF=$(HEADER_QP_BUILD)/final/ime.lef \
 	  ABSTRACT_DEF=$(HEADER_QP_BUILD)/final/ime.final.def
 
+header-qp-integration-figures:
+	@$(HEADER_QP_CHECK_MAKE) integration-figures IR_DEF=$(HEADER_QP_BUILD)/final/ime.final.def \
+	  IR_WORKLOAD=$(HEADER_QP_BUILD)/ir/workload IR_BIST=$(HEADER_QP_BUILD)/ir/bist \
+	  CHAIN_LIST=$(HEADER_QP_ECO_DIR)/scan_chains.txt \
+	  BIST_LOG=build/signoff/ime_header_qp/bench/run.test=bist.log
+
+# The timing views of version 2 against those of the release, after the
+# figures above, which empty their folder first
+header-qp-view-changes:
+	@mkdir -p $(HEADER_QP_BUILD)/views/integration
+	@$(PYTHON) checks/integration_figures.py changes --out $(HEADER_QP_BUILD)/views/integration/7_view_changes.txt \
+	  $(foreach corner,slow typ fast,--before $(BUILD)/final/ime_$(corner).lib --after $(HEADER_QP_BUILD)/final/ime_$(corner).lib)
