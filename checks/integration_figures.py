@@ -189,9 +189,62 @@ def operating_conditions(arguments):
             table(["file", "library", "voltage (V)", "temperature (C)", "process"], rows)]
 
 
+# ----------------------------------------------------------------------------
+#  Timing view changes
+# ----------------------------------------------------------------------------
+
+def liberty_tables(path):
+    text = read(path)
+    tables = {}
+    pin = related = kind = None
+    pattern = (r'\bpin\s*\(\s*"?([^")]+)"?\s*\)|related_pin\s*:\s*"?([^";]+)"?'
+               r'|timing_type\s*:\s*"?(\w+)"?|(\w+)\s*\(\s*[\w.]*\s*\)\s*\{[^{}]*?values\s*\(([^)]*)\)')
+    for match in re.finditer(pattern, text):
+        if match.group(1):
+            pin, related, kind = match.group(1), None, None
+        elif match.group(2):
+            related = match.group(2)
+        elif match.group(3):
+            kind = match.group(3)
+        else:
+            values = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", match.group(5))]
+            tables[(pin, related, kind, match.group(4))] = values
+    if not tables:
+        raise InputError(f"{path}: no timing tables")
+    return tables
+
+
+def view_changes(arguments):
+    if len(arguments.before) != len(arguments.after) or not arguments.before:
+        raise InputError("give one --before and one --after view for each corner")
+    lines = ["Changes of the Liberty views from the first layout to the second (ns, largest over each table)", ""]
+    rows = []
+    for before_path, after_path in zip(arguments.before, arguments.after):
+        before = liberty_tables(before_path)
+        after = liberty_tables(after_path)
+        if set(before) != set(after):
+            raise InputError(f"{after_path}: its arcs differ from those of {before_path}")
+        largest = {}
+        changed = 0
+        for key, values in before.items():
+            if len(values) != len(after[key]):
+                raise InputError(f"{after_path}: table {key} has another size")
+            change = max((abs(a - b) for a, b in zip(values, after[key])), default=0.0)
+            if change > 0.001:
+                changed += 1
+            kind = key[2] or key[3]
+            if change > largest.get(kind, (0.0, None))[0]:
+                largest[kind] = (change, key[0])
+        for kind, (change, pin) in sorted(largest.items()):
+            rows.append([os.path.basename(after_path), kind, f"{change:.3f}", pin or "-"])
+        lines.append(f"{os.path.basename(after_path)}: {len(before)} tables, {changed} changed by more than 1 ps")
+    lines += ["", table(["view", "arc type", "largest change", "at pin"], rows)]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("item", choices=["taps", "fill", "scan", "bist", "liberty"])
+    parser.add_argument("item", choices=["taps", "fill", "scan", "bist", "liberty", "changes"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--append", action="store_true")
     parser.add_argument("--case", nargs=2, action="append", default=[], metavar=("NAME", "FOLDER"))
@@ -202,6 +255,8 @@ def main():
     parser.add_argument("--func-sdc")
     parser.add_argument("--bench-log")
     parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--before", action="append", default=[])
+    parser.add_argument("--after", action="append", default=[])
     arguments = parser.parse_args()
 
     passed = True
@@ -214,6 +269,8 @@ def main():
             text = scan_time(arguments)
         elif arguments.item == "bist":
             text = bist_time(arguments)
+        elif arguments.item == "changes":
+            text = view_changes(arguments)
         else:
             text = operating_conditions(arguments)
     except (InputError, OSError, ValueError, KeyError, TypeError) as error:
