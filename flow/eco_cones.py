@@ -419,8 +419,9 @@ def main():
         return reference
 
     def routed_candidates(nets):
-        """Nets of the routed netlist that carry a function, fewest loads first."""
-        return sorted(nets, key=lambda net: (len(routed.loads.get(net, [])), net))[:40]
+        """Nets of the routed netlist that carry a function, with room for a load."""
+        roomy = [net for net in nets if len(routed.loads.get(net, [])) < 8]
+        return sorted(roomy or nets, key=lambda net: (len(routed.loads.get(net, [])), net))[:200]
 
     # A new register's clock, reset and scan pins take a branch of the tree
     # that serves its peers, chosen by place in the layout stage

@@ -122,22 +122,28 @@ foreach entry $eco_gates {
 # ------------------------------------------------------------------------------
 
 # Each new cell aims at the mean of the cells that it shares nets with. The
-# released nets and the changed registers are fixed points, and the new cells
-# settle between them in a few rounds.
+# changed registers are fixed points, and the new cells settle between them in
+# a few rounds. A released function may be carried by nets all over the die,
+# so each round takes the driver of the candidate nearest the cell's aim.
 set anchors {}
 set neighbours {}
+set choices {}
 foreach entry $eco_gates {
   lassign $entry name master pins
   foreach {pin reference} $pins {
     switch [lindex $reference 0] {
       released {
-        set net [find_net [lindex [lindex $reference 1] 0]]
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-          dict lappend anchors $name [centre [$driver getInst]]
-        } else {
-          foreach point [net_place $net] { dict lappend anchors $name $point }
+        set points {}
+        foreach candidate [lindex $reference 1] {
+          set net [find_net $candidate]
+          set driver [$net getFirstOutput]
+          if {$driver ne "NULL"} {
+            lappend points [centre [$driver getInst]]
+          } else {
+            lappend points {*}[net_place $net]
+          }
         }
+        dict lappend choices $name $points
       }
       new {
         if {[[[$db findMaster $master] findMTerm $pin] getIoType] ne "OUTPUT"} {
@@ -197,6 +203,20 @@ for {set round 0} {$round < 40} {incr round} {
     if {[dict exists $anchors $name]} { set points [dict get $anchors $name] }
     if {[dict exists $neighbours $name]} {
       foreach key [dict get $neighbours $name] { lappend points [member_place $key] }
+    }
+    if {[dict exists $choices $name]} {
+      set aim [dict get $places $name]
+      foreach options [dict get $choices $name] {
+        set best {}
+        foreach point $options {
+          set gap [distance $point $aim]
+          if {$best eq "" || $gap < $best_gap} {
+            set best     $point
+            set best_gap $gap
+          }
+        }
+        lappend points $best
+      }
     }
     if {[llength $points] == 0} { continue }
     set x 0.0
