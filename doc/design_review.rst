@@ -213,3 +213,162 @@ output register would likewise be lost while ``m_axis_tvalid`` is held low.
 The block now holds ``s_axis_tready`` low for three cycles before the idle test,
 and counts a partly received macroblock, an accepted header, the FIFO read
 pipeline and the output register as busy.
+
+3 Version 2
+===========
+
+Version 2 takes each macroblock's QP from its header (interface
+specification, section 4.4). It is built as a functional ECO on the release
+1.0 layout. Cases E1 to E6 come from the review of the plan for the change,
+and E7 from its implementation. Findings F1 to F7 come from a second review
+that was given only the specification, the interface specification and the
+change, and worked the races, QP values above 51, framing errors, core resets,
+scan, BIST and the timing of the new select through them. The cases and their
+coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A CONTROL write performed by the core in the header's acceptance cycle
+       or the next is used by that macroblock, while the interface stated
+       otherwise, and SEQUENCE does not show the QP source
+     - Serious
+     - Snapshot timing corrected for both versions (interface specification,
+       sections 4.3 and 7)
+     - Run qp_limits, with CONTROL writes in each core cycle around a header
+       acceptance and the header's QP distinct from the register
+   * - E2
+     - Resizing or moving a start cell, or adding a clock-tree buffer, breaks
+       the frozen placement and clock tree with no exception for it
+     - Serious
+     - The ECO stage locks every start cell, resizes none, and hangs the new
+       flop on an existing leaf. The removed cells and the flop are listed as
+       exceptions
+     - ECO runs R16 and R18, frozen check with cells_moved 0
+   * - E3
+     - The router moves neighbouring nets and trunks, and antenna repair adds
+       diodes, beyond a bound drawn from the change alone
+     - Serious
+     - Bounds on added, removed and rerouted cells and nets derived from the
+       synthesized cones before routing
+     - Derivation in run R16, routed ECO runs against the goals
+   * - E4
+     - The ECO configuration must include its own locked limits file
+     - Serious
+     - The configuration includes the version 2 limits, which include those
+       of version 1 unchanged
+     - Lock check of the version 2 configuration in CI
+   * - E5
+     - The drop check of the ECO layout would read the BIST case of version 1
+     - Minor
+     - A BIST power case of its own for the version 2 layout
+     - Drop and density check on the version 2 workload and BIST results
+   * - E6
+     - A new core-clock flop linked into the register-clock head of a chain
+       would shift without a lock-up latch
+     - Minor
+     - The flop joins the shortest chain after its lock-up latch
+     - Scan shift through every chain of the version 2 netlist, chain lengths
+       in run R18
+   * - E7
+     - The settings record is formed two cycles after the header beat, when
+       the beat has left the input register
+     - Minor
+     - The header record carries the limited QP in its spare bits and is
+       still in the write register of coefficient macro 0 in that cycle, so
+       the select needs no new register and adds one multiplexer between
+       registers
+     - Run qp_limits (every QP from 0 to 63, a new QP on every macroblock),
+       setup timing of the version 2 layout
+   * - F1
+     - The snapshot rule contradicted the input's timing in the interface
+       specification (sections 4.3 and 7) and the specification (section
+       10.2)
+     - Serious
+     - Text corrected from the RTL, as for E1. SEQUENCE increments in the
+       cycle of the write, so it still names the snapshot
+     - Runs qp_limits and register_traffic
+   * - F2
+     - SEQUENCE cannot show whether a macroblock took the QP register or the
+       header's QP
+     - Minor
+     - None. The output header's QP shows the source when the two values
+       differ, and the output is the same when they are equal. Documented in
+       section 4.4 of the interface specification
+     - Run qp_limits
+   * - F3
+     - Statements left from version 1: the header table, the ID value,
+       CONTROL, the output header's QP field and the reset procedure
+     - Minor
+     - Each statement now names the version that it holds for
+     - None needed
+   * - F4
+     - The cycle in which WIDTH is sampled was not stated
+     - Minor
+     - Stated as cycle N + 1 (interface specification, section 4.3)
+     - Run register_traffic
+   * - F5
+     - No run exercised version 2
+     - Serious
+     - Version 2 cases in runs qp_limits, core_reset, framing and workload
+       (specification, section 11.4)
+     - Runs qp_limits, core_reset, framing, workload
+   * - F6
+     - The new flop changes the scan flop count and chain lengths
+     - Minor
+     - One flop joins chain 0 after its lock-up latch, so every chain holds
+       631 flops but chain 7, which holds 630
+     - Scan shift through every chain, chain lengths in run R18
+   * - F7
+     - New cells placed in the SRAM fences or the channel mouths would break
+       the floorplan rules
+     - Minor
+     - The ECO placement leaves out fence regions, channel mouths and
+       blockages
+     - Floorplan check of the version 2 placement
+
+4 Findings of Version 2
+=======================
+
+**E1.** The input registers the header beat in cycle N, writes the header
+record in cycle N + 1 and samples the settings record at the end of cycle
+N + 2. A QP write that the core performs in cycle N + 1 was therefore used by
+the macroblock, while the interface stated that the snapshot is taken in
+cycle N. In version 2 a CONTROL write that sets HEADER_QP follows the same
+rule and leaves SEQUENCE unchanged, so the rule must be exact for a host that
+switches the source in mid-stream.
+
+**E7.** Carrying the header's QP to the settings record in a register of its
+own would have added six flops and their scan cells, on a path no shorter
+than the one taken. The header record already has twelve spare bits, and it
+is held for one more cycle in the write register of coefficient macro 0,
+exactly when the settings record is formed.
+The limit at 51 is one compare on the beat register and the select is one
+multiplexer ahead of the write register, so both paths run between registers
+with no macro or port on them.
+
+**F1.** A QP write that the core performs in the cycle after a header's
+acceptance was used by that header's macroblock, while the interface and the
+specification said that only writes before the acceptance cycle are. A host
+that aligns its writes to the rule as written could read a QP in the output
+header that it did not expect. The rule now gives the sample cycle of each
+setting.
+
+**F6.** The release chains hold 630 and 631 flops. The new CONTROL.HEADER_QP
+flop is linked into chain 0, one of the shorter chains, after its lock-up
+latch, so the chains still differ by one flop and the longest does not grow.
+The shift takes 631 cycles, as in version 1.
+
+The suggestions of the second review were taken as follows. The procedure
+that pauses ENABLE around a change of HEADER_QP is given in section 4.4 of
+the interface specification. Software written for version 1 must write
+CONTROL bit 1 as 0 (interface specification, section 4.2). The limit at 51
+and the select are placed in the input unit, ahead of the header record
+(specification, section 11).

@@ -189,7 +189,7 @@ Field                       Bits   Content
 ``left_available``          1      mb_x > 0
 ``top_available``           1      mb_y > 0
 ``above_right_available``   1      mb_y > 0 and mb_x < W - 1 (for block 5)
-``qp``                      6      QP of the snapshot
+``qp``                      6      QP that the macroblock uses (section 11.1)
 ``sequence``                4      SEQUENCE of the snapshot
 ``bias``                    9 x 8  Bias of each mode from the snapshot
 ==========================  =====  ==============================================
@@ -934,7 +934,111 @@ the early sign-off checks on the placed design, and the floorplan check. Each
 target that is not yet met is listed with its figure in the pending list of
 the sign-off configuration.
 
-11 References
+11 Version 2
+============
+
+11.1 Function
+-------------
+
+Version 2 takes the QP of each macroblock from bits 29:24 of its header beat
+while CONTROL.HEADER_QP is 1, so that the re-encoder's rate control can set it
+macroblock by macroblock. A header value above 51 is taken as 51. While
+HEADER_QP is 0 the block behaves exactly as version 1, and the header bits are
+ignored. HEADER_QP is part of the snapshot, so it takes effect at the same
+cycle as a QP write (interface specification, sections 4.3 and 4.4). ID
+reports version 2. Ports, pins, clocks, throughput and the loop are those of
+version 1.
+
+11.2 Implementation
+-------------------
+
+The change is confined to the input unit and the register file. The table
+below lists it.
+
+==================  ==========================================================
+Unit                Change
+==================  ==========================================================
+``u_registers``     CONTROL bit 1 (HEADER_QP), reset 0 by a core reset, and
+                    the version field of ID
+``u_input``         The header's QP, limited to 51, in bits 25:20 of the header
+                    record (formerly spare). The settings record takes it in
+                    place of the QP register while HEADER_QP is 1
+==================  ==========================================================
+
+The settings record is formed in the cycle after the header record is written,
+while the header record is still in the write register of coefficient macro 0.
+The select therefore reads the header's QP from that register, and needs no
+register of its own. A separate register would have carried the same six bits
+on a path no shorter, and added six scan flops. The limit is one compare on
+the beat register, and the select is one multiplexer ahead of the write
+register, so neither path reaches a macro or a port. One flop is added.
+
+11.3 Functional ECO
+-------------------
+
+Version 2 is built on the routed release 1.0 database, so that the placement,
+the clock tree and the wiring of version 1 stay as they are. The changed RTL
+is synthesized with the settings of the release, and the fan-in cones of the
+registers whose next state differs are copied into the database. The copy
+stops at nets whose function the routed netlist already has, and the gates
+that lose every load are removed. The new cells are placed in free sites near
+their fan-in, outside the SRAM fences, the channel mouths and the
+blockages, and every start cell is locked. No start cell is moved or resized.
+The new flop takes an existing leaf of the core clock tree that has room under
+the fanout limit of eight, and joins a scan chain after its lock-up latch.
+The changed nets are routed incrementally, timing is repaired only on the
+changed paths, antenna repair is repeated on the rerouted nets, and the gaps
+are filled again.
+
+The new flop joins chain 0, which held 630 flops, so every chain holds 631
+flops but chain 7, which holds 630. The longest chain is unchanged, so the
+test time T = (sc + 1) p + sc with sc = 631 is that of version 1 (section 9.1).
+
+11.4 Verification
+-----------------
+
+The testbench of version 2 is the release testbench with the changes of
+version 2, applied to a copy of the source. It keeps the twelve runs of
+version 1. In every run the header bits 29:24 hold random values while
+HEADER_QP is 0, and ID must read 0x494D4522. The cases that version 2 adds
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Version 2 stimulus and checks
+   * - workload
+     - HEADER_QP 1 with a QP from 20 to 32 taken from each header, on the
+       dense content of version 1. The figures and the activity for power
+       come from this run.
+   * - qp_limits
+     - After the cases of version 1, from a new reset: CONTROL bit 1 written
+       and read back, every header QP from 0 to 63 once with the limit at
+       51, fifteen changes of HEADER_QP in mid-stream (one with the intake
+       paused) with the header's QP kept unlike the QP register, a sweep of
+       CONTROL and QP writes from four cycles before to four after a header
+       acceptance at each phase of the clocks, and HEADER_QP 0 with random
+       header QPs. The first macroblock that takes a new source must be the
+       one that section 4.3 of the interface specification names, and either
+       outcome is accepted only inside its window.
+   * - core_reset
+     - A core reset in cycle N + 1 and in cycle N + 2 after a header, with
+       HEADER_QP 1. CONTROL reads 0 after it, and the next picture takes the
+       QP register, or its own QP once HEADER_QP is set again.
+   * - framing
+     - HEADER_QP 1 with headers dropped for each framing error, a header-like
+       beat inside a discarded run and a header refused by the picture-start
+       search. None of their QPs reach a later macroblock.
+
+The sign-off of version 2 is ``signoff run signoff/ime_header_qp.toml``,
+which includes the locked limits of version 1 unchanged and adds a frozen
+comparison with the release 1.0 layout and goals on the size of the change.
+The project's scripts run on the version 2 layout as on version 1, with a
+BIST power case of its own.
+
+12 References
 =============
 
 * ITU-T H.264, Advanced video coding for generic audiovisual services, clauses
