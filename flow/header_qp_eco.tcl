@@ -312,6 +312,7 @@ foreach entry $eco_links {
 
 # Each listed gate must have lost every load, or the cone analysis was wrong
 set removed_cells {}
+set removed_boxes {}
 foreach name $eco_removed {
   set inst [find_inst $name]
   foreach iterm [$inst getITerms] {
@@ -328,6 +329,8 @@ foreach name $eco_removed {
     }
   }
   lappend removed_cells $name
+  set box [$inst getBBox]
+  lappend removed_boxes [list [$box xMin] [$box yMin] [$box xMax]]
   odb::dbInst_destroy $inst
 }
 
@@ -564,6 +567,16 @@ proc make_fill {x1 x2 y orient} {
   }
 }
 
+# The sites of the removed gates are filled, so that no gap breaks the
+# N-well rules, and new cells may take them as any other fill
+foreach box $removed_boxes {
+  lassign $box x1 y x2
+  make_fill $x1 $x2 $y [lindex [dict get $rows $y] 0]
+}
+dict for {y fills} $fill_by_row { dict set fill_by_row $y [lsort -integer -index 0 $fills] }
+set hole_fill $fill_count
+puts "eco place: the sites of [llength $removed_boxes] removed gates take $hole_fill fill cells"
+
 set removed_fill {}
 proc place_in_fill {inst target} {
   lassign $target tx ty
@@ -613,7 +626,7 @@ foreach inst $new_cells {
   set longest [expr {max($longest, $cost)}]
 }
 puts [format "eco place: %d cells in free sites, farthest %.1f um from its aim, %d fill cells replaced by %d" \
-  [llength $new_cells] [expr {double($longest) / $dbu}] [llength $removed_fill] $fill_count]
+  [llength $new_cells] [expr {double($longest) / $dbu}] [llength $removed_fill] [expr {$fill_count - $hole_fill}]]
 
 global_connect
 check_placement -verbose
