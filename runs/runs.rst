@@ -169,3 +169,43 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 619,993
      - r15_release_1_0.rst
+   * - R16
+     - 433f552
+     - Version 2, first ECO (cut points by name), partial sign-off: equiv failed
+     - +0.877 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - -
+     - -
+     - r16_header_qp_first_eco.rst
+   * - R17
+     - 2da42b4
+     - Version 2, cut points by signature, ECO stage only
+     - +0.560 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - -
+     - -
+     - r17_header_qp_signature_cuts.rst
+   * - R18
+     - 7c2c3fb
+     - Version 2, nearest candidates, sign-off without bench: drc failed
+     - +0.729
+     - 0
+     - +0.056
+     - 0
+     - 2
+     - 620,294
+     - r18_header_qp_nwell_gaps.rst
+   * - R19
+     - 4bf6920
+     - Version 2, removed sites filled, drc, frozen, timing and routing passed
+     - +0.777
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 620,294
+     - r19_header_qp_layout.rst
