@@ -135,7 +135,7 @@ header-qp-check-abstract:
 
 header-qp-integration-figures:
 	@$(HEADER_QP_CHECK_MAKE) integration-figures IR_DEF=$(HEADER_QP_BUILD)/final/ime.final.def \
-	  IR_WORKLOAD=$(HEADER_QP_BUILD)/ir/workload IR_BIST=$(HEADER_QP_BUILD)/ir/bist \
+	  IR_WORKLOAD=build/signoff/ime_header_qp/ir IR_BIST=build/signoff/ime_header_qp_bist_power/ir \
 	  CHAIN_LIST=$(HEADER_QP_ECO_DIR)/scan_chains.txt \
 	  BIST_LOG=build/signoff/ime_header_qp/bench/run.test=bist.log
 
