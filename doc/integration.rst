@@ -383,10 +383,81 @@ The release run's ``make signoff`` runs this target among the project's own
 checks, after the two sign-off runs. The figures of these notes were measured
 by it on the layout and the sign-off runs of R14.
 
-7 Status
+7 Version 2
+===========
+
+7.1 Changes for the Chip
+------------------------
+
+Version 2 is the release 1.0 layout with a functional ECO that takes each
+macroblock's QP from its header (specification, section 11). Only the cells
+and wires of the change differ, and the changes that the chip sees are
+listed below.
+
+=========================  ===================================================
+Item                       Version 2 against version 1
+=========================  ===================================================
+Ports, pins, outline       Unchanged: the same ports, pin shapes and order,
+                           outline, keep-out and supply pins
+Decoder header             Bits 29:24 carry ``qp`` (interface specification,
+                           section 2.3)
+Registers                  CONTROL bit 1 (HEADER_QP), ID 0x494D4522
+Scan chains                One flop more, in chain 0: seven chains of 631
+                           flops and chain 7 of 630, 5,047 scan flops
+Test time                  Unchanged, since the longest chain still holds 631
+                           flops: T = 632 p + 631 cycles
+BIST                       Unchanged
+Clock tree                 No cell added. The new flop is a sink of an
+                           existing leaf (``clknet_leaf_75_core_clk``)
+=========================  ===================================================
+
+7.2 Views
+---------
+
+The views of version 2 are built as those of version 1 (section 2.1) by
+``make header-qp-views``, and lie under ``build/ime_header_qp`` in place of
+``build/ime``. The integration figures of version 2 are written by
+``make header-qp-integration-figures`` into
+``build/ime_header_qp/views/integration``, with the same files as in section
+6.
+
+7.3 Timing Views
+----------------
+
+The Liberty views of version 2 were compared table by table with those of
+the release by ``make header-qp-view-changes`` (file
+``7_view_changes.txt``). The arcs are the same. The largest changes are
+given below.
+
+=====================================  ===============  ===================
+Arc                                    Slow corner      Typical, fast
+=====================================  ===============  ===================
+``core_clk`` minimum period            6.624 to         within 2 ps
+                                       6.765 ns
+``reg_wdata[19]`` and                  up to 32 ps      up to 19 ps
+``reg_wdata[26]`` setup and hold       shorter setup,   and 12 ps
+                                       29 ps longer
+                                       hold
+``scan_out[4]`` clock to output        +20 ps           +11 ps and +6 ps
+Other arcs                             under 19 ps      under 11 ps
+=====================================  ===============  ===================
+
+The minimum period follows the new select on the header path, whose slack
+at the slow corner is the block's worst. The two data inputs of the register
+port changed with wiring that the router moved near their nets. A chip that
+budgets hold at the register port from the views of version 1 must allow up
+to 29 ps more at these two inputs.
+
+8 Status
 ========
 
 The release layout (runs R14 and R15) is the layout of release 1.0. It passes
 the whole sign-off run (SIGNOFF PASS) and the project's own checks. The
 workload draws 36.2 mW, and the block's own drop is 0.28% of the supply at
-that power. The open items are listed in the project README.
+that power.
+
+The version 2 layout (runs R19 and R20) is that of release 1.1, beside the
+release 1.0 layout. In the release 1.1 run it passed the whole sign-off run
+of version 2 and the project's own checks. Its workload, with a QP from each
+header, draws 36.3 mW, and its drop at 1.25 times peak is 0.35% of the
+supply, as in version 1. The open items are listed in the project README.
