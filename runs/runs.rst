@@ -209,3 +209,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 620,294
      - r19_header_qp_layout.rst
+   * - R20
+     - e749117
+     - Release 1.1: clean checkout, make signoff (both versions) and signoff --release of version 2, SIGNOFF PASS
+     - +0.777 (v2), +0.917 (v1)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 620,294 (v2)
+     - r20_release_1_1.rst
