@@ -79,3 +79,42 @@ command = "make -o abstract -o final check-abstract ABSTRACT_LEF=$layout/final/i
 says    = "Metal1 obstructions overlap the keep-out"
 needs   = ["$layout/final/ime.lef", "$layout/final/ime.final.def"]
 release = true
+
+# A broken clock gate in every unit that has gates. Each enable is the one
+# whose inversion the bench caught in the fewest runs, and latest, when every
+# gate of the unit was tried (run R22).
+
+[[fault]]
+patch   = "tests/faults/gate_feature_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_forward_transform_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_inverse_transform_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_original_transform_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_reconstruct_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_output_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_clock_inverted.patch"
+fails   = "bench"
+release = true
