@@ -152,9 +152,11 @@ macroblock, and its above neighbors are the line-buffer words last written at
 its column.
 
 The macro contents and the neighbor registers are not cleared by a core reset,
-and a BIST run leaves the macros at the march background. The output of a
-macroblock is undefined when it uses neighbor pixels that no macroblock has
-written since the last core reset or BIST run.
+and a BIST run leaves the macros at the march background. A core reset ends
+the link to the macroblock processed before it, so the first macroblock after
+the reset takes its above and above-left pixels from the line buffer, whatever
+the positions. The output of a macroblock is undefined when it uses neighbor
+pixels that no macroblock has written since the last core reset or BIST run.
 
 3 Entropy-Coder Stream
 ======================
@@ -227,19 +229,22 @@ Step  Clock       Event
                   access. A write updates the register, and a read loads the read-data
                   register. The acknowledge level rises.
 5     reg_clk     The acknowledge level passes two synchronizer flops. ``reg_ack`` rises,
-                  and for a read ``reg_rdata`` is loaded from the read-data register.
+                  for a read ``reg_rdata`` is loaded from the read-data register, and the
+                  request level to the core falls.
 6     reg_clk     The host sees ``reg_ack`` at 1, takes ``reg_rdata`` for a read, and
                   lowers ``reg_req``.
-7     reg_clk     The block registers ``reg_req`` at 0 and lowers the request level.
+7     reg_clk     The block registers ``reg_req`` at 0.
 8     core_clk    The synchronized request falls, and the core lowers the acknowledge
                   level.
-9     reg_clk     The synchronized acknowledge falls, and ``reg_ack`` falls.
+9     reg_clk     Once ``reg_req`` is registered at 0 and the synchronized acknowledge
+                  has fallen, ``reg_ack`` falls.
 10    reg_clk     The host may raise ``reg_req`` for the next access in the cycle after
                   it sees ``reg_ack`` at 0.
 ====  ==========  ==========================================================================
 
 The number of cycles between the steps depends on the phase of the two clocks
-and is not part of the interface. The holding registers are not reset.
+and is not part of the interface. Because the request level falls at step 5,
+step 8 can come before step 7. The holding registers are not reset.
 ``reg_rdata`` is valid only while ``reg_ack`` is 1 after a read. It keeps the
 value of the last read and is 0 after a register reset.
 
@@ -331,11 +336,12 @@ counts is performed, so a snapshot never holds a new value with an old
 SEQUENCE. The settings are kept with the macroblock until its output is
 complete.
 
-The core performs a write in the cycle that begins at the second or third
-rising edge of ``core_clk`` after the ``reg_clk`` edge of step 2 of the
-handshake (section 4.1), depending on the phase of the clocks. The output
-header reports the QP used and the SEQUENCE of the snapshot, so the host can
-tell which settings a macroblock used. A CONTROL write does not change
+The core performs an access, a write or the load of the read-data register for
+a read, in the cycle that begins at the second or third rising edge of
+``core_clk`` after the ``reg_clk`` edge of step 2 of the handshake (section
+4.1), depending on the phase of the clocks. The output header reports the QP
+used and the SEQUENCE of the snapshot, so the host can tell which settings a
+macroblock used. A CONTROL write does not change
 SEQUENCE, so the QP in the output header is the only sign of the QP source
 (section 4.4).
 
@@ -406,7 +412,9 @@ apply.
        words in the FIFO are lost
      - Not affected
    * - ``reg_ack``
-     - 0, at the latest three ``reg_clk`` cycles after assertion
+     - 0, at the latest three ``reg_clk`` cycles after assertion. After an
+       access that ``reg_ack`` has already acknowledged, it stays 1 until
+       ``reg_req`` is registered at 0
      - 0
    * - ``reg_rdata``
      - Not affected
@@ -516,9 +524,9 @@ given below.
        at 0.
    * - A register access and a core reset
      - The access waits and is performed on the reset values after the reset.
-       If ``reg_req`` is still 1 when the core leaves reset, the access is
-       performed then, whether or not it was performed before the reset, and
-       ``reg_ack`` may fall and rise again within the access.
+       If ``reg_ack`` has not risen when the core leaves reset, the access is
+       performed then, whether or not it was performed before the reset. An
+       access that ``reg_ack`` has acknowledged is not performed again.
    * - A register access and a register reset
      - The request is withdrawn. Whether the core performed it is not
        defined.
