@@ -129,6 +129,21 @@ doc-picture:
 	$(PICTURE) --title "ime floorplan, run $(DOC_RUN)" $(FINAL_DEF) doc/images/ime_layout.png
 
 # ----------------------------------------------------------------------------
+#  Power breakdown
+# ----------------------------------------------------------------------------
+# The workload power of a version 2 sign-off run by group, unit, register
+# bank, clock gate and macro, with the run's own activity and corner and a
+# cycle trace of the RTL workload run
+POWER_SIGNOFF ?= build/signoff/ime_header_qp
+POWER_DIR     := build/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown: header-qp-source
+	@test -f $(POWER_SIGNOFF)/report.json || { echo "power-breakdown FAIL  $(POWER_SIGNOFF)/report.json is missing, run make signoff" >&2; exit 1; }
+	$(or $(PYTHON_EXE),python3) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --design eco/design.json \
+	  --out $(POWER_DIR) --threads 4
+
+# ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the

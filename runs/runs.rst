@@ -219,6 +219,16 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 620,294 (v2)
      - r20_release_1_1.rst
+   * - R21
+     - e749117 (layout)
+     - Power breakdown, version 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r21_power_breakdown.rst
    * - R22
      - 8f04f0c
      - Mutant draws (standard, seeds 2 and 3) of both versions, new bench tests, clock-gate faults
