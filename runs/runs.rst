@@ -239,3 +239,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - -
      - -
      - r22_bench_survivors.rst
+   * - R23
+     - bcf415c
+     - New bench: clean checkout, make signoff (both versions) and signoff --release of version 1 with 14 faults, SIGNOFF PASS
+     - +0.917 (v1), +0.777 (v2)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 619,993 (v1)
+     - r23_bench_release_run.rst
