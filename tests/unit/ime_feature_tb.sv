@@ -79,6 +79,7 @@ module ime_feature_tb;
     .s_axis_tvalid            (s_axis_tvalid),
     .s_axis_tready            (s_axis_tready),
     .enable                   (enable),
+    .header_qp                (1'b0),
     .qp                       (qp),
     .width                    (width),
     .threshold_flat           (threshold_flat),

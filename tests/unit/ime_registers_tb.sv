@@ -30,6 +30,7 @@ module ime_registers_tb;
   logic              reg_ack;
   logic [31:0]       reg_rdata;
   logic              enable;
+  logic              header_qp;
   logic [5:0]        qp;
   logic [6:0]        width;
   logic [15:0]       threshold_flat;
@@ -61,6 +62,7 @@ module ime_registers_tb;
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .enable           (enable),
+    .header_qp        (header_qp),
     .qp               (qp),
     .width            (width),
     .threshold_flat   (threshold_flat),
@@ -129,7 +131,7 @@ module ime_registers_tb;
   endtask
 
   task automatic check_reset_values();
-    check_register(8'h00, 32'h494d_4510 + LANES, "ID");
+    check_register(8'h00, 32'h494d_4520 + LANES, "ID");
     check_register(8'h01, 32'h0, "CONTROL");
     check_register(8'h02, 32'h4, "STATUS");
     check_register(8'h04, 32'd26, "QP");
@@ -145,7 +147,7 @@ module ime_registers_tb;
 
   // Control outputs are known from reset on
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && $isunknown({enable, qp, width, sequence_number, stream_hold, bist_start, bist_active, bist_done})) begin
+    if (core_rst_n && $isunknown({enable, header_qp, qp, width, sequence_number, stream_hold, bist_start, bist_active, bist_done})) begin
       $error("unknown core control output");
       failures++;
     end
@@ -238,13 +240,19 @@ module ime_registers_tb;
       failures++;
     end
     check_register(8'h0c, 32'd11, "SEQUENCE after eleven settings writes");
+    write_register(8'h01, 32'hffff_fffe);
+    check_register(8'h01, 32'h2, "CONTROL HEADER_QP");
+    if (enable || !header_qp) begin
+      $error("ENABLE output %b, HEADER_QP output %b", enable, header_qp);
+      failures++;
+    end
     write_register(8'h01, 32'h1);
     write_register(8'h0c, 32'h5);
     write_register(8'h0d, 32'h5);
     check_register(8'h0c, 32'd11, "SEQUENCE after other writes");
     check_register(8'h01, 32'h1, "CONTROL");
-    if (!enable) begin
-      $error("ENABLE output low");
+    if (!enable || header_qp) begin
+      $error("ENABLE output %b, HEADER_QP output %b", enable, header_qp);
       failures++;
     end
     for (int n = 0; n < 6; n++) begin
@@ -298,12 +306,18 @@ module ime_registers_tb;
 
     // Core reset returns every register to its reset value
     write_register(8'h04, 32'd40);
+    write_register(8'h01, 32'h3);
+    check_register(8'h01, 32'h3, "CONTROL both bits");
     @(negedge core_clk);
     core_rst_n = 1'b0;
     #80;
     core_rst_n = 1'b1;
     check_reset_values();
     check_register(8'h03, 32'h0000_0a5c, "BIST DONE cleared by core reset");
+    if (enable || header_qp) begin
+      $error("ENABLE output %b, HEADER_QP output %b after core reset", enable, header_qp);
+      failures++;
+    end
 
     // An access during core reset waits and is performed on reset values
     core_rst_n = 1'b0;
