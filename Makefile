@@ -49,7 +49,6 @@ include tools/layout.mk
 -include tools/backend.mk
 -include tools/abstract.mk
 -include tools/correlation.mk
--include tools/header_qp.mk
 else
 .PHONY: floorplan place
 floorplan place:
@@ -69,21 +68,14 @@ SIGNOFF_CONFIG := signoff/ime.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 
-# The same for version 2, on the patched copy of the source
-.PHONY: header-qp-bench
-header-qp-bench: header-qp-source
-	signoff run signoff/ime_header_qp.toml -j 8 --only lock,design,bench,mutants,coverage --out $(HEADER_QP_BUILD)/bench
-
 # The whole sign-off on the final layout, the BIST power case, and the
 # project's own checks. Every part runs, and any failure fails the target.
 # The drop runs' results are kept beside the layout, where the copies that
 # sign-off makes for its planted faults find them.
 OWN_CHECKS := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
 
-.PHONY: signoff signoff-release signoff-header-qp
-signoff: signoff-release signoff-header-qp
-
-signoff-release: views
+.PHONY: signoff
+signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	signoff run signoff/ime_bist_power.toml -j 4 --only power,ir || status=1; \
@@ -91,18 +83,6 @@ signoff-release: views
 	cp build/signoff/ime/ir/*.csv $(BUILD)/ir/workload/ && \
 	cp build/signoff/ime_bist_power/ir/*.csv $(BUILD)/ir/bist/ || status=1; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
-	exit $$status
-
-# Version 2, the functional ECO on the release layout, with its own BIST
-# power case and the own checks on its layout
-signoff-header-qp: header-qp-views
-	status=0; \
-	signoff run signoff/ime_header_qp.toml -j 8 || status=1; \
-	signoff run signoff/ime_header_qp_bist_power.toml -j 4 --only power,ir || status=1; \
-	rm -rf $(HEADER_QP_BUILD)/ir && mkdir -p $(HEADER_QP_BUILD)/ir/workload $(HEADER_QP_BUILD)/ir/bist && \
-	cp build/signoff/ime_header_qp/ir/*.csv $(HEADER_QP_BUILD)/ir/workload/ && \
-	cp build/signoff/ime_header_qp_bist_power/ir/*.csv $(HEADER_QP_BUILD)/ir/bist/ || status=1; \
-	$(MAKE) header-qp-checks || status=1; \
 	exit $$status
 
 # Early checks judge the placed layout, or EARLY_INPUT where it is given
@@ -131,16 +111,16 @@ doc-picture:
 # ----------------------------------------------------------------------------
 #  Power breakdown
 # ----------------------------------------------------------------------------
-# The workload power of a version 2 sign-off run by group, unit, register
-# bank, clock gate and macro, with the run's own activity and corner and a
-# cycle trace of the RTL workload run
-POWER_SIGNOFF ?= build/signoff/ime_header_qp
+# The workload power of a sign-off run by group, unit, register bank, clock
+# gate and macro, with the run's own activity and corner and a cycle trace of
+# the RTL workload run
+POWER_SIGNOFF ?= build/signoff/ime
 POWER_DIR     := build/power_breakdown
 
 .PHONY: power-breakdown
-power-breakdown: header-qp-source
+power-breakdown:
 	@test -f $(POWER_SIGNOFF)/report.json || { echo "power-breakdown FAIL  $(POWER_SIGNOFF)/report.json is missing, run make signoff" >&2; exit 1; }
-	$(or $(PYTHON_EXE),python3) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --design eco/design.json \
+	$(or $(PYTHON_EXE),python3) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --design design.json \
 	  --out $(POWER_DIR) --threads 4
 
 # ----------------------------------------------------------------------------
@@ -148,8 +128,7 @@ power-breakdown: header-qp-source
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the
 # cores, and a failing step does not stop the rest.
-CI_STEPS := rtl-lint bench place equivalence-place early check-placed eco check-abstract \
-  header-qp-lint header-qp-bench
+CI_STEPS := rtl-lint bench place equivalence-place early check-placed eco check-abstract
 
 .PHONY: ci
 ci:

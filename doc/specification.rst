@@ -973,35 +973,21 @@ on a path no shorter, and added six scan flops. The limit is one compare on
 the beat register, and the select is one multiplexer ahead of the write
 register, so neither path reaches a macro or a port. One flop is added.
 
-11.3 Functional ECO
--------------------
+11.3 Implementation History
+---------------------------
 
-Version 2 is built on the routed release 1.0 database, so that the placement,
-the clock tree and the wiring of version 1 stay as they are. The changed RTL
-is synthesized with the settings of the release, and the fan-in cones of the
-registers whose next state differs are copied into the database. The copy
-stops at nets whose function the routed netlist already has, and the gates
-that lose every load are removed. The new cells are placed in free sites near
-their fan-in, outside the SRAM fences, the channel mouths and the
-blockages, and every start cell is locked. No start cell is moved or resized.
-The new flop takes an existing leaf of the core clock tree that has room under
-the fanout limit of eight, and joins a scan chain after its lock-up latch.
-The changed nets are routed incrementally, timing is repaired only on the
-changed paths, antenna repair is repeated on the rerouted nets, and the gaps
-are filled again.
-
-The new flop joins chain 0, which held 630 flops, so every chain holds 631
-flops but chain 7, which holds 630. The longest chain is unchanged, so the
-test time T = (sc + 1) p + sc with sc = 631 is that of version 1 (section 9.1).
+Release 1.1 built version 2 as a functional ECO on the routed release 1.0
+database, with the change held as a patch to a copy of the source. From
+release 1.2 version 2 is the source of the RTL, the reference model and the
+testbench, and the block is implemented from synthesis to GDS by the flow of
+section 8. Release 1.1, with its ECO build, is rebuilt from its own commit.
 
 11.4 Verification
 -----------------
 
-The testbench of version 2 is the release testbench with the changes of
-version 2, applied to a copy of the source. It keeps the twelve runs of
-version 1. In every run the header bits 29:24 hold random values while
-HEADER_QP is 0, and ID must read 0x494D4522. The cases that version 2 adds
-are listed below.
+The testbench keeps the twelve runs of version 1. In every run the header
+bits 29:24 hold random values while HEADER_QP is 0, and ID must read
+0x494D4522. The cases that version 2 adds are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1031,12 +1017,6 @@ are listed below.
      - HEADER_QP 1 with headers dropped for each framing error, a header-like
        beat inside a discarded run and a header refused by the picture-start
        search. None of their QPs reach a later macroblock.
-
-The sign-off of version 2 is ``signoff run signoff/ime_header_qp.toml``,
-which includes the locked limits of version 1 unchanged and adds a frozen
-comparison with the release 1.0 layout and goals on the size of the change.
-The project's scripts run on the version 2 layout as on version 1, with a
-BIST power case of its own.
 
 12 References
 =============

@@ -364,11 +364,11 @@ def run_trace(design, kit, out, threads, banks, gates, macros, domains, recorded
     observer = out / "power_observer.sv"
     observer.write_text(observer_source(banks, gates, macros, domains))
     description = json.loads(design.read_text())
-    root = design.resolve().parent.parent if design.parent.name == "eco" else design.resolve().parent
+    root = design.resolve().parent
     files = [root / name for name in description["files"] + description["bench"]["files"]]
     missing = [str(name) for name in files if not name.is_file()]
     if missing:
-        raise Failure(f"source files missing: {' '.join(missing)} (make header-qp-source)")
+        raise Failure(f"source files missing: {' '.join(missing)}")
 
     # Sources that differ from those the sign-off run recorded are listed;
     # the toggle comparison with the netlist run then shows whether the
@@ -433,8 +433,8 @@ def mw(value):
 
 def main():
     parser = argparse.ArgumentParser(description="Workload power of a sign-off run, broken down")
-    parser.add_argument("--signoff", default="build/signoff/ime_header_qp", type=pathlib.Path)
-    parser.add_argument("--design", default="eco/design.json", type=pathlib.Path)
+    parser.add_argument("--signoff", default="build/signoff/ime", type=pathlib.Path)
+    parser.add_argument("--design", default="design.json", type=pathlib.Path)
     parser.add_argument("--out", default="build/power_breakdown", type=pathlib.Path)
     parser.add_argument("--threads", default=4, type=int)
     parser.add_argument("--kit", type=pathlib.Path,
