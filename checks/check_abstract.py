@@ -636,13 +636,57 @@ def check(lef_path, def_path):
     return findings, summary
 
 
+# ------------------------------------------------------------------------------
+#  Footprint against a released abstract
+# ------------------------------------------------------------------------------
+
+def footprint(macro):
+    """Header, pins and obstructions of an abstract as sorted lines, antenna data left out."""
+    lines = [f"header {key} {macro['header'][key]}" for key in sorted(macro["header"])]
+    for name in sorted(macro["pins"]):
+        pin = macro["pins"][name]
+        for number, port in enumerate(pin["ports"]):
+            for layer, kind, values in port:
+                lines.append(f"pin {name} {pin['DIRECTION']} {pin['USE']} port {number} {layer} {kind} {values}")
+    for layer, kind, values in macro["obs"]:
+        lines.append(f"obs {layer} {kind} {values}")
+    return sorted(lines)
+
+
+def compare_footprint(macro, released_path):
+    with open(released_path) as handle:
+        released = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    if not released:
+        return [f"{released_path} holds no footprint"]
+    current = footprint(macro)
+    findings = [f"released {line} is missing" for line in sorted(set(released) - set(current))]
+    findings += [f"new {line}" for line in sorted(set(current) - set(released))]
+    return findings
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the abstract LEF against the final DEF.")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--released", help="footprint of the released abstract, which pins and obstructions must equal")
+    parser.add_argument("--write-footprint", metavar="FILE", help="write the abstract's footprint and stop")
     arguments = parser.parse_args()
     try:
+        if arguments.write_footprint:
+            layout = read_def(arguments.def_path)
+            macro = read_lef(arguments.lef, layout["units"])[layout["design"]]
+            with open(arguments.write_footprint, "w") as handle:
+                handle.write(f"# Footprint of {arguments.lef}, written by checks/check_abstract.py --write-footprint\n")
+                handle.write("\n".join(footprint(macro)) + "\n")
+            print(f"check-abstract wrote {arguments.write_footprint}")
+            return 0
         findings, summary = check(arguments.lef, arguments.def_path)
+        if arguments.released and summary is not None:
+            layout = read_def(arguments.def_path)
+            macro = read_lef(arguments.lef, layout["units"])[layout["design"]]
+            changes = compare_footprint(macro, arguments.released)
+            findings += changes
+            summary += f", pins and obstructions equal to {arguments.released}"
     except (OSError, ParseError) as error:
         print(f"check-abstract FAIL {error}")
         return 1

@@ -94,15 +94,25 @@ foreach inst [$block getInsts] {
   set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[overlaps $bounds $keepout]} { error "abstract: [$inst getName] lies in the keep-out" }
 }
+set shapes [odb::dbWireShapeItr]
+set shape  [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
   set wire [$net getWire]
   if {$wire eq "NULL" || $wire eq ""} { continue }
   set box [$wire getBBox]
   set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[$box xMin] < $die_x1 || [$box yMin] < $die_y1 || [$box xMax] > $die_x2 || [$box yMax] > $die_y2
-      || [overlaps $bounds $keepout]} {
+  if {[$box xMin] < $die_x1 || [$box yMin] < $die_y1 || [$box xMax] > $die_x2 || [$box yMax] > $die_y2} {
     error "abstract: the wires of [$net getName] leave the footprint"
+  }
+
+  # A net that runs round the keep-out corner spans it without a shape inside
+  if {![overlaps $bounds $keepout]} { continue }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout]} {
+      error "abstract: the wires of [$net getName] enter the keep-out"
+    }
   }
 }
 
