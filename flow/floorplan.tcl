@@ -50,12 +50,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cells and macros fill 53% of a 1.4:1 core, on whole sites and rows
-set utilization 0.53
-set aspect      1.4
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_w      [expr {round(sqrt($core_area * $aspect) / $site_w) * $site_w}]
-set core_h      [expr {round(sqrt($core_area / $aspect) / $row_h) * $row_h}]
+# The released outline stays. Its core was sized for the frozen RTL of
+# release 1.0 (475,781 um2 of cells and the twelve macros at 53% of a 1.4:1
+# core), and the pins, supply taps, macros and grid of the abstract hang on it.
+set core_w 2075.52
+set core_h 1481.76
 
 # The west bank stacks eight macros and four channels over the full height.
 # Below about 80 um a channel does not route its pair's pins, so stop here.
