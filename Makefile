@@ -57,6 +57,7 @@ floorplan place:
 endif
 
 -include tools/checks.mk
+include tools/unit.mk
 
 # ----------------------------------------------------------------------------
 #  Sign-off
@@ -128,7 +129,7 @@ power-breakdown:
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the
 # cores, and a failing step does not stop the rest.
-CI_STEPS := rtl-lint bench place equivalence-place early check-placed eco check-abstract
+CI_STEPS := rtl-lint bench unit-bench place equivalence-place early check-placed eco check-abstract
 
 .PHONY: ci
 ci:

@@ -17,7 +17,9 @@ module reset_x_tb;
   localparam realtime SETTLE_TIME  = 1000.0;
   localparam int      ACK_TIMEOUT  = 60;
 
-  localparam logic [7:0] REGISTER_CONTROL = 8'h01;
+  localparam logic [7:0]  REGISTER_CONTROL = 8'h01;
+  localparam logic [31:0] CONTROL_RESET    = 32'h0;
+  localparam int          HEADER_QP_BIT    = 1;
 
   string order = "both";
   bit    access_failed;
@@ -148,17 +150,20 @@ module reset_x_tb;
   endfunction
 
   // ==========================================================================
-  //  Register write
+  //  Register access
   // ==========================================================================
 
-  task automatic write_register(logic [7:0] address, logic [31:0] data);
+  task automatic access_register(input  bit          write,
+                                 input  logic [7:0]  address,
+                                 input  logic [31:0] data,
+                                 output logic [31:0] read_value);
     int cycles;
 
     @(posedge reg_clk);
     #1;
     reg_addr  = address;
     reg_wdata = data;
-    reg_write = 1'b1;
+    reg_write = write;
     reg_req   = 1'b1;
 
     cycles = 0;
@@ -167,7 +172,8 @@ module reset_x_tb;
       cycles++;
     end
     #1;
-    reg_req = 1'b0;
+    read_value = reg_rdata;
+    reg_req    = 1'b0;
 
     while (reg_ack !== 1'b0 && cycles < 2 * ACK_TIMEOUT) begin
       @(posedge reg_clk);
@@ -177,9 +183,19 @@ module reset_x_tb;
     reg_write = 1'b0;
 
     if (cycles >= 2 * ACK_TIMEOUT) begin
-      $display("FAIL  %s register write 0x%02h got no complete handshake", order, address);
+      $display("FAIL  %s register %s 0x%02h got no complete handshake", order,
+               write ? "write" : "read", address);
       access_failed = 1'b1;
     end
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    access_register(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] data);
+    access_register(1'b0, address, 32'd0, data);
   endtask
 
   // ==========================================================================
@@ -189,7 +205,8 @@ module reset_x_tb;
   // Each order applies the named reset alone for its minimum length, checks
   // that domain's outputs, and then applies the other one with it.
   initial begin
-    int failures;
+    int          failures;
+    logic [31:0] control;
 
     void'($value$plusargs("order=%s", order));
     if (!(order inside {"both", "core_first", "reg_first"})) begin
@@ -235,12 +252,23 @@ module reset_x_tb;
     reg_rst_n  = 1'b1;
     #(SETTLE_TIME);
 
+    // CONTROL before any write, ENABLE and HEADER_QP from their reset
+    read_register(REGISTER_CONTROL, control);
+
     // Known outputs must hold once the input takes beats again
     write_register(REGISTER_CONTROL, 32'h1);
     #(SETTLE_TIME);
 
     // Report
     failures = int'(access_failed);
+    if (control === CONTROL_RESET) begin
+      $display("PASS  %s CONTROL reads 0x%08h after reset, HEADER_QP %b", order, control,
+               control[HEADER_QP_BIT]);
+    end else begin
+      failures++;
+      $display("FAIL  %s CONTROL reads 0x%08h after reset, HEADER_QP %b, expected 0x%08h", order,
+               control, control[HEADER_QP_BIT], CONTROL_RESET);
+    end
     if (s_axis_tready === 1'b1) begin
       $display("PASS  %s s_axis_tready high after ENABLE", order);
     end else begin
@@ -259,10 +287,11 @@ module reset_x_tb;
     end
 
     if (failures == 0) begin
-      $display("reset-x PASS  %s: %0d of %0d outputs known", order, OUTPUTS, OUTPUTS);
+      $display("reset-x PASS  %s: %0d of %0d outputs known, CONTROL at its reset value", order,
+               OUTPUTS, OUTPUTS);
     end else begin
       $display("reset-x FAIL  %s: %0d items failed", order, failures);
-      $error("reset-x: unknown control output");
+      $error("reset-x: unknown control output or register");
     end
     $finish;
   end

@@ -80,6 +80,12 @@ says    = "Metal1 obstructions overlap the keep-out"
 needs   = ["$layout/final/ime.lef", "$layout/final/ime.final.def"]
 release = true
 
+# A header that the framing drops carries its QP into the next macroblock
+[[fault]]
+patch   = "tests/faults/header_qp_dropped_leak.patch"
+fails   = "bench"
+release = true
+
 # A broken clock gate in every unit that has gates. Each enable is the one
 # whose inversion the bench caught in the fewest runs, and latest, when every
 # gate of the unit was tried (run R22).
