@@ -9,6 +9,9 @@ ABSTRACT_OUT ?= $(BUILD)/final/ime.lef
 ABSTRACT_DEF ?= $(BUILD)/final/ime.final.def
 ABSTRACT_LEF ?= $(ABSTRACT_OUT)
 
+# Pins and obstructions must equal those of the released abstract
+ABSTRACT_RELEASED ?= checks/released/ime_1_1.footprint
+
 ABSTRACT_DIR      = $(patsubst %/,%,$(dir $(ABSTRACT_OUT)))
 ABSTRACT_LOG      = $(ABSTRACT_DIR)/abstract.log
 ABSTRACT_READ_LOG = $(ABSTRACT_DIR)/abstract_read.log
@@ -46,4 +49,4 @@ abstract: $(if $(filter $(BUILD)/eco/ime.eco.odb,$(ABSTRACT_DB)),eco)
 .PHONY: check-abstract
 check-abstract: $(if $(filter $(ABSTRACT_OUT),$(ABSTRACT_LEF)),abstract) \
                 $(if $(filter $(BUILD)/final/ime.final.def,$(ABSTRACT_DEF)),final)
-	@python3 checks/check_abstract.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF)
+	@python3 checks/check_abstract.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --released $(ABSTRACT_RELEASED)
