@@ -124,3 +124,50 @@ release = true
 patch   = "tests/faults/gate_clock_inverted.patch"
 fails   = "bench"
 release = true
+
+# The lane and loop gates of the power work, each with its enable inverted
+
+[[fault]]
+patch   = "tests/faults/gate_lane_prediction_row_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_lane_row_stage_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_lane_column_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_lane_cost_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_forward_transform_coefficient_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_quantize_scaled_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_dequantize_coefficient_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_reconstruct_rescaled_first_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_original_transform_column_result_enable_inverted.patch"
+fails   = "bench"
+release = true

@@ -29,6 +29,9 @@ module ime_reconstruct_tb;
   logic [3:0]                pixel_read_block;
   logic [127:0]              pixel_read_data;
   logic                      mb_release;
+  logic                      lane_load;
+  logic                      lane_row_enable;
+  logic                      lane_column_enable;
   logic                      lane_half;
   logic [103:0]              lane_neighbors;
   logic [199:0]              lane_filtered;
@@ -68,6 +71,9 @@ module ime_reconstruct_tb;
     .pixel_read_block     (pixel_read_block),
     .pixel_read_data      (pixel_read_data),
     .mb_release           (mb_release),
+    .lane_load            (lane_load),
+    .lane_row_enable      (lane_row_enable),
+    .lane_column_enable   (lane_column_enable),
     .lane_half            (lane_half),
     .lane_neighbors       (lane_neighbors),
     .lane_filtered        (lane_filtered),
@@ -97,6 +103,10 @@ module ime_reconstruct_tb;
       .INDEX (i)
     ) u_core (
       .clk             (clk),
+      .scan_en         (1'b0),
+      .load            (lane_load),
+      .row_enable      (lane_row_enable),
+      .column_enable   (lane_column_enable),
       .half            (lane_half),
       .neighbors       (lane_neighbors),
       .filtered        (lane_filtered),
