@@ -33,7 +33,8 @@ layout_run = $(LAYOUT_ENV) $(LAYPNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); ex
 #  Floorplan, macros and pins
 # ----------------------------------------------------------------------------
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_VIEWS) tools/layout.mk \
-  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/straps.tcl
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/straps.tcl \
+  checks/released/ime_1_1.footprint
 
 .PHONY: floorplan
 floorplan: synth
