@@ -58,6 +58,7 @@ endif
 
 -include tools/checks.mk
 include tools/unit.mk
+include tools/gates.mk
 
 # ----------------------------------------------------------------------------
 #  Sign-off
@@ -73,7 +74,7 @@ bench:
 # project's own checks. Every part runs, and any failure fails the target.
 # The drop runs' results are kept beside the layout, where the copies that
 # sign-off makes for its planted faults find them.
-OWN_CHECKS := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
+OWN_CHECKS := gate-checks check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
 
 .PHONY: signoff
 signoff: views
@@ -129,7 +130,7 @@ power-breakdown:
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the
 # cores, and a failing step does not stop the rest.
-CI_STEPS := rtl-lint bench unit-bench place equivalence-place early check-placed eco check-abstract
+CI_STEPS := rtl-lint bench unit-bench gate-checks place equivalence-place early check-placed eco check-abstract
 
 .PHONY: ci
 ci:
