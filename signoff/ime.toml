@@ -171,3 +171,28 @@ release = true
 patch   = "tests/faults/gate_original_transform_column_result_enable_inverted.patch"
 fails   = "bench"
 release = true
+
+# The BIST gates. The read registers and the march counters break the
+# bench. Collars whose clock runs only outside a march test nothing, which
+# no run of the bench can see, so that fault rebuilds the layout and runs
+# the BIST check on its final netlist, whose stuck macro bit must then go
+# unreported.
+
+[[fault]]
+patch   = "tests/faults/gate_read_register_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_bist_march_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+name    = "bist_collar_gate_inverted"
+patch   = "tests/faults/gate_bist_collar_enable_inverted.patch"
+build   = "make final"
+command = "make bist-netlist"
+says    = "u_reconstruct.u_line_ram_1 is 0, expected 1"
+release = true
+

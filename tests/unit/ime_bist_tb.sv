@@ -19,6 +19,7 @@ module ime_bist_tb;
   bist_command_t     memory_command;
   bist_command_t     bad_command;
   logic              bist_active;
+  logic              bist_clock_enable;
   logic              bist_done;
   logic [11:0]       bist_fail;
   logic              write_enable [12];
@@ -30,12 +31,14 @@ module ime_bist_tb;
   logic              bad_input;
 
   ime_bist u_bist (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .bist_start   (bist_start),
-    .bist_command (bist_command),
-    .bist_active  (bist_active),
-    .bist_done    (bist_done)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .bist_start        (bist_start),
+    .bist_command      (bist_command),
+    .bist_active       (bist_active),
+    .bist_clock_enable (bist_clock_enable),
+    .bist_done         (bist_done)
   );
 
   // Group 0 coefficient, 1 pixel, 2 FIFO and line, as in the fail mask
@@ -45,16 +48,18 @@ module ime_bist_tb;
     localparam int GROUP = m < 4 ? 1 : m < 8 ? 0 : 2;
 
     ime_sram_2p #(.BIST_GROUP(GROUP)) u_ram (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .write_enable  (write_enable[m]),
-      .write_address (write_address[m]),
-      .write_data    (write_data[m]),
-      .read_enable   (read_enable[m]),
-      .read_address  (read_address[m]),
-      .read_data     (read_data[m]),
-      .bist_command  (memory_command),
-      .bist_fail     (bist_fail[m])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .write_enable      (write_enable[m]),
+      .write_address     (write_address[m]),
+      .write_data        (write_data[m]),
+      .read_enable       (read_enable[m]),
+      .read_address      (read_address[m]),
+      .read_data         (read_data[m]),
+      .bist_command      (memory_command),
+      .bist_clock_enable (bist_clock_enable || bad_input),
+      .scan_en           (1'b0),
+      .bist_fail         (bist_fail[m])
     );
   end
 

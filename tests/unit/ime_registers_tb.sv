@@ -85,6 +85,7 @@ module ime_registers_tb;
   ime_bist u_bist (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (1'b0),
     .bist_start   (bist_start),
     .bist_command (bist_command),
     .bist_active  (bist_active),
