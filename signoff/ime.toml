@@ -196,3 +196,89 @@ command = "make bist-netlist"
 says    = "u_reconstruct.u_line_ram_1 is 0, expected 1"
 release = true
 
+# The data-path and register-file gates of the power work
+
+[[fault]]
+patch   = "tests/faults/gate_input_beat_data_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_input_pixel_write_data_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_input_coefficient_write_data_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_output_fifo_write_data_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_output_m_axis_tdata_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_output_buffer_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_feature_horizontal_energy_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_feature_diagonal_energy_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_feature_vertical_energy_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_feature_mode_list_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_register_file_settings_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_register_file_threshold_flat_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_register_file_threshold_diag_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_register_file_default_modes_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_register_file_bias_low_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_register_file_bias_high_enable_inverted.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/faults/gate_register_file_read_data_enable_inverted.patch"
+fails   = "bench"
+release = true

@@ -61,6 +61,7 @@ module ime_registers_tb;
     .reg_rdata        (reg_rdata),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (1'b0),
     .enable           (enable),
     .header_qp        (header_qp),
     .qp               (qp),
