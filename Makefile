@@ -70,20 +70,28 @@ SIGNOFF_CONFIG := signoff/ime.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 
-# The whole sign-off on the final layout, the BIST power case, and the
-# project's own checks. Every part runs, and any failure fails the target.
-# The drop runs' results are kept beside the layout, where the copies that
-# sign-off makes for its planted faults find them.
+# The whole sign-off on the final layout, the BIST power case, the power
+# breakdown, and the project's own checks. Every part runs, and any failure
+# fails the target. What the drop check reads of the two power runs, and the
+# breakdown's macro table, is kept beside the layout, where the copies that
+# sign-off makes for its planted faults find it.
 OWN_CHECKS := gate-checks check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
+
+# $(call keep_power_run,RUN,FOLDER) copies what the drop check reads of a power run
+keep_power_run = mkdir -p $(2)/power $(2)/activity $(2)/ir && cp $(1)/report.json $(2)/ && \
+  cp $(1)/power/instances.tsv $(1)/power/macro0.lib $(2)/power/ && \
+  cp $(1)/activity/activity.tcl $(2)/activity/ && cp $(1)/ir/*.csv $(2)/ir/
 
 .PHONY: signoff
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	signoff run signoff/ime_bist_power.toml -j 4 --only power,ir || status=1; \
-	rm -rf $(BUILD)/ir && mkdir -p $(BUILD)/ir/workload $(BUILD)/ir/bist && \
-	cp build/signoff/ime/ir/*.csv $(BUILD)/ir/workload/ && \
-	cp build/signoff/ime_bist_power/ir/*.csv $(BUILD)/ir/bist/ || status=1; \
+	$(MAKE) power-breakdown || status=1; \
+	rm -rf $(BUILD)/ir && \
+	$(call keep_power_run,build/signoff/ime,$(BUILD)/ir/workload) && \
+	$(call keep_power_run,build/signoff/ime_bist_power,$(BUILD)/ir/bist) && \
+	cp $(POWER_DIR)/macros.tsv $(BUILD)/ir/workload/ || status=1; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -9,8 +9,6 @@ import os
 import re
 import sys
 
-SCALE = 1.25
-
 
 class InputError(Exception):
     pass
@@ -54,7 +52,7 @@ def supply_taps(arguments):
 
     header = ["tap", "net", "x (um)"]
     for name in cases:
-        header += [f"{name} peak (mA)", f"{name} 1.25 x (mA)"]
+        header += [f"{name} peak (mA)", f"{name} case (mA)"]
     first = next(iter(cases.values()))
     rows = []
     for tap in sorted(first):
@@ -63,17 +61,17 @@ def supply_taps(arguments):
         for taps in cases.values():
             if taps[tap]["net"] != shape["net"]:
                 raise InputError(f"tap {tap} lies on different nets in the cases")
-            row += [taps[tap]["current_peak_ma"], taps[tap]["current_1p25_ma"]]
+            row += [taps[tap]["current_peak_ma"], taps[tap]["current_case_ma"]]
         rows.append(row)
     for net in ("VDD", "VSS"):
         row = ["all", net, ""]
         for taps in cases.values():
-            peak = sum(float(entry["current_peak_ma"]) for entry in taps.values() if entry["net"] == net)
-            row += [f"{peak:.3f}", f"{peak * SCALE:.3f}"]
+            row += [f"{sum(float(entry[column]) for entry in taps.values() if entry['net'] == net):.3f}"
+                    for column in ("current_peak_ma", "current_case_ma")]
         rows.append(row)
 
     sources = ", ".join(f"{name} from {folder}" for name, folder in arguments.case)
-    return [f"Current of each supply tap (TopMetal2 block pin), at peak and at {SCALE:g} x peak",
+    return ["Current of each supply tap (TopMetal2 block pin), at peak and at the case power of the drop check",
             f"Read from the power views: {sources}", "", table(header, rows)]
 
 

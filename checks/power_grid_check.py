@@ -7,15 +7,19 @@ import argparse
 import collections
 import csv
 import hashlib
+import itertools
 import json
 import math
 import os
+import re
 import shutil
 import subprocess
 import sys
 import tempfile
+import time
 
 SCALE            = 1.25
+CASE_FLOOR_MW    = 45.34
 DROP_LIMIT_PCT   = 2.0
 DENSITY_LIMIT    = 0.70
 SUPPLY_V         = 1.20
@@ -23,6 +27,10 @@ NETS             = ("VDD", "VSS")
 BUCKET_UM        = 20.0
 TOLERANCE_UM     = 0.005
 VIA_SLACK_UM     = 3.0
+MACRO_PREFIX     = "RM_"
+CLOCK_PINS       = ("A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK")
+SOLVE_SCRIPT     = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_grid_solve.tcl")
+SOLVE_TIMEOUT_S  = 1800
 
 
 class InputError(Exception):
@@ -420,6 +428,263 @@ def read_layout(def_path, technology, macro_lefs):
 
 
 # ----------------------------------------------------------------------------
+#  Power of the sign-off run and of its macros
+# ----------------------------------------------------------------------------
+
+def read_tsv(path):
+    if not os.path.isfile(path):
+        raise InputError(f"{path} does not exist")
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle, delimiter="\t"))
+
+
+def signoff_power(run):
+    """Power in mW of a sign-off power run, its inputs, and each macro's power."""
+    path = os.path.join(run, "report.json")
+    try:
+        report = json.load(open(path))
+        power_mw = float(report["figures"]["power_mw"])
+        inputs = report["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise InputError(f"{path}: no power figure or inputs ({error})")
+
+    path = os.path.join(run, "power", "instances.tsv")
+    macros = {}
+    try:
+        for row in read_tsv(path):
+            if row["cell"].startswith(MACRO_PREFIX):
+                macros[row["instance"]] = float(row["total_w"]) * 1000.0
+    except (KeyError, ValueError, TypeError) as error:
+        raise InputError(f"{path}: not understood ({error})")
+    if not macros:
+        raise InputError(f"{path}: no macros")
+    return power_mw, inputs, macros
+
+
+def traced_from_breakdown(path, macros):
+    """Macro power in mW with the clock-pin power of the traced port states,
+    from the macro table of the power breakdown of the same run."""
+    traced = {}
+    try:
+        for row in read_tsv(path):
+            name = row["macro"]
+            if name not in macros:
+                raise InputError(f"{path}: {name} is no macro of the sign-off run")
+            total = float(row["total_mw"])
+            if abs(total - macros[name]) > 1e-4 + 1e-3 * macros[name]:
+                raise InputError(f"{path}: {name} draws {total:.4f} mW there and {macros[name]:.4f} mW "
+                                 f"in the sign-off run, so the breakdown is of another run")
+            traced[name] = total - float(row["clock_pins_mw"]) + float(row["traced_clock_mw"])
+    except (KeyError, ValueError, TypeError) as error:
+        raise InputError(f"{path}: not understood ({error})")
+    missing = sorted(set(macros) - set(traced))
+    if missing:
+        raise InputError(f"{path}: no figures for {', '.join(missing)}")
+    return traced
+
+
+def condition_terms(condition):
+    """The (pin, value) terms of a when condition that is a plain conjunction."""
+    if re.search(r"[|()^+]", condition):
+        raise InputError(f"when condition '{condition}' is not a plain conjunction")
+    return [(name, 0 if negated else 1)
+            for negated, name in re.findall(r"(!?)\s*(\w+)", condition)]
+
+
+def clock_tables(path):
+    """Rise energy in pJ of each when condition of the macro's clock pins."""
+    if not os.path.isfile(path):
+        raise InputError(f"{path} does not exist")
+    text = open(path).read()
+    tables = {}
+    for pin in CLOCK_PINS:
+        start = text.find(f"pin({pin})")
+        if start < 0:
+            raise InputError(f"{path}: no pin {pin}")
+        ends = [index for index in (text.find("pin(", start + 1), text.find("bus(", start + 1)) if index > 0]
+        block = text[start:min(ends, default=len(text))]
+        found = re.findall(r'when\s*:\s*"([^"]*)"\s*;\s*rise_power\("scalar"\)\s*\{\s*values\s*\(\s*"?([-+0-9.eE]+)"?\s*\)',
+                           block)
+        if not found:
+            raise InputError(f"{path}: no state-dependent rise power on {pin}")
+        tables[pin] = [(condition_terms(condition), float(value)) for condition, value in found]
+    return tables
+
+
+def pin_activity(path, instances):
+    """(toggles per second, duty) of each pin of the instances, from the run's activity file."""
+    if not os.path.isfile(path):
+        raise InputError(f"{path} does not exist")
+    pattern = re.compile(r'^set "::so::activity\(([^)]*)\)" \{(\S+) (\S+)\}')
+    activity = {}
+    for line in open(path):
+        found = pattern.match(line)
+        if found and found.group(1).rpartition(".")[0] in instances:
+            instance, _, pin = found.group(1).rpartition(".")
+            activity[(instance, pin)] = (float(found.group(2)), float(found.group(3)))
+    if not activity:
+        raise InputError(f"{path}: no activity on the macros")
+    return activity
+
+
+def instance_pin_nets(path, instances):
+    """Net of each connected pin of the instances, from the NETS section of a DEF."""
+    nets = {}
+    section = False
+    net = None
+    for line in open(path):
+        words = line.replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            continue
+        if not section:
+            section = words[0] == "NETS"
+            continue
+        if words[:2] == ["END", "NETS"]:
+            break
+        if words[0] == "-":
+            net = words[1]
+            words = words[2:]
+        for index, word in enumerate(words):
+            if word in ("+", ";"):
+                net = None
+                break
+            if net is not None and word == "(" and words[index + 1] in instances:
+                nets[(words[index + 1], words[index + 2])] = net
+    return nets
+
+
+def state_energy(table, state):
+    return sum(value for terms, value in table if all(state[name] == level for name, level in terms))
+
+
+def independent_energy(table, duties):
+    """Energy of one rise with every condition weighted by a product of pin
+    duties, as the timer of the sign-off run weights them."""
+    energy = 0.0
+    for terms, value in table:
+        weight = 1.0
+        for name, level in terms:
+            weight *= duties[name] if level else 1.0 - duties[name]
+        energy += weight * value
+    return energy
+
+
+def traced_from_activity(run, def_path, macros):
+    """Macro power in mW with the clock pins at the port states that the
+    activity gives, and the macros where it bounds them only."""
+    tables = clock_tables(os.path.join(run, "power", "macro0.lib"))
+    activity = pin_activity(os.path.join(run, "activity", "activity.tcl"), set(macros))
+    nets = instance_pin_nets(def_path, set(macros))
+    traced = {}
+    bounded = set()
+    for macro, signoff_mw in macros.items():
+        joint = independent = 0.0
+        for clock in CLOCK_PINS:
+            if (macro, clock) not in activity:
+                raise InputError(f"no activity on {macro}/{clock}")
+            rises = activity[(macro, clock)][0] / 2.0
+            table = tables[clock]
+            pins = sorted({name for terms, _ in table for name, _ in terms})
+            duties = {}
+            fixed = {}
+            moving = {}
+            for pin in pins:
+                if (macro, pin) not in activity:
+                    raise InputError(f"no activity on {macro}/{pin}")
+                toggles, duty = activity[(macro, pin)]
+                duties[pin] = duty
+                if toggles > 0.0:
+                    moving[pin] = duty
+                elif min(duty, 1.0 - duty) < 1e-6:
+                    fixed[pin] = round(duty)
+                else:
+                    raise InputError(f"{macro}/{pin} never toggles but has a duty of {duty:g}")
+
+            # Enables on one net change state together, so their duty gives
+            # the joint states. Enables on several nets are bounded: a state
+            # with any of them at 1 is taken at the worst such state, for the
+            # sum of the nets' duties.
+            low = state_energy(table, dict(fixed, **{pin: 0 for pin in moving}))
+            shared = {nets.get((macro, pin), (macro, pin)) for pin in moving}
+            if len(shared) == 1:
+                duty = next(iter(moving.values()))
+                energy = duty * state_energy(table, dict(fixed, **{pin: 1 for pin in moving})) + (1.0 - duty) * low
+            elif moving:
+                reach = min(1.0, sum(max(duty for pin, duty in moving.items()
+                                         if nets.get((macro, pin), (macro, pin)) == net) for net in shared))
+                worst = max(state_energy(table, dict(fixed, **dict(zip(moving, levels))))
+                            for levels in itertools.product((0, 1), repeat=len(moving)) if any(levels))
+                energy = reach * max(worst, low) + (1.0 - reach) * low
+                bounded.add(macro)
+            else:
+                energy = low
+            joint += rises * energy * 1e-9
+            independent += rises * independent_energy(table, duties) * 1e-9
+        traced[macro] = signoff_mw - independent + joint
+    return traced, bounded
+
+
+# The case never drops below 1.25 x the 36.27 mW of release 1.1's workload,
+# because the power work lowers the sign-off figure while the grid stays.
+def case_power(peak_mw):
+    return max(SCALE * peak_mw, CASE_FLOOR_MW)
+
+
+# ----------------------------------------------------------------------------
+#  Added macro current
+# ----------------------------------------------------------------------------
+
+def solve_added(cases, arguments):
+    """Solve each case's grid with the macros alone at their added power. The
+    solutions add to those of the sign-off run, because drop and current are
+    linear in the load."""
+    if not arguments.grid_lef and any(case["added_mw"] > 0.0 for case in cases):
+        raise InputError("no LEF views of the layout for the solver")
+    jobs = []
+    for case in cases:
+        if case["added_mw"] <= 0.0:
+            continue
+        folder = os.path.join(arguments.work, case["name"])
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+        powers = os.path.join(folder, "powers.txt")
+        with open(powers, "w") as handle:
+            for macro, added_mw in sorted(case["added"].items()):
+                handle.write(f"{macro} {added_mw / 1000.0!r}\n")
+        case["added_folder"] = folder
+        for net in NETS:
+            environment = dict(os.environ, GRID_LEFS=" ".join(arguments.grid_lef), GRID_DEF=os.path.abspath(arguments.def_path),
+                               GRID_NET=net, GRID_SUPPLY=f"{arguments.supply:g}", GRID_POWERS=os.path.abspath(powers),
+                               GRID_OUT=os.path.abspath(folder))
+            log = os.path.join(folder, f"{net}.log")
+            command = [arguments.solver, "-no_splash", "-no_init", "-threads", "1", "-exit", SOLVE_SCRIPT]
+            try:
+                with open(log, "w") as handle:
+                    process = subprocess.Popen(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
+            except OSError as error:
+                raise InputError(f"{arguments.solver} did not start: {error}")
+            jobs.append((case, net, log, process))
+
+    failed = []
+    for case, net, log, process in jobs:
+        try:
+            status = process.wait(timeout=SOLVE_TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            status = "time-out"
+        text = open(log).read()
+        found = re.search(r"^grid powers: (\d+) instances, ([0-9.]+) mW", text, re.MULTILINE)
+        solved = (status == 0 and "grid solve done" in text and found is not None
+                  and int(found.group(1)) == len(case["added"])
+                  and abs(float(found.group(2)) - case["added_mw"]) <= 1e-4)
+        if not solved:
+            failed.append(f"{case['name']} {net} (exit {status}, see {log})")
+    if failed:
+        raise InputError(f"the solve of the added macro power failed: {'; '.join(failed)}")
+
+
+# ----------------------------------------------------------------------------
 #  Segment currents and pin voltages
 # ----------------------------------------------------------------------------
 
@@ -442,16 +707,32 @@ def read_table(path, columns):
             yield number, row
 
 
-def pin_drops(path, net, supply):
+def read_summed(path, added, columns, keys):
+    """Rows of a sign-off solution, each with the value of the same row of the
+    added solution, "0" where there is none."""
+    rows = read_table(path, columns)
+    if added is None:
+        for number, row in rows:
+            yield number, row, "0"
+        return
+    for (number, row), (_, other) in itertools.zip_longest(rows, read_table(added, columns), fillvalue=(0, None)):
+        if row is None or other is None or row[:keys] != other[:keys]:
+            raise InputError(f"{path} and {added} differ at line {number}, so they are not of one grid")
+        yield number, row, other[-1]
+
+
+def pin_drops(path, net, supply, added=None):
     """Drop of every pin, as (x, y, drop) in um and V, and the worst pin's row."""
     drops = []
     worst = None
-    for number, row in read_table(path, VOLTAGE_COLUMNS):
+    for number, row, extra in read_summed(path, added, VOLTAGE_COLUMNS, 5):
         try:
-            x, y, voltage = float(row[3]), float(row[4]), float(row[5])
+            x, y, voltage, extra = float(row[3]), float(row[4]), float(row[5]), float(extra)
         except ValueError:
             raise InputError(f"{path}:{number}: place or voltage not understood")
         drop = supply - voltage if net == "VDD" else voltage
+        if added is not None:
+            drop += supply - extra if net == "VDD" else extra
         drops.append((x, y, drop))
         if worst is None or drop > worst[0]:
             worst = (drop, row)
@@ -465,7 +746,10 @@ def inside(box, x, y):
             and box[1] - TOLERANCE_UM <= y <= box[3] + TOLERANCE_UM)
 
 
-def densities(path, net, technology, wires, via_places, taps=()):
+# The solver writes the size of each segment current and not its direction.
+# So the currents of the two solutions add as sizes, which never reads less
+# than the true sum.
+def densities(path, net, technology, wires, via_places, taps=(), added=None):
     """Worst density per layer as a share of its DC limit, at peak, and the
     current of each tap in taps, a list of (layer, box), in mA."""
     worst = {}
@@ -478,10 +762,10 @@ def densities(path, net, technology, wires, via_places, taps=()):
         if layer not in worst or share > worst[layer][0]:
             worst[layer] = (share, value, where)
 
-    for number, row in read_table(path, CURRENT_COLUMNS):
+    for number, row, extra in read_summed(path, added, CURRENT_COLUMNS, 6):
         try:
             x0, y0, x1, y1 = (float(row[index]) for index in (1, 2, 4, 5))
-            current_ma = abs(float(row[6])) * 1000.0
+            current_ma = (abs(float(row[6])) + abs(float(extra))) * 1000.0
         except ValueError:
             raise InputError(f"{path}:{number}: numbers not understood")
         lower, upper = row[0], row[3]
@@ -539,16 +823,6 @@ MAP_EMPTY      = (205, 205, 205)
 MAP_COLOURS    = [(68, 1, 84), (59, 82, 139), (33, 145, 140), (94, 201, 98), (253, 231, 37)]
 
 
-def run_figures(folder):
-    """Power and input digests of the sign-off run that made the ir folder."""
-    path = os.path.join(folder, os.pardir, "report.json")
-    try:
-        report = json.load(open(path))
-        return report["figures"]["power_mw"], report["inputs"]
-    except (OSError, ValueError, KeyError) as error:
-        raise InputError(f"{path}: no power figure or inputs ({error})")
-
-
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -571,7 +845,7 @@ def write_csv(path, header, rows):
         writer.writerows(rows)
 
 
-def density_rows(net, technology, worst, unmatched):
+def density_rows(net, technology, worst, unmatched, factor):
     rows = []
     for layer in technology.order:
         if layer not in technology.limit:
@@ -586,8 +860,8 @@ def density_rows(net, technology, worst, unmatched):
         for key, kind in found:
             share, value, (x, y) = worst[key]
             entries = unmatched[layer] if key != layer else ""
-            rows.append([net, layer, kind, entries, f"{value:.4f}", f"{value * SCALE:.4f}", unit,
-                         f"{technology.limit[layer]:g}", f"{share * SCALE * 100.0:.1f}",
+            rows.append([net, layer, kind, entries, f"{value:.4f}", f"{value * factor:.4f}", unit,
+                         f"{technology.limit[layer]:g}", f"{share * factor * 100.0:.1f}",
                          f"{DENSITY_LIMIT * 100.0:.0f}", f"{x:.2f}", f"{y:.2f}"])
     return rows
 
@@ -604,7 +878,8 @@ def colour_ramp(values):
 
 
 def draw_map(path, case, nets, layout, scale_mv, supply):
-    """One panel of binned drop at 1.25 x peak for each net, stacked, with a colour bar."""
+    """One panel of binned drop at the case power for each net, stacked, with a colour bar."""
+    factor = case["factor"]
     import numpy
     if shutil.which("convert") is None:
         raise InputError("ImageMagick convert is not installed")
@@ -639,7 +914,7 @@ def draw_map(path, case, nets, layout, scale_mv, supply):
         column = numpy.clip(((points[:, 0] - x_min) / bin_x).astype(int), 0, columns - 1)
         row = numpy.clip(((points[:, 1] - y_min) / bin_y).astype(int), 0, rows - 1)
         binned = numpy.full((rows, columns), -1.0)
-        numpy.maximum.at(binned, (row, column), points[:, 2] * SCALE * 1000.0)
+        numpy.maximum.at(binned, (row, column), points[:, 2] * factor * 1000.0)
         colours = colour_ramp(binned / scale_mv)
         colours[binned < 0] = MAP_EMPTY
         panel = numpy.repeat(numpy.repeat(colours[::-1], MAP_ZOOM, axis=0), MAP_ZOOM, axis=1)
@@ -660,8 +935,8 @@ def draw_map(path, case, nets, layout, scale_mv, supply):
             image[max(y - thick, 0):y + thick + 1, max(x - reach, 0):x + reach + 1] = colour
             image[max(y - reach, 0):y + reach + 1, max(x - thick, 0):x + thick + 1] = colour
         labels.append((MAP_MARGIN, top - 10,
-                       f"{case}, {net}: worst {drop * SCALE * 1000.0:.2f} mV at 1.25 x peak "
-                       f"({drop * SCALE * 100.0 / supply:.2f}%) at ({float(worst[3]):.0f}, {float(worst[4]):.0f}) um"))
+                       f"{case['name']}, {net}: worst {drop * factor * 1000.0:.2f} mV at {case['case_mw']:.2f} mW "
+                       f"({drop * factor * 100.0 / supply:.2f}%) at ({float(worst[3]):.0f}, {float(worst[4]):.0f}) um"))
 
     bar_top = height - MAP_BAR + 8
     ramp = colour_ramp(numpy.linspace(0.0, 1.0, panel_width))
@@ -671,7 +946,7 @@ def draw_map(path, case, nets, layout, scale_mv, supply):
         image[bar_top + 18:bar_top + 24, x] = (0, 0, 0)
         labels.append((min(max(x - 20, 0), width - 70), bar_top + 40, f"{scale_mv * tick / 5:.2f}"))
     labels.append((MAP_MARGIN, height - 6,
-                   f"Drop at 1.25 x peak (mV), worst pin of each {bin_x:.1f} x {bin_y:.1f} um bin. "
+                   f"Drop at {case['case_mw']:.2f} mW (mV), worst pin of each {bin_x:.1f} x {bin_y:.1f} um bin. "
                    f"Grey: no pins. White bars: the net's taps."))
 
     with tempfile.TemporaryDirectory() as scratch:
@@ -687,59 +962,70 @@ def draw_map(path, case, nets, layout, scale_mv, supply):
             raise InputError(f"convert failed: {done.stderr.strip()}")
 
 
-def write_views(folder, name, source, nets, layout, technology, arguments, scale_mv, report):
+def write_views(folder, case, nets, layout, technology, arguments, scale_mv, report):
     os.makedirs(folder, exist_ok=True)
+    name = case["name"]
+    factor = case["factor"]
     supply = arguments.supply
-    power_mw, inputs = run_figures(source)
-    expected_ma = power_mw / supply
+    expected_ma = case["peak_mw"] / supply
     layout_digest = digest(arguments.def_path)
-    read_by_run = [path for path, value in inputs.items() if path.endswith(".def") and value == layout_digest]
+    read_by_run = [path for path, value in case["inputs"].items()
+                   if path.endswith(".def") and value == layout_digest]
     report(bool(read_by_run), f"{name} layout {arguments.def_path} is the DEF that the drop run read"
            + (f" ({read_by_run[0]})" if read_by_run else ""))
 
-    drop_header = ["net", "drop_peak_mv", "drop_1p25_mv", "drop_1p25_pct", "limit_pct",
+    macro_header = ["macro", "signoff_mw", "taken_mw", "added_mw", "port_states"]
+    macro_rows = [[macro, f"{case['signoff'][macro]:.4f}", f"{case['traced'][macro]:.4f}",
+                   f"{case['added'][macro]:.4f}", case["states"][macro]] for macro in sorted(case["signoff"])]
+    drop_header = ["net", "drop_peak_mv", "drop_case_mv", "drop_case_pct", "limit_pct",
                    "x_um", "y_um", "layer", "pin"]
     drop_rows = []
     tap_header = ["tap", "net", "layer", "x0_um", "y0_um", "x1_um", "y1_um",
-                  "current_peak_ma", "current_1p25_ma", "share_pct"]
+                  "current_peak_ma", "current_case_ma", "share_pct"]
     tap_rows = []
-    density_header = ["net", "layer", "kind", "entries", "density_peak", "density_1p25", "unit",
-                      "dc_limit", "share_1p25_pct", "allowed_pct", "x_um", "y_um"]
+    density_header = ["net", "layer", "kind", "entries", "density_peak", "density_case", "unit",
+                      "dc_limit", "share_case_pct", "allowed_pct", "x_um", "y_um"]
     all_density = []
 
     shapes = sorted(((shape[1][0], net, shape) for net in NETS for shape in layout["pins"][net]))
     tap_index = {(net, shape[1]): index for index, (_, net, shape) in enumerate(shapes)}
     for net, result in nets.items():
         drop, worst = result["worst"]
-        drop_rows.append([net, f"{drop * 1000.0:.3f}", f"{drop * SCALE * 1000.0:.3f}",
-                          f"{drop * SCALE * 100.0 / supply:.3f}", f"{DROP_LIMIT_PCT:.1f}",
+        drop_rows.append([net, f"{drop * 1000.0:.3f}", f"{drop * factor * 1000.0:.3f}",
+                          f"{drop * factor * 100.0 / supply:.3f}", f"{DROP_LIMIT_PCT:.1f}",
                           f"{float(worst[3]):.3f}", f"{float(worst[4]):.3f}", worst[2], f"{worst[0]}/{worst[1]}"])
         total = sum(result["taps"])
         for (layer, box), current in zip(layout["pins"][net], result["taps"]):
             tap_rows.append([tap_index[(net, box)], net, layer] + [f"{value:.3f}" for value in box]
-                            + [f"{current:.3f}", f"{current * SCALE:.3f}", f"{current * 100.0 / total:.1f}"])
+                            + [f"{current:.3f}", f"{current * factor:.3f}", f"{current * 100.0 / total:.1f}"])
         report(abs(total - expected_ma) <= 0.01 * expected_ma,
                f"{name} {net} taps carry {total:.3f} mA at peak, {expected_ma:.3f} mA from "
-               f"{power_mw:.2f} mW at {supply:.2f} V")
+               f"{case['peak_mw']:.2f} mW at {supply:.2f} V")
         report(min(result["taps"]) > 0.0,
                f"{name} {net} every one of {len(result['taps'])} taps carries current")
-        all_density += density_rows(net, technology, result["worst_density"], result["unmatched"])
+        all_density += density_rows(net, technology, result["worst_density"], result["unmatched"], factor)
     tap_rows.sort(key=lambda row: row[0])
 
+    write_csv(os.path.join(folder, "macros.csv"), macro_header, macro_rows)
     write_csv(os.path.join(folder, "drop.csv"), drop_header, drop_rows)
     write_csv(os.path.join(folder, "taps.csv"), tap_header, tap_rows)
     write_csv(os.path.join(folder, "density.csv"), density_header, all_density)
-    draw_map(os.path.join(folder, "drop_map.png"), name, nets, layout, scale_mv, supply)
+    draw_map(os.path.join(folder, "drop_map.png"), case, nets, layout, scale_mv, supply)
 
-    title = f"Drop and current density at {SCALE:g} x peak: {name}"
+    title = f"Drop and current density at {case['case_mw']:.2f} mW: {name}"
     text = [title, "=" * len(title), "",
-            f"Drop run    {source}, {power_mw:.2f} mW at peak, {expected_ma:.2f} mA at {supply:.2f} V",
-            f"Layout      {arguments.def_path} (sha256 {layout_digest[:16]})",
-            f"DC limits   {arguments.lef}", "",
+            f"Sign-off run  {case['run']}, {case['power_mw']:.2f} mW, macros {sum(case['signoff'].values()):.2f} mW",
+            f"Macros        {sum(case['traced'].values()):.2f} mW, {case['source']}",
+            f"Added         {case['added_mw']:.2f} mW in the macros alone, {case.get('added_folder', 'none')}",
+            f"Peak          {case['peak_mw']:.2f} mW, {expected_ma:.2f} mA at {supply:.2f} V",
+            f"Case          {case['case_mw']:.2f} mW, {SCALE:g} x peak and at least {CASE_FLOOR_MW:.2f} mW",
+            f"Layout        {arguments.def_path} (sha256 {layout_digest[:16]})",
+            f"DC limits     {arguments.lef}", "",
+            "Macro power", "", text_table(macro_header, macro_rows), "",
             "Worst drop", "", text_table(drop_header, drop_rows), "",
             "Supply taps (TopMetal2 block pins, numbered from the west edge)", "",
             text_table(tap_header, tap_rows), "",
-            f"Worst current density (allowed: {DENSITY_LIMIT * 100.0:.0f}% of the DC limit at {SCALE:g} x peak)", "",
+            f"Worst current density (allowed: {DENSITY_LIMIT * 100.0:.0f}% of the DC limit at the case power)", "",
             text_table(density_header, all_density), ""]
     with open(os.path.join(folder, "summary.txt"), "w") as handle:
         handle.write("\n".join(text))
@@ -754,7 +1040,13 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro-lef", action="append", default=[])
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--case", nargs=2, action="append", metavar=("NAME", "FOLDER"), required=True)
+    parser.add_argument("--case", nargs=2, action="append", metavar=("NAME", "RUN"), required=True,
+                        help="folder of a sign-off power and drop run")
+    parser.add_argument("--traced", nargs=2, action="append", default=[], metavar=("NAME", "TABLE"),
+                        help="macro table of the power breakdown of a case's run")
+    parser.add_argument("--grid-lef", action="append", default=[], help="the layout's LEF views, for the solver")
+    parser.add_argument("--solver", default="openroad")
+    parser.add_argument("--work", required=True, help="folder for the solutions of the added macro power")
     parser.add_argument("--supply", type=float, default=SUPPLY_V)
     parser.add_argument("--views", metavar="FOLDER", help="also write tables and a drop map of each case here")
     arguments = parser.parse_args()
@@ -788,25 +1080,82 @@ def main():
             print(f"{check} FAIL  the layout could not be read")
             return 1
 
+    # Case power
+    traced_tables = dict(arguments.traced)
+    for name in sorted(set(traced_tables) - {name for name, _ in arguments.case}):
+        report(False, f"macro table {traced_tables[name]} names no case {name}")
+    cases = []
+    for name, run in arguments.case:
+        bounded = set()
+        try:
+            power_mw, inputs, signoff = signoff_power(run)
+            if len(signoff) != len(layout["macros"]):
+                raise InputError(f"{len(signoff)} macros in the run's power, {len(layout['macros'])} in the layout")
+            if name in traced_tables:
+                source = f"traced port states from {traced_tables[name]}"
+                traced = traced_from_breakdown(traced_tables[name], signoff)
+            else:
+                source = f"port states from {os.path.join(run, 'activity', 'activity.tcl')}"
+                traced, bounded = traced_from_activity(run, arguments.def_path, signoff)
+        except (InputError, OSError) as error:
+            report(False, f"{name} macro power not taken: {error}")
+            continue
+        added = {macro: max(traced[macro] - signoff[macro], 0.0) for macro in signoff}
+        peak_mw = power_mw + sum(added.values())
+        states = {macro: "traced" if name in traced_tables else "bounded" if macro in bounded else "exact"
+                  for macro in signoff}
+        case = {"name": name, "run": run, "inputs": inputs, "power_mw": power_mw, "signoff": signoff,
+                "traced": traced, "states": states, "added": added, "added_mw": sum(added.values()), "source": source,
+                "peak_mw": peak_mw, "case_mw": case_power(peak_mw)}
+        case["factor"] = case["case_mw"] / peak_mw
+        cases.append(case)
+
+        print(f"{name} macros, {source}:")
+        for macro in sorted(signoff):
+            notes = [", bounded"] if macro in bounded else []
+            notes += [", sign-off's figure kept"] if traced[macro] < signoff[macro] else []
+            print(f"  {macro:<40} {signoff[macro]:8.4f} mW in sign-off, {traced[macro]:8.4f} mW taken{''.join(notes)}")
+        print(f"{name} case {case['case_mw']:.2f} mW, the larger of {SCALE:g} x peak and {CASE_FLOOR_MW:.2f} mW. "
+              f"Peak {peak_mw:.2f} mW: sign-off {power_mw:.2f} mW, of which {sum(signoff.values()):.2f} mW "
+              f"in the macros, and {case['added_mw']:.2f} mW added to the macros")
+
+    # Added macro current
+    start = time.monotonic()
+    try:
+        solve_added(cases, arguments)
+    except InputError as error:
+        report(False, str(error))
+        print(f"{check} FAIL  the added macro power could not be solved")
+        return 1
+    if any(case["added_mw"] > 0.0 for case in cases):
+        print(f"added macro power solved in {arguments.work} in {time.monotonic() - start:.0f} s")
+
     drop_limit_mv = arguments.supply * DROP_LIMIT_PCT * 10.0
     results = {}
-    for name, folder in arguments.case:
+    for case in cases:
+        name = case["name"]
+        factor = case["factor"]
+        at = f"at {case['case_mw']:.2f} mW"
         results[name] = {}
         for net in NETS:
             taps = layout["pins"][net]
+            folder = os.path.join(case["run"], "ir")
+            added = case.get("added_folder")
             try:
-                drops, (drop, row) = pin_drops(os.path.join(folder, f"{net}.voltage.csv"), net, arguments.supply)
+                drops, (drop, row) = pin_drops(os.path.join(folder, f"{net}.voltage.csv"), net, arguments.supply,
+                                               added and os.path.join(added, f"{net}.voltage.csv"))
                 worst, unmatched, tap_current = densities(os.path.join(folder, f"{net}.current.csv"), net,
-                                                          technology, layout["wires"], layout["via_places"], taps)
+                                                          technology, layout["wires"], layout["via_places"], taps,
+                                                          added and os.path.join(added, f"{net}.current.csv"))
             except (InputError, OSError, StopIteration) as error:
                 report(False, f"{name} {net}: {error}")
                 continue
             results[name][net] = {"drops": drops, "worst": (drop, row), "worst_density": worst,
                                   "unmatched": unmatched, "taps": tap_current}
 
-            scaled_mv = drop * SCALE * 1000.0
+            scaled_mv = drop * factor * 1000.0
             report(scaled_mv <= drop_limit_mv,
-                   f"{name} {net} drop {scaled_mv:.2f} mV at 1.25 x peak "
+                   f"{name} {net} drop {scaled_mv:.2f} mV {at} "
                    f"({scaled_mv / arguments.supply / 10.0:.2f}% of {arguments.supply:.2f} V, "
                    f"limit {DROP_LIMIT_PCT:.1f}%), {drop * 1000.0:.2f} mV at peak, at {row[0]}/{row[1]}")
 
@@ -821,27 +1170,28 @@ def main():
                     else:
                         unit = "mA/cut"
                         what = layer if key == layer else f"{layer} off the grid vias ({unmatched[layer]} segments as single cuts)"
-                    report(share * SCALE <= DENSITY_LIMIT,
-                           f"{name} {net} {what} {value * SCALE:.3f} {unit} at 1.25 x peak, "
-                           f"{share * SCALE * 100.0:.1f}% of {technology.limit[layer]:g} "
+                    report(share * factor <= DENSITY_LIMIT,
+                           f"{name} {net} {what} {value * factor:.3f} {unit} {at}, "
+                           f"{share * factor * 100.0:.1f}% of {technology.limit[layer]:g} "
                            f"(limit {DENSITY_LIMIT * 100.0:.0f}%), at ({where[0]:.2f}, {where[1]:.2f})")
 
     if arguments.views:
         # One colour scale for every map, so that the cases compare at a glance
-        worst_mv = max((result["worst"][0] * SCALE * 1000.0 for nets in results.values()
-                        for result in nets.values()), default=0.0)
+        worst_mv = max((result["worst"][0] * case["factor"] * 1000.0 for case in cases
+                        for result in results[case["name"]].values()), default=0.0)
         scale_mv = max(math.ceil(worst_mv * 2.0) / 2.0, 0.5)
-        for name, folder in arguments.case:
+        for case in cases:
+            name = case["name"]
             if len(results[name]) != len(NETS):
                 report(False, f"{name} views not written, because a net could not be read")
                 continue
             target = os.path.join(arguments.views, name)
             try:
-                write_views(target, name, folder, results[name], layout, technology, arguments, scale_mv, report)
+                write_views(target, case, results[name], layout, technology, arguments, scale_mv, report)
             except (InputError, OSError, ValueError) as error:
                 report(False, f"{name} views not written: {error}")
                 continue
-            print(f"{name} views in {target}: summary.txt, drop.csv, taps.csv, density.csv, drop_map.png")
+            print(f"{name} views in {target}: summary.txt, macros.csv, drop.csv, taps.csv, density.csv, drop_map.png")
 
     if failures:
         print(f"{check} FAIL  {failures} of {items} items failed")

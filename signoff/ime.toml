@@ -58,18 +58,18 @@ release = true
 
 [[fault]]
 name    = "ir_pin_voltage_low"
-build   = "sed -i '2s/,[^,]*$/,1.100000/' $layout/ir/workload/VDD.voltage.csv"
-command = "make ir-density IR_DEF=$layout/final/ime.final.def IR_WORKLOAD=$layout/ir/workload IR_BIST=$layout/ir/bist"
-says    = "workload VDD drop 125.00 mV"
-needs   = ["$layout/final/ime.final.def", "$layout/ir/workload/*.csv", "$layout/ir/bist/*.csv"]
+build   = "sed -i '2s/,[^,]*$/,1.100000/' $layout/ir/workload/ir/VDD.voltage.csv"
+command = "make ir-density IR_DEF=$layout/final/ime.final.def IR_WORKLOAD=$layout/ir/workload IR_BIST=$layout/ir/bist IR_TRACED=$layout/ir/workload/macros.tsv"
+says    = "FAIL  workload VDD drop"
+needs   = ["$layout/final/ime.final.def", "$layout/ir/workload/ir/*.csv", "$layout/ir/bist/ir/*.csv", "$layout/ir/workload/macros.tsv"]
 release = true
 
 [[fault]]
 name    = "ir_rail_current_high"
-build   = "sed -i '2s/,[^,]*$/,5e-04/' $layout/ir/bist/VDD.current.csv"
-command = "make ir-density IR_DEF=$layout/final/ime.final.def IR_WORKLOAD=$layout/ir/workload IR_BIST=$layout/ir/bist"
+build   = "sed -i '2s/,[^,]*$/,5e-04/' $layout/ir/bist/ir/VDD.current.csv"
+command = "make ir-density IR_DEF=$layout/final/ime.final.def IR_WORKLOAD=$layout/ir/workload IR_BIST=$layout/ir/bist IR_TRACED=$layout/ir/workload/macros.tsv"
 says    = "FAIL  bist VDD Metal1"
-needs   = ["$layout/final/ime.final.def", "$layout/ir/workload/*.csv", "$layout/ir/bist/*.csv"]
+needs   = ["$layout/final/ime.final.def", "$layout/ir/workload/ir/*.csv", "$layout/ir/bist/ir/*.csv", "$layout/ir/workload/macros.tsv"]
 release = true
 
 [[fault]]
