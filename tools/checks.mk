@@ -117,34 +117,42 @@ bist-netlist:
 # ----------------------------------------------------------------------------
 #  Drop and current density at 1.25 times peak power
 # ----------------------------------------------------------------------------
-# Both cases read the segment currents of a sign-off power and drop run: the
-# workload of the main configuration, and the BIST run of its variant.
+# Both cases start from the pin voltages and segment currents of a sign-off
+# power and drop run: the workload of the main configuration, and the BIST run
+# of its variant. The sign-off power weights the macros' clock-pin tables by
+# independent pin duties, which reads low. So the macros' missing power is
+# solved on the layout alone, with OpenROAD, and added. The workload takes it
+# from the traced port states of the power breakdown (IR_TRACED), the BIST run
+# from its own activity, where each port's enables share one net.
 # LAYOUT_BUILD and SIGNOFF_RUNS point the figures at a snapshot of the layout
 # and its sign-off runs, while their own outputs go under BUILD.
 PYTHON       := $(or $(PYTHON_EXE),python3)
 TECH_LEF     := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF     := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEF     := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+GRID_SOLVER  := openroad
 LAYOUT_BUILD ?= $(BUILD)
 SIGNOFF_RUNS ?= build/signoff
 IR_DEF       ?= $(LAYOUT_BUILD)/final/ime.final.def
-IR_WORKLOAD  ?= $(SIGNOFF_RUNS)/ime/ir
-IR_BIST      ?= $(SIGNOFF_RUNS)/ime_bist_power/ir
+IR_WORKLOAD  ?= $(SIGNOFF_RUNS)/ime
+IR_BIST      ?= $(SIGNOFF_RUNS)/ime_bist_power
+IR_TRACED    ?= $(POWER_DIR)/macros.tsv
 IR_ARGUMENTS  = --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) --def $(IR_DEF) \
-  --case workload $(IR_WORKLOAD) --case bist $(IR_BIST)
+  --case workload $(IR_WORKLOAD) --traced workload $(IR_TRACED) --case bist $(IR_BIST) \
+  $(foreach lef,$(filter %.lef,$(LAYOUT_VIEWS)),--grid-lef $(lef)) --solver $(GRID_SOLVER)
 
 .PHONY: ir-density
 ir-density:
-	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS)
+	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS) --work $(CHECK_DIR)/ir_density
 
 # The same judgement, and for each case a folder of tables and a drop map
 POWER_VIEWS ?= $(BUILD)/views/power
 
 .PHONY: power-views
 power-views:
-	@rm -rf $(POWER_VIEWS)/workload $(POWER_VIEWS)/bist
+	@rm -rf $(POWER_VIEWS)/workload $(POWER_VIEWS)/bist $(POWER_VIEWS)/added
 	@mkdir -p $(POWER_VIEWS)
-	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS) --views $(POWER_VIEWS)
+	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS) --work $(POWER_VIEWS)/added --views $(POWER_VIEWS)
 
 # ----------------------------------------------------------------------------
 #  Hand-off views in a fresh timing session
