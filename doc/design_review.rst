@@ -372,3 +372,68 @@ the interface specification. Software written for version 1 must write
 CONTROL bit 1 as 0 (interface specification, section 4.2). The limit at 51
 and the select are placed in the input unit, ahead of the header record
 (specification, section 11).
+
+5 Release 1.2: Power
+====================
+
+Release 1.2 lowers the workload power of version 2 by clock gating, with the
+function, the outline and the abstract unchanged (specification, section
+12). The plan for the change was reviewed against the requirements, the
+plan, the power breakdown of release 1.1 (run R21), the released RTL and the
+testbench, and fixed before work began. Findings P1 to P5 and their coverage
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A macro read register gated by the functional read enable alone never
+       loads in BIST, so every collar compares a stale word and FAIL reads
+       0x0FFF
+     - Serious
+     - The enable is the registered OR of the functional read enable and the
+       collar's BIST read
+     - Run bist; BIST check on the final netlist; gate check of the read
+       registers; planted fault of the read-register gates
+   * - P2
+     - A collar gate enabled by ``bist_active`` closes near M + 2, before the
+       last compare (M + 5) and before functional access returns, so later
+       macroblocks are written nowhere
+     - Serious
+     - A separate registered collar clock enable from the start request
+       until three cycles after the sequencer is idle; ``bist_active``
+       keeps its meaning and its loads
+     - Run bist with traffic before and after the march; BIST check on the
+       final netlist
+   * - P3
+     - A collar gate with its enable inverted, or a gate on lane 0's DC
+       register, fails without any compared output changing
+     - Serious
+     - No gate on lane 0's DC register. The collar gate's planted fault
+       rebuilds the layout and runs the BIST check on its final netlist with
+       a stuck macro bit, which then goes unreported
+     - Planted fault bist_collar_gate_inverted at release
+   * - P4
+     - Drop and density rerun at 1.25 times the new sign-off power (35 mW at
+       the target) leave out the 8.35 mW that sign-off's weighting misses in
+       the macros, so the real peak lies above the case checked
+     - Serious
+     - The own drop and density check takes the macros at their traced port
+       states and the rest at sign-off's power, and never less than the
+       45.3 mW case of release 1.1
+     - Own drop and density check on the release 1.2 layout
+   * - P5
+     - The register file's 174 flops include ``read_data``, loaded by the
+       read strobe, and flags that no write loads, and its banks carry the
+       reset values that the power-up run reads
+     - Minor
+     - Each bank is gated by its own load strobe and keeps its reset; the
+       saving is 0.95 mW, not 1.2
+     - Runs power_up and register_traffic; planted faults of the register
+       file gates

@@ -1018,7 +1018,121 @@ bits 29:24 hold random values while HEADER_QP is 0, and ID must read
        beat inside a discarded run and a header refused by the picture-start
        search. None of their QPs reach a later macroblock.
 
-12 References
+12 Power
+========
+
+12.1 Target
+-----------
+
+The workload power at the typical corner, as the sign-off power check gives
+it, must be 28.0 mW or less, and the energy per macroblock (power times
+cycles per macroblock times 7.5 ns) 73.92 nJ or less, so that a slower
+macroblock rate cannot count as a saving. Version 2 drew 36.27 mW, 95.8 nJ
+per macroblock, in release 1.1. The function, the 352 cycles per macroblock
+and the 22-cycle loop stay as they are.
+
+12.2 Gate Rules
+---------------
+
+Every gate is an ``ime_clock_gate`` with ``scan_en`` at its test-enable pin,
+so shift is unchanged and every gated flop stays in its chain. A gate's
+enable comes from registers through a few levels of logic, because the gate
+sits ahead of its leaf buffers and its enable has less of the cycle than a
+flop's data pin. No stream input drives an enable (``m_axis_tready`` arrives
+3.4 ns into the cycle). Enable paths are ordinary setup and hold checks with
+no exception. A gated bank keeps its load condition inside its process, so
+a gate that stays open changes nothing, and keeps its reset. Outside its
+enabled cycles a bank holds only values that no output or later state
+reads. A gate is added only where a wrong enable changes something that a
+check can see, so lane 0's DC register stays ungated.
+
+12.3 Gates
+----------
+
+The gates added for release 1.2 are listed below, with the cycles in which
+each opens. Loop steps t1 to t22 are those of section 5.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14
+
+   * - Gate
+     - Enable
+     - Flops
+   * - ``u_lane[1]`` prediction row
+     - t1, once per block
+     - 128
+   * - ``u_lane[1]`` row stage
+     - t2 to t4, the whole shift of the row pairs
+     - 176
+   * - ``u_lane[1]`` columns and cost
+     - t4 to t6
+     - 135
+   * - ``u_lane[0]`` DC magnitude and cost
+     - t2 to t6
+     - 28
+   * - Forward transform, quantizer, dequantizer coefficients
+     - t9 to t16, t10 to t17, t12 to t19
+     - 30, 26, 34
+   * - First rescaled pair, original transform column result
+     - t13 to t19 (odd steps), its own steps 5 to 8
+     - 34, 52
+   * - BIST collars (12 gates)
+     - collar clock enable of ``u_bist`` (section 12.4)
+     - 336
+   * - BIST march counters
+     - start request or collar clock enable
+     - 17
+   * - Macro read registers (12 gates)
+     - registered OR of the functional read enable and the collar's BIST read
+     - 384
+   * - Input beat, pixel write and coefficient write registers
+     - ``s_axis_tready``, and registered supersets of the write conditions
+     - 66, 40, 136
+   * - Output FIFO write data, stream data, buffer entries (4 gates)
+     - a header or pairs left, an arrival or a buffered word, the push to
+       each entry decoded from registered state
+     - 80, 32, 128
+   * - Feature energies (3 gates) and mode list
+     - the decoded tag of each energy, the decision
+     - 101, 16
+   * - Register file: settings, thresholds, default modes, bias (6 gates)
+       and the read register
+     - the write strobe of each bank, or core reset, and the read strobe
+     - 151, 32
+
+The lane enables are registered one cycle ahead from the loop step.
+``lane_half`` is held at 1 outside t2 and t4, so the lanes' logic stops
+toggling while the rest of the loop runs. The register file's gates are also
+open during core reset, so each bank takes its reset value on a clock as
+well as through its asynchronous reset.
+
+12.4 BIST Collar Clock
+----------------------
+
+The collar clock enable is a register of ``u_bist``. It is set by the start
+request, in the cycle in which the first command with its fail clear is
+loaded, and held while the sequencer is not idle and for three cycles after,
+so that the idle command has reached every collar's macro pins before it
+falls. With M the last march cycle, the last compare is at M + 5,
+``bist_active`` falls at M + 6, functional access returns at M + 9 and the
+enable falls one cycle later. It is set after reset with the same tail. The
+sequencer's state and command registers, the start decoder and the status
+flops stay ungated, and ``bist_active`` keeps driving ``s_axis_tready``, the
+FIFO read and BUSY.
+
+12.5 Verification
+-----------------
+
+The testbench and model of version 2 are unchanged. Each gate group has a
+planted fault with its enable inverted that the sign-off configuration
+plants at release: the testbench must fail, except for the collar gate,
+whose fault rebuilds the layout and must make the BIST check on the final
+netlist miss its stuck macro bit. An assertion module bound into the design
+checks for each gate with a load condition that the gate is open in every
+cycle in which the bank loads (``make gate-checks``).
+
+13 References
 =============
 
 * ITU-T H.264, Advanced video coding for generic audiovisual services, clauses
