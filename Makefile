@@ -119,6 +119,20 @@ doc-picture:
 	$(PICTURE) --title "ime floorplan, run $(DOC_RUN)" $(FINAL_DEF) doc/images/ime_layout.png
 
 # ----------------------------------------------------------------------------
+#  Repair census
+# ----------------------------------------------------------------------------
+# The final layout's repair, port and tie cells by cause, each counted at the
+# stage where it first stands
+.PHONY: repair-census
+repair-census:
+	@test -f $(FINAL_DEF) || { echo "repair-census: $(FINAL_DEF) is missing, run make final" >&2; exit 1; }
+	$(or $(PYTHON_EXE),python3) flow/repair_census.py \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --stage place=$(PLACED_DEF) --stage cts=$(CTS_DIR)/ime.cts.def --stage route=$(ROUTE_DIR)/ime.route.def \
+	  $(FINAL_DEF)
+
+# ----------------------------------------------------------------------------
 #  Power breakdown
 # ----------------------------------------------------------------------------
 # The workload power of a sign-off run by group, unit, register bank, clock

@@ -14,6 +14,16 @@ proc pair_reach {} {
   }
 }
 
+# Cells that drive a clock stay where the tree builder put them. Sent to the
+# mouth, a trunk buffer of core_clk went 432 um off its branch, and the
+# registers' arrivals spread from 0.13 to 0.33 ns at the slow corner.
+proc drives_clock {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 proc clear_channels {} {
   set block  [ord::get_db_block]
   set core   [$block getCoreArea]
@@ -28,6 +38,7 @@ proc clear_channels {} {
         set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
         if {$x < [$box xMin] || $x >= [$box xMax]
             || $y < [$box yMin] - $reach || $y >= [$box yMax] + $reach} { continue }
+        if {[drives_clock $inst]} { continue }
         if {[$box xMax] < $centre} {
           $inst setLocation [$box xMax] [$cell yMin]
         } else {

@@ -121,6 +121,62 @@ join_channels $placed
 clear_channels
 detailed_placement
 
+# ------------------------------------------------------------------------------
+#  Clock gates
+# ------------------------------------------------------------------------------
+
+# Each clock gate stands at the centroid of the registers that it clocks, so
+# that the tree grows every gated branch from inside its bank and the ungated
+# tree reaches the bank with one pin. The setup repair below then sees the
+# enable wire at its new length. A gate whose bank lies in a channel joins
+# the channel's group, or legalization would push it out round the macro.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} { continue }
+    set master [[$load getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      lappend sinks $load
+      continue
+    }
+    foreach pin [[$load getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$pin getNet]] }
+    }
+  }
+  return $sinks
+}
+
+set gates_moved 0
+set gate_travel 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} { continue }
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} { continue }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set box [$gate getBBox]
+  set gate_travel [expr {$gate_travel + abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  $gate setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  incr gates_moved
+  if {[$gate getGroup] ne "NULL"} { [$gate getGroup] removeInst $gate }
+  foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+      [lindex [$region getGroups] 0] addInst $gate
+    }
+  }
+}
+puts [format "clock gates: %d placed at their banks, %.0f um moved in all" $gates_moved \
+  [expr {double($gate_travel) / [$block getDbUnitsPerMicron]}]]
+detailed_placement
+
 # Gates of a collar's compare logic that stand outside its group go to the
 # channel's mouth, away from both ends of their paths, so repair once more
 # with the fences closed. The margin covers the placement estimate, which

@@ -55,10 +55,18 @@ report_tns -digits 3
 # gcell edges short of free tracks), so the rest waits for the routed wires.
 # The global-route estimate reads typical endpoints 0.14 to 0.23 ns worse
 # than sign-off and hold at most 0.04 ns better (run R08).
+#
+# Hold is repaired here only where it fails, and the margin is left to the
+# repair on the routed wires. This estimate puts the core clock's leaves
+# 0.12 ns later at the fast corner than the routed tree does, which a margin
+# turns into delay cells on the paths from reg_clk. On the lock-up latch's
+# path into u_registers.u_file.read_data it added a fifth delay cell, and the
+# routed layout kept 0.51 ns of hold there and 0.04 ns of setup. A margin of
+# zero still pads the ends that meet hold narrowly, so it is set just under.
 global_route -start_incremental
 repair_design_free -slew_margin 60 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin -0.001
 place_ties
 join_channels $placed
 clear_channels
