@@ -30,7 +30,13 @@ proc design_settings {} {
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
 # -latency_as_skew builds the macros' advance, which the script sets with
 # set_clock_latency on their clock pins, into the tree and then removes it.
-set tool_options(tree) {-max_skew 0.15 -latency_as_skew}
+#
+# Unasked, the leaves aim at 83.6 ps at the slow corner, which no limit asks
+# for: sign-off allows 150 ps at the clock pins at the typical corner, and
+# the flop's clock-pin energy in Liberty is flat up to 330 ps. On some
+# placements that aim split the leaves into clusters of four or five
+# registers. -max_slew 0.20 gives about 130 ps at the typical corner.
+set tool_options(tree) {-max_skew 0.15 -latency_as_skew -max_slew 0.20}
 
 # ------------------------------------------------------------------------------
 #  Repair on routed wires
