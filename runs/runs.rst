@@ -249,3 +249,33 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 619,993 (v1)
      - r23_bench_release_run.rst
+   * - R24
+     - 2c7f484
+     - Version 2 from synthesis, then the loop, BIST and data-path gates (layouts L0 to L3), power and slack
+     - +0.493 (L0), +0.728 (L3)
+     - 0
+     - +0.069 (L0), +0.052 (L3)
+     - -
+     - -
+     - 633,472 (L3)
+     - r24_clock_gating.rst
+   * - R25
+     - 7870ee6
+     - Clock tree around the gates, hold repair on routed wires, repair census (layout L4)
+     - +1.039
+     - 0
+     - +0.031
+     - -
+     - -
+     - -
+     - r25_clock_tree_repair.rst
+   * - R26
+     - ed02ed8
+     - Mutant draws (standard, seeds 2 and 3) of the gated RTL, gate checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r26_mutants_gates.rst
