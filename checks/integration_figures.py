@@ -224,10 +224,15 @@ def view_changes(arguments):
             raise InputError(f"{after_path}: its arcs differ from those of {before_path}")
         largest = {}
         changed = 0
+        resized = 0
         for key, values in before.items():
+            # A table whose index the new layout's loads or slews moved is
+            # compared by its largest entry
             if len(values) != len(after[key]):
-                raise InputError(f"{after_path}: table {key} has another size")
-            change = max((abs(a - b) for a, b in zip(values, after[key])), default=0.0)
+                resized += 1
+                change = abs(max(after[key], default=0.0) - max(values, default=0.0))
+            else:
+                change = max((abs(a - b) for a, b in zip(values, after[key])), default=0.0)
             if change > 0.001:
                 changed += 1
             kind = key[2] or key[3]
@@ -235,7 +240,8 @@ def view_changes(arguments):
                 largest[kind] = (change, key[0])
         for kind, (change, pin) in sorted(largest.items()):
             rows.append([os.path.basename(after_path), kind, f"{change:.3f}", pin or "-"])
-        lines.append(f"{os.path.basename(after_path)}: {len(before)} tables, {changed} changed by more than 1 ps")
+        lines.append(f"{os.path.basename(after_path)}: {len(before)} tables, {changed} changed by more than 1 ps, "
+                     f"{resized} compared by their largest entry")
     lines += ["", table(["view", "arc type", "largest change", "at pin"], rows)]
     return lines
 
