@@ -245,3 +245,17 @@ integration-figures: power-views view-check
 	  --func-sdc constraints/ime_func.sdc || failed=$$((failed + 1)); \
 	if [ $$failed -eq 0 ]; then echo "integration-figures PASS  six items in $$out"; \
 	else echo "integration-figures FAIL  $$failed items"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+#  Timing view changes against a release
+# ----------------------------------------------------------------------------
+# RELEASED_VIEWS names a folder with the Liberty views of an earlier release,
+# for example the final folder of release 1.1 built from its commit
+RELEASED_VIEWS ?=
+
+.PHONY: view-changes
+view-changes:
+	@test -n "$(RELEASED_VIEWS)" || { echo "view-changes FAIL  RELEASED_VIEWS names no folder"; exit 1; }
+	@mkdir -p $(BUILD)/views/integration
+	@$(PYTHON) checks/integration_figures.py changes --out $(BUILD)/views/integration/7_view_changes.txt \
+	  $(foreach corner,slow typ fast,--before $(RELEASED_VIEWS)/ime_$(corner).lib --after $(BUILD)/final/ime_$(corner).lib)
