@@ -383,81 +383,77 @@ The release run's ``make signoff`` runs this target among the project's own
 checks, after the two sign-off runs. The figures of these notes were measured
 by it on the layout and the sign-off runs of R14.
 
-7 Version 2
-===========
+7 Release 1.2
+=============
 
 7.1 Changes for the Chip
 ------------------------
 
-Version 2 is the release 1.0 layout with a functional ECO that takes each
-macroblock's QP from its header (specification, section 11). Only the cells
-and wires of the change differ, and the changes that the chip sees are
-listed below.
+Release 1.2 is version 2 with about a hundred clock gates added, laid out
+again from synthesis in the outline of release 1.1 (specification, section
+12). The function, the ports and the registers are unchanged. The changes
+that the chip sees are listed below.
 
 =========================  ===================================================
-Item                       Version 2 against version 1
+Item                       Release 1.2 against release 1.1
 =========================  ===================================================
-Ports, pins, outline       Unchanged: the same ports, pin shapes and order,
-                           outline, keep-out and supply pins
-Decoder header             Bits 29:24 carry ``qp`` (interface specification,
-                           section 2.3)
-Registers                  CONTROL bit 1 (HEADER_QP), ID 0x494D4522
-Scan chains                One flop more, in chain 0: seven chains of 631
-                           flops and chain 7 of 630, 5,047 scan flops
-Test time                  Unchanged, since the longest chain still holds 631
-                           flops: T = 632 p + 631 cycles
-BIST                       Unchanged
-Clock tree                 No cell added. The new flop is a sink of an
-                           existing leaf (``clknet_leaf_75_core_clk``)
+Abstract LEF               Pins and obstructions equal (abstract check against
+                           the footprint of release 1.1); antenna figures of
+                           the pins follow the new routing
+Outline, taps, keep-out    Unchanged
+Workload power             19.4 mW at the typical corner (36.3 mW), sign-off's
+                           figure. With the macros at their traced port
+                           states, about 8.4 mW more
+Scan chains                Nineteen flops more (lane and loop enables, read
+                           enables, collar clock enable): 5,066 scan flops,
+                           chains of 633 and 634 flops
+Test time                  T = 635 p + 634 cycles, 12.70 p + 12.68 us at 20 ns
+BIST                       Unchanged in function and length; the collars are
+                           clocked only from the start request to three cycles
+                           after the march
+Clock tree                 Built again around the gates: the insertion delay
+                           of ``core_clk`` is about 0.44 ns longer at the slow
+                           corner (section 7.2)
 =========================  ===================================================
 
-7.2 Views
----------
-
-The views of version 2 are built as those of version 1 (section 2.1) by
-``make header-qp-views``, and lie under ``build/ime_header_qp`` in place of
-``build/ime``. The integration figures of version 2 are written by
-``make header-qp-integration-figures`` into
-``build/ime_header_qp/views/integration``, with the same files as in section
-6.
-
-7.3 Timing Views
+7.2 Timing Views
 ----------------
 
-The Liberty views of version 2 were compared table by table with those of
-the release by ``make header-qp-view-changes`` (file
-``7_view_changes.txt``). The arcs are the same. The largest changes are
-given below.
+The Liberty views of release 1.2 were compared table by table with those of
+release 1.1's version 2 layout by ``make view-changes`` (file
+``7_view_changes.txt``, run R27). The arcs are the same. The main changes
+are given below for the slow corner, with the typical and fast corners in
+proportion.
 
-=====================================  ===============  ===================
-Arc                                    Slow corner      Typical, fast
-=====================================  ===============  ===================
-``core_clk`` minimum period            6.624 to         within 2 ps
-                                       6.765 ns
-``reg_wdata[19]`` and                  up to 32 ps      up to 19 ps
-``reg_wdata[26]`` setup and hold       shorter setup,   and 12 ps
-                                       29 ps longer
-                                       hold
-``scan_out[4]`` clock to output        +20 ps           +11 ps and +6 ps
-Other arcs                             under 19 ps      under 11 ps
-=====================================  ===============  ===================
+=======================================  ====================  ==============
+Arc                                      Release 1.1           Release 1.2
+=======================================  ====================  ==============
+``core_clk`` clock tree path, late       1.61 to 2.09 ns       2.05 to 2.56 ns
+``core_clk`` clock tree path, early      0.64 to 1.12 ns       1.06 to 1.57 ns
+``core_clk`` minimum period              6.765 ns              6.474 ns
+``reg_clk`` clock tree path, late        0.41 to 0.74 ns       0.40 to 0.97 ns
+Stream input hold (``s_axis_tdata[7]``)  0.09 to 1.07 ns       0.73 to 1.74 ns
+Stream input setup (same)                -0.67 to 0.31 ns      -1.31 to -0.30 ns
+Clock to ``scan_out[7]``                 2.59 to 4.38 ns       3.46 to 5.27 ns
+``reg_req`` setup                        1.54 to 2.29 ns       2.15 to 3.16 ns
+=======================================  ====================  ==============
 
-The minimum period follows the new select on the header path, whose slack
-at the slow corner is the block's worst. The two data inputs of the register
-port changed with wiring that the router moved near their nets. A chip that
-budgets hold at the register port from the views of version 1 must allow up
-to 29 ps more at these two inputs.
+The later clock moves every input's window later by about the same amount,
+so the core clock's inputs need up to 0.64 ns more hold and less setup, and
+its outputs come up to 0.89 ns later. The port budgets of the specification
+(section 6.3) are met in every mode at both corners (sign-off's slack check,
+run R27). A chip that balanced its clock to the views of release 1.1 must be
+balanced again to these views.
 
 8 Status
 ========
 
-The release layout (runs R14 and R15) is the layout of release 1.0. It passes
-the whole sign-off run (SIGNOFF PASS) and the project's own checks. The
-workload draws 36.2 mW, and the block's own drop is 0.28% of the supply at
-that power.
-
-The version 2 layout (runs R19 and R20) is that of release 1.1, beside the
-release 1.0 layout. In the release 1.1 run it passed the whole sign-off run
-of version 2 and the project's own checks. Its workload, with a QP from each
-header, draws 36.3 mW, and its drop at 1.25 times peak is 0.35% of the
-supply, as in version 1. The open items are listed in the project README.
+The release 1.2 layout (runs R25 and R27) passes the whole sign-off run
+(SIGNOFF PASS in ``make signoff``) and the project's own checks. Its workload
+draws 19.4 mW, and its drop at the case power of 45.34 mW, with the macros
+at their traced port states, is 0.40% of the supply. The figures of sections
+2 to 6 were measured on release 1.0's layout (run R14); those of release 1.2
+are written by ``make integration-figures`` into ``build/ime/views`` (run
+R27), and its clock insertion delay at the slow corner is 2.002 ns on the
+flops' mean (1.605 ns in release 1.0). The open items are listed in the
+project README.
