@@ -20,19 +20,24 @@ layout beside it.
 .. code-block:: text
 
    make signoff:        SIGNOFF PASS ime: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-   signoff --release:   SIGNOFF FAIL ime: 29 passed; failed: faults
+   first --release:     SIGNOFF FAIL ime: 29 passed; failed: faults
                         faults 42 of 44 items passed
                         error ir_pin_voltage_low: the command fails without the fault
                         error ir_rail_current_high: the command fails without the fault
+   second --release:    SIGNOFF PASS ime: 30 passed; not applicable: lock, frozen, rebuilt, levels
+                        faults 44 of 44 items passed
 
 The two drop-check faults read the power runs that ``make signoff`` copies
 beside the layout after its own sign-off run. The release run reached its
 faults first, so the clean copy failed with ``build/ime/ir/workload/report.json``
 missing, and the faults could not be judged. The other 42 faults, the 7 of
 release 1.1 and the 35 of the new gates and the header QP leak, were caught,
-the collar gate's by the BIST check on its rebuilt final netlist. A second
-``--release`` run on the same layout, after ``make signoff``, was started
-and is not recorded here.
+the collar gate's by the BIST check on its rebuilt final netlist. The second
+``--release`` run (``-j 14``) on the same layout, after ``make signoff``,
+caught all 44 and gave SIGNOFF PASS. The clone lay outside the project's
+folder, where sign-off finds no reference copy of the locked files, so its
+lock check was not applicable; the working tree's run of the same layout
+passed it.
 
 The own checks of ``make signoff`` printed the lines below.
 
