@@ -11,7 +11,18 @@ endif
 
 TOP    := ime
 LANES  ?= 2
-BUILD  := build/$(TOP)
+
+# Speed grade, 133 or 160 (MHz). It sets the core period of the constraints,
+# the flow and the own checks. A grade other than 133 builds in a folder of
+# its own.
+GRADE  ?= 133
+export GRADE
+CORE_PERIOD := $(shell tclsh constraints/ime_grades.tcl $(GRADE) core_period 2>/dev/null)
+ifeq ($(CORE_PERIOD),)
+$(error GRADE $(GRADE) is not a grade of constraints/ime_grades.tcl)
+endif
+
+BUILD  := build/$(TOP)$(if $(filter-out 133,$(GRADE)),_$(GRADE))
 KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))

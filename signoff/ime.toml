@@ -16,6 +16,27 @@ def   = "$layout/final/ime.final.def"
 gds   = "$layout/final/ime.final.gds"
 
 # ----------------------------------------------------------------------------
+#  Modes
+# ----------------------------------------------------------------------------
+# The constraints take the core period, the stream budgets and the crossing
+# bounds from the grade.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ime_func.sdc"]
+vars = { GRADE = "133" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ime_capture.sdc"]
+vars = { GRADE = "133" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ime_shift.sdc"]
+vars = { GRADE = "133" }
+
+# ----------------------------------------------------------------------------
 #  Faults
 # ----------------------------------------------------------------------------
 # Every own check reads the layout under $layout. The drop check reads copies

@@ -1,22 +1,6 @@
 # ============================================================================
-#  ime_common.toml    Modes, macros, crossings and scan of both versions
+#  ime_common.toml    Macros, crossings and scan of both grades
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-#  Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/ime_func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/ime_capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ime_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 #  Macros

@@ -1,0 +1,14 @@
+# ============================================================================
+#  ime_grades.tcl    Core period and stream budgets of each speed grade
+# ============================================================================
+
+# Grade   core period, decoder and entropy-coder stream budgets (ns)
+set grades {
+  133     {core_period 7.5   decoder_budget 3.0   coder_budget 3.4}
+  160     {core_period 6.25  decoder_budget 2.5   coder_budget 2.85}
+}
+
+# Run as a script, it prints one value: tclsh ime_grades.tcl GRADE KEY
+if {[info exists ::argv0] && [file tail $::argv0] eq [file tail [info script]]} {
+  puts [dict get $grades [lindex $::argv 0] [lindex $::argv 1]]
+}
