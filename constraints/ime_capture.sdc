@@ -3,10 +3,15 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+#  Speed grade
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] ime_grades.tcl]
+
+# ----------------------------------------------------------------------------
 #  Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 7.5  [get_ports core_clk]
-create_clock -name reg_clk  -period 20.0 [get_ports reg_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk  -period 20.0         [get_ports reg_clk]
 
 # ----------------------------------------------------------------------------
 #  Test controls
@@ -31,7 +36,7 @@ port_budget reg_clk  0.0 [get_ports reg_rst_n]  {}
 #  Register handshake, reg_clk to core_clk
 # ----------------------------------------------------------------------------
 # Request level into its two-flop synchronizer, bounded to one core period
-set_max_delay 7.5 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells u_registers.u_port.request*] \
   -to   [get_cells u_registers.u_request_sync.first_stage*]
 # Request level is asynchronous at the synchronizer, so hold does not apply
@@ -41,7 +46,7 @@ set_false_path -hold \
 
 # Held address, data and direction are sampled only after the synchronized
 # request rises, two core cycles or more after they settle.
-set_max_delay 7.5 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells u_registers.u_port.held_*] -to [get_clocks core_clk]
 # Held words change only while the core ignores them
 set_false_path -hold \
@@ -51,7 +56,7 @@ set_false_path -hold \
 #  Register handshake, core_clk to reg_clk
 # ----------------------------------------------------------------------------
 # Acknowledge level into its two-flop synchronizer, bounded to one core period
-set_max_delay 7.5 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells u_registers.u_file.acknowledge*] \
   -to   [get_cells u_registers.u_acknowledge_sync.first_stage*]
 # Acknowledge level is asynchronous at the synchronizer, so hold does not apply
@@ -61,7 +66,7 @@ set_false_path -hold \
 
 # Read data is held while the acknowledge is high and is captured only after
 # the acknowledge has passed its synchronizer.
-set_max_delay 7.5 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells u_registers.u_file.read_data*] \
   -to   [get_cells u_registers.u_port.reg_rdata*]
 # Read data changes only while the register side ignores it

@@ -8,7 +8,14 @@ set grades {
   160     {core_period 6.25  decoder_budget 2.5   coder_budget 2.85}
 }
 
-# Run as a script, it prints one value: tclsh ime_grades.tcl GRADE KEY
+# Run as a script, it prints one value: tclsh ime_grades.tcl GRADE KEY.
+# Sourced by the constraints, it selects the grade that GRADE names.
 if {[info exists ::argv0] && [file tail $::argv0] eq [file tail [info script]]} {
   puts [dict get $grades [lindex $::argv 0] [lindex $::argv 1]]
+} else {
+  if {![info exists ::env(GRADE)] || ![dict exists $grades $::env(GRADE)]} {
+    error "GRADE must name a speed grade: [dict keys $grades]"
+  }
+  set grade       [dict get $grades $::env(GRADE)]
+  set core_period [dict get $grade core_period]
 }

@@ -42,12 +42,12 @@ proc port_budget {clock budget inputs outputs} {
 }
 
 # Decoder stream, west edge
-port_budget core_clk 3.0 \
+port_budget core_clk [dict get $grade decoder_budget] \
   [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid}] \
   [get_ports s_axis_tready]
 
 # Entropy-coder stream, east edge
-port_budget core_clk 3.4 \
+port_budget core_clk [dict get $grade coder_budget] \
   [get_ports m_axis_tready] \
   [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
 
