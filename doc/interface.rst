@@ -8,6 +8,10 @@ host's rate control can set it macroblock by macroblock. Ports, pins, clocks,
 throughput and the loop are the same in both, and the text names the version
 wherever the two differ.
 
+The block is built in two speed grades, with a core clock of 133 MHz (7.5 ns)
+or 160 MHz (6.25 ns) and the same 20 ns register clock. The figures of the
+register port that depend on the grade are given in sections 4.5 and 5.4.
+
 1 Ports
 =======
 
@@ -17,7 +21,7 @@ are given in the specification, sections 6.3 and 7.4.
 =================  ===  =====  ============  ==================================================
 Port               Dir  Width  Clock         Function
 =================  ===  =====  ============  ==================================================
-``core_clk``       in   1                    Core clock, 7.5 ns
+``core_clk``       in   1                    Core clock, 7.5 ns (133 MHz) or 6.25 ns (160 MHz)
 ``core_rst_n``     in   1                    Core reset, active low, asserted asynchronously
 ``reg_clk``        in   1                    Register clock, 20 ns
 ``reg_rst_n``      in   1                    Register reset, active low, asserted
@@ -339,9 +343,9 @@ complete.
 The core performs an access, a write or the load of the read-data register for
 a read, in the cycle that begins at the second or third rising edge of
 ``core_clk`` after the ``reg_clk`` edge of step 2 of the handshake (section
-4.1), depending on the phase of the clocks. The output header reports the QP
-used and the SEQUENCE of the snapshot, so the host can tell which settings a
-macroblock used. A CONTROL write does not change
+4.1), depending on the phase of the clocks (section 4.5). The output header
+reports the QP used and the SEQUENCE of the snapshot, so the host can tell
+which settings a macroblock used. A CONTROL write does not change
 SEQUENCE, so the QP in the output header is the only sign of the QP source
 (section 4.4).
 
@@ -366,6 +370,39 @@ know the first macroblock that uses the new source either keeps the header's
 writes CONTROL and sets ENABLE again. A macroblock that is dropped for a
 framing error produces no output, and its ``qp`` has no effect.
 
+4.5 Clock Ratio
+---------------
+
+The register port links the 20 ns register clock to the core clock of the
+grade. The figures of the handshake that follow from the ratio of the two
+clocks are listed below.
+
+=======  ===========  ====================  ================  ================
+Grade    Core period  Latest end of an      Phases of step 2  Phases repeat
+                      access after step 2                     every
+=======  ===========  ====================  ================  ================
+133 MHz  7.5 ns       22.5 ns               3                 60 ns
+160 MHz  6.25 ns      18.75 ns              5                 100 ns
+=======  ===========  ====================  ================  ================
+
+The first rising edge of ``core_clk`` after step 2 comes within one core
+period of it. The access is performed in the cycle that begins at the next
+edge and ends at the edge after that, so no later than three core periods
+after step 2. The third edge of section 4.3 applies only when the first falls
+within the synchronizer's setup time of step 2, and it moves this bound by no
+more than that time.
+
+At 133 MHz an access ends after the next ``reg_clk`` edge whenever the first
+core edge comes more than 5 ns after step 2, and it then ends up to 2.5 ns
+after that edge. At 160 MHz every access ends before the next ``reg_clk``
+edge, with at least 1.25 ns to spare.
+
+The phases are the positions that a ``reg_clk`` edge takes within the core
+cycle. The phase of step 2 decides whether the second or the third core edge
+begins the access, so all accesses whose step 2 falls at one phase are
+performed at the same edge after step 2, and writes at that phase land on the
+same side of a header (section 7).
+
 5 Resets
 ========
 
@@ -377,10 +414,11 @@ the same holds when both are asserted together. A core reset clears the
 acknowledge level of the handshake, and the register side sees the change
 through two synchronizer flops within three ``reg_clk`` cycles (60 ns). A
 register reset withdraws the request level, and the core sees the change and
-lowers its acknowledge within three core cycles (22.5 ns). Both fit in 80 ns,
-so the handshake is idle when either reset ends. Assertion needs no clock
-edge. After its port is released, each domain stays in reset for two more
-cycles of its clock, through its reset synchronizer.
+lowers its acknowledge within three core cycles, which is 22.5 ns at 133 MHz
+and 18.75 ns at 160 MHz. Both fit in 80 ns, so the handshake is idle when
+either reset ends. Assertion needs no clock edge. After its port is released,
+each domain stays in reset for two more cycles of its clock, through its reset
+synchronizer.
 
 5.2 Behaviour During Reset
 --------------------------
@@ -421,7 +459,8 @@ apply.
      - 0
    * - Register access
      - Waits, and is performed on the reset values after the reset
-     - Withdrawn. Whether the core performed it is not defined
+     - Withdrawn. Whether the core performs it depends on the time of the
+       reset (section 5.4)
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are at a known value from
 the assertion of the reset of their domain. On the output stream ``m_axis_tuser``
@@ -443,6 +482,43 @@ HEADER_QP, so a host that uses the header's QP writes CONTROL with both bits
 at 1, or macroblocks after the reset take the QP register. The input then
 searches for a header with ``picture_start`` 1 (section 2.3), and accepts that
 header even when it is the first beat offered after the reset.
+
+5.4 Register Reset During an Access
+-----------------------------------
+
+A register reset clears the request level at once, but only ``core_rst_n``
+resets the core's request synchronizer. A request that the synchronizer has
+taken is therefore still performed, with the address, write flag and data of
+the holding registers. These are not reset, and they load only at a
+``reg_clk`` edge that finds ``reg_req`` at 1 and no access in progress. The
+outcome of a register reset asserted between step 2 of an access and the rise
+of ``reg_ack`` is given below for each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Reset asserted
+     - 133 MHz
+     - 160 MHz
+   * - Up to the second rising edge of ``core_clk`` after step 2
+     - Whether the core performs the access is not defined. If it does, the
+       access can end up to 2.5 ns after the next ``reg_clk`` edge
+     - Whether the core performs the access is not defined. If it does, the
+       access ends before the next ``reg_clk`` edge
+   * - After the second rising edge of ``core_clk`` after step 2
+     - Performed once, at the latest 2.5 ns after the next ``reg_clk`` edge
+     - Performed once, before the next ``reg_clk`` edge
+
+A performed access uses the address and data of the withdrawn access in every
+case, whatever the host drives on ``reg_addr``, ``reg_write`` and
+``reg_wdata`` while ``reg_req`` is 0. SEQUENCE, read after the reset, tells
+whether a withdrawn write to a counted register was performed.
+
+The table holds while the core is out of reset. When a core reset has made the
+access wait (section 7), the core takes the request at its own clock edges
+after it leaves reset, and a performed access can then end after a ``reg_clk``
+edge in either grade.
 
 6 Memory BIST
 =============
@@ -528,8 +604,8 @@ given below.
        performed then, whether or not it was performed before the reset. An
        access that ``reg_ack`` has acknowledged is not performed again.
    * - A register access and a register reset
-     - The request is withdrawn. Whether the core performed it is not
-       defined.
+     - The request is withdrawn, and the core performs the access or not as
+       given in section 5.4.
    * - A BIST start and traffic
      - The start is refused and the traffic continues unchanged.
    * - A BIST start during a run
