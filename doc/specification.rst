@@ -1132,7 +1132,92 @@ netlist miss its stuck macro bit. An assertion module bound into the design
 checks for each gate with a load condition that the gate is open in every
 cycle in which the bank loads (``make gate-checks``).
 
-13 References
+13 Speed Grade of 160 MHz
+=========================
+
+13.1 Grades
+-----------
+
+The block is built once and sold in two speed grades. The 133 MHz grade is
+the one of sections 1 to 12. The 160 MHz grade serves a transcoder that
+re-encodes 1920x1088 at 50 pictures per second, 408,000 macroblocks a
+second. At 352 cycles per macroblock, 160 MHz gives 454,500 macroblocks a
+second, 11% to spare, so the grade adds no cycle. The function, the ports and
+registers, the cycle counts, the outline, the pins, the supply taps, the
+keep-out and the macro placement are those of release 1.2.
+
+One layout serves both grades. Its constraints take the core period, the
+stream budgets and the crossing bounds from the grade, which the make
+variable ``GRADE`` (133 or 160) names. Each grade has its own sign-off
+configuration, design file and BIST power case. The limits of the two grades
+are given below.
+
+=============================================  ==============  ==============
+Item                                           133 MHz         160 MHz
+=============================================  ==============  ==============
+``core_clk`` in func and capture               7.5 ns          6.25 ns
+``core_clk`` in shift, ``reg_clk``             20 ns           20 ns
+Uncertainty, setup and hold                    0.2, 0.05 ns    0.2, 0.05 ns
+Decoder stream, input and output delay         3.0 ns          2.5 ns
+Entropy-coder stream, input and output delay   3.4 ns          2.85 ns
+Register port, input and output delay          10 ns           10 ns
+Longest ``set_max_delay``                      7.5 ns          6.25 ns
+Cycles per macroblock, at most                 480             356
+Loop cycles, at most                           26              22
+Workload power, typical corner                 28.0 mW         33.6 mW
+Energy per macroblock                          73.92 nJ        73.92 nJ
+Static drop at 1.25 times peak power           2%              2%
+Current density, share of the DC limit         70%             70%
+=============================================  ==============  ==============
+
+The stream budgets keep the share of the period that the 133 MHz grade
+gives them (40% and 45%). Energy per macroblock hardly depends on the clock,
+so the 160 MHz power goal is the 133 MHz goal scaled by the clock, and is the
+figure that the chip's supply sees at that grade.
+
+13.2 Timing Budget at 6.25 ns
+-----------------------------
+
+At the slow corner a 6.25 ns cycle loses 0.2 ns to setup uncertainty, about
+0.3 ns to the 5% derating and about 0.65 ns to clock-to-output, setup and the
+scan multiplexer. About 5.1 ns remain for logic and wire, 1.25 ns less than
+in section 5.3, so every register-to-register path of the 133 MHz grade with
+less than 1.25 ns of slack must be shortened.
+
+The macro read access at the slow corner is about 5.33 ns, 5.60 ns with
+derating. With the read register's setup (about 0.45 ns), the uncertainty and
+the wire to the read register (about 0.4 ns), the read path needs about
+6.6 ns, so the read register must be clocked at least 0.4 ns after the macro.
+The clock tree therefore keeps the macros' clock pins ahead of the logic by
+the insertion target of section 5.3 (0.9 ns asked of the tree builder). The
+advance that the tree delivers is 0.6 to 1.1 ns against the read registers,
+whose clock passes their own gates. The macro inputs (address, write data,
+enables and the BIST inputs) lose the advance from their window. With a
+setup of up to 0.65 ns at the address pins, about 3.6 ns remain for their
+logic and wire, which the address and enable paths need no more than.
+
+Clock-gate enables lose the same 1.25 ns as any path, from a window that is
+already shorter than a flop's, because the gate sits ahead of its leaf
+buffers. They are a path class of their own, repaired at the gate or by
+registering the enable one cycle earlier, never by an exception.
+
+13.3 Power, Drop and Density
+----------------------------
+
+Dynamic power rises with the clock, so the 160 MHz workload is the peak of
+the drop and density check of section 8.2. The macros are taken at their
+traced port states, and the case is never below 54.4 mW, which is the
+45.3 mW case of release 1.1 scaled to 160 MHz. The BIST case runs at 160 MHz,
+with the march's macro power in the group under test, one group at a time.
+
+13.4 Test
+---------
+
+Scan is unchanged: eight chains, shift at 50 MHz, capture at the grade's core
+clock. Memory BIST runs at the core clock, so the BIST check on the final
+netlist and the four-state reset run are made at both core periods.
+
+14 References
 =============
 
 * ITU-T H.264, Advanced video coding for generic audiovisual services, clauses
