@@ -16,7 +16,6 @@ module bist_netlist_tb;
   //  Settings
   // ==========================================================================
 
-  localparam realtime CORE_PERIOD  = 7.5;
   localparam realtime REG_PERIOD   = 20.0;
   localparam realtime REG_PHASE    = 3.3;
   localparam realtime RESET_LENGTH = 80.0;
@@ -93,7 +92,16 @@ module bist_netlist_tb;
     .scan_out      (scan_out)
   );
 
-  initial forever #(CORE_PERIOD / 2) core_clk = !core_clk;
+  // The core period comes from the speed grade, so a run without it must stop
+  realtime core_period;
+
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period) || !(core_period > 0.0)) begin
+      $display("bist-netlist FAIL  no core period, give +core_period_ns=NS");
+      $fatal(1, "bist-netlist: +core_period_ns is missing or not a period");
+    end
+    forever #(core_period / 2) core_clk = !core_clk;
+  end
 
   initial begin
     #(REG_PHASE);
@@ -167,9 +175,9 @@ module bist_netlist_tb;
 
   task automatic finish_run();
     if (failures == 0) begin
-      $display("bist-netlist PASS  FAIL mask 0x%03h as expected", expected_fail);
+      $display("bist-netlist PASS  FAIL mask 0x%03h as expected at %0g ns", expected_fail, core_period);
     end else begin
-      $display("bist-netlist FAIL  %0d items failed", failures);
+      $display("bist-netlist FAIL  %0d items failed at %0g ns", failures, core_period);
       $error("bist-netlist: BIST result differs");
     end
     $finish;

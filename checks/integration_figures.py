@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import math
 import os
 import re
 import sys
@@ -28,10 +29,20 @@ def table(header, rows):
 
 
 def clock_period(sdc, clock):
-    match = re.search(rf"create_clock\s+-name\s+{clock}\s+-period\s+([0-9.]+)", read(sdc))
+    match = re.search(rf"create_clock\s+-name\s+{clock}\s+-period\s+(\S+)", read(sdc))
     if not match:
         raise InputError(f"{sdc}: no create_clock for {clock}")
-    return float(match.group(1))
+    return period_value(match.group(1), f"{sdc}: {clock} period")
+
+
+def period_value(text, what):
+    try:
+        period = float(text)
+    except (TypeError, ValueError):
+        period = math.nan
+    if not period > 0.0:
+        raise InputError(f"{what} '{text}' is not a period in ns")
+    return period
 
 
 # ----------------------------------------------------------------------------
@@ -152,7 +163,15 @@ def bist_time(arguments):
     fell = re.search(r"BUSY fell between ([0-9.]+) and ([0-9.]+) ns", log)
     if not fell:
         raise InputError(f"{arguments.bench_log}: no 'BUSY fell' line")
-    period = clock_period(arguments.func_sdc, "core_clk")
+    period = period_value(arguments.core_period, f"core period of grade {arguments.grade}")
+
+    # The bench ran at the period on its command line, which must be the grade's
+    command = re.search(r"\+period_ns=(\S+)", read(arguments.bench_log + ".cmd"))
+    if not command:
+        raise InputError(f"{arguments.bench_log}.cmd: no +period_ns")
+    if abs(period_value(command.group(1), f"{arguments.bench_log}.cmd: +period_ns") - period) > 1e-6:
+        raise InputError(f"{arguments.bench_log} ran at {command.group(1)} ns, grade {arguments.grade} "
+                         f"has {period:g} ns")
 
     start, done = float(figures["bist_start_ns"]), float(figures["bist_done_ns"])
     last_busy = float(fell.group(1))
@@ -162,7 +181,7 @@ def bist_time(arguments):
             ["run, at most", f"{done - start:.0f}", f"{(done - start) / period:.0f}"],
             ["run, at least", f"{last_busy - start:.0f}", f"{(last_busy - start) / period:.0f}"]]
     return [f"Memory BIST run time from {arguments.bench_log}",
-            f"Core clock period {period:g} ns from {arguments.func_sdc}", "",
+            f"Core clock period {period:g} ns, grade {arguments.grade}", "",
             table(["event", "time (ns)", "core cycles"], rows)]
 
 
@@ -256,7 +275,8 @@ def main():
     parser.add_argument("--cell-lef")
     parser.add_argument("--chains")
     parser.add_argument("--shift-sdc")
-    parser.add_argument("--func-sdc")
+    parser.add_argument("--grade")
+    parser.add_argument("--core-period")
     parser.add_argument("--bench-log")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--before", action="append", default=[])

@@ -19,7 +19,9 @@ import tempfile
 import time
 
 SCALE            = 1.25
-CASE_FLOOR_MW    = 45.34
+# Release 1.1's workload case of 1.25 x 36.27 = 45.34 mW at 133 MHz, scaled
+# with the clock to the 160 MHz grade: 45.34 x 7.5 / 6.25 = 54.41 mW
+CASE_FLOOR_MW    = 54.41
 DROP_LIMIT_PCT   = 2.0
 DENSITY_LIMIT    = 0.70
 SUPPLY_V         = 1.20
@@ -31,6 +33,7 @@ MACRO_PREFIX     = "RM_"
 CLOCK_PINS       = ("A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK")
 SOLVE_SCRIPT     = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_grid_solve.tcl")
 SOLVE_TIMEOUT_S  = 1800
+SOLVE_JOBS       = 4
 
 
 class InputError(Exception):
@@ -439,26 +442,34 @@ def read_tsv(path):
 
 
 def signoff_power(run):
-    """Power in mW of a sign-off power run, its inputs, and each macro's power."""
+    """Power in mW of a sign-off power run, its inputs, each macro's power,
+    the run's figures, and each macro's leakage."""
     path = os.path.join(run, "report.json")
     try:
         report = json.load(open(path))
-        power_mw = float(report["figures"]["power_mw"])
+        figures = report["figures"]
+        power_mw = float(figures["power_mw"])
         inputs = report["inputs"]
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise InputError(f"{path}: no power figure or inputs ({error})")
 
     path = os.path.join(run, "power", "instances.tsv")
     macros = {}
+    leakage = {}
+    total_mw = 0.0
     try:
         for row in read_tsv(path):
+            total_mw += float(row["total_w"]) * 1000.0
             if row["cell"].startswith(MACRO_PREFIX):
                 macros[row["instance"]] = float(row["total_w"]) * 1000.0
+                leakage[row["instance"]] = float(row["leakage_w"]) * 1000.0
     except (KeyError, ValueError, TypeError) as error:
         raise InputError(f"{path}: not understood ({error})")
     if not macros:
         raise InputError(f"{path}: no macros")
-    return power_mw, inputs, macros
+    if abs(total_mw - power_mw) > 0.001 * power_mw:
+        raise InputError(f"{path}: the instances add up to {total_mw:.3f} mW, the run reports {power_mw:.3f} mW")
+    return power_mw, inputs, macros, figures, leakage
 
 
 def traced_from_breakdown(path, macros):
@@ -569,26 +580,47 @@ def independent_energy(table, duties):
     return energy
 
 
-def traced_from_activity(run, def_path, macros):
-    """Macro power in mW with the clock pins at the port states that the
-    activity gives, and the macros where it bounds them only."""
+def clock_energy(table, fixed, moving, nets, scale=1.0):
+    """Energy of one rise with the moving pins at their duties times scale,
+    and whether the joint states are bounded only."""
+    duties = {pin: duty * scale for pin, duty in moving.items()}
+    low = state_energy(table, dict(fixed, **{pin: 0 for pin in moving}))
+    shared = {nets[pin] for pin in moving}
+    if len(shared) == 1:
+        duty = next(iter(duties.values()))
+        return duty * state_energy(table, dict(fixed, **{pin: 1 for pin in moving})) + (1.0 - duty) * low, False
+    if not moving:
+        return low, False
+
+    # Enables on one net change state together, so their duty gives the
+    # joint states. Enables on several nets are bounded: a state with any of
+    # them at 1 is taken at the worst such state, for the sum of the nets'
+    # duties.
+    reach = min(1.0, sum(max(duty for pin, duty in duties.items() if nets[pin] == net) for net in shared))
+    worst = max(state_energy(table, dict(fixed, **dict(zip(moving, levels))))
+                for levels in itertools.product((0, 1), repeat=len(moving)) if any(levels))
+    return reach * max(worst, low) + (1.0 - reach) * low, True
+
+
+def macro_clocks(run, def_path, macros):
+    """Clock-pin power in mW of each macro: as the timer of the sign-off run
+    weights it, at the joint port states of the activity, with every enable
+    low, and the pin duties that the model reads."""
     tables = clock_tables(os.path.join(run, "power", "macro0.lib"))
     activity = pin_activity(os.path.join(run, "activity", "activity.tcl"), set(macros))
     nets = instance_pin_nets(def_path, set(macros))
-    traced = {}
-    bounded = set()
-    for macro, signoff_mw in macros.items():
-        joint = independent = 0.0
+    clocks = {}
+    for macro in macros:
+        entry = {"independent": 0.0, "joint": 0.0, "low": 0.0, "bounded": False, "pins": [], "activity": {}}
         for clock in CLOCK_PINS:
             if (macro, clock) not in activity:
                 raise InputError(f"no activity on {macro}/{clock}")
             rises = activity[(macro, clock)][0] / 2.0
             table = tables[clock]
-            pins = sorted({name for terms, _ in table for name, _ in terms})
             duties = {}
             fixed = {}
             moving = {}
-            for pin in pins:
+            for pin in sorted({name for terms, _ in table for name, _ in terms}):
                 if (macro, pin) not in activity:
                     raise InputError(f"no activity on {macro}/{pin}")
                 toggles, duty = activity[(macro, pin)]
@@ -599,33 +631,87 @@ def traced_from_activity(run, def_path, macros):
                     fixed[pin] = round(duty)
                 else:
                     raise InputError(f"{macro}/{pin} never toggles but has a duty of {duty:g}")
-
-            # Enables on one net change state together, so their duty gives
-            # the joint states. Enables on several nets are bounded: a state
-            # with any of them at 1 is taken at the worst such state, for the
-            # sum of the nets' duties.
-            low = state_energy(table, dict(fixed, **{pin: 0 for pin in moving}))
-            shared = {nets.get((macro, pin), (macro, pin)) for pin in moving}
-            if len(shared) == 1:
-                duty = next(iter(moving.values()))
-                energy = duty * state_energy(table, dict(fixed, **{pin: 1 for pin in moving})) + (1.0 - duty) * low
-            elif moving:
-                reach = min(1.0, sum(max(duty for pin, duty in moving.items()
-                                         if nets.get((macro, pin), (macro, pin)) == net) for net in shared))
-                worst = max(state_energy(table, dict(fixed, **dict(zip(moving, levels))))
-                            for levels in itertools.product((0, 1), repeat=len(moving)) if any(levels))
-                energy = reach * max(worst, low) + (1.0 - reach) * low
-                bounded.add(macro)
-            else:
-                energy = low
-            joint += rises * energy * 1e-9
-            independent += rises * independent_energy(table, duties) * 1e-9
-        traced[macro] = signoff_mw - independent + joint
-    return traced, bounded
+            pin_nets = {pin: nets.get((macro, pin), (macro, pin)) for pin in moving}
+            joint, bounded = clock_energy(table, fixed, moving, pin_nets)
+            entry["independent"] += rises * independent_energy(table, duties) * 1e-9
+            entry["joint"] += rises * joint * 1e-9
+            entry["low"] += rises * clock_energy(table, fixed, moving, pin_nets, 0.0)[0] * 1e-9
+            entry["bounded"] |= bounded
+            entry["pins"].append((rises, table, fixed, moving, pin_nets))
+        entry["activity"] = {pin: value for (instance, pin), value in activity.items() if instance == macro}
+        clocks[macro] = entry
+    return clocks
 
 
-# The case never drops below 1.25 x the 36.27 mW of release 1.1's workload,
-# because the power work lowers the sign-off figure while the grid stays.
+def traced_from_activity(run, def_path, macros):
+    """Macro power in mW with the clock pins at the port states that the
+    activity gives, and the macros where it bounds them only."""
+    clocks = macro_clocks(run, def_path, macros)
+    traced = {macro: macros[macro] - clocks[macro]["independent"] + clocks[macro]["joint"] for macro in macros}
+    return traced, {macro for macro in macros if clocks[macro]["bounded"]}
+
+
+def march_groups(run, def_path, macros, leakage, groups):
+    """Power in mW of every macro while its own group is marched and while
+    another group is, and the share of the window that each group takes."""
+    clocks = macro_clocks(run, def_path, macros)
+    member = {}
+    for group, prefixes in groups:
+        for macro in macros:
+            if any(macro.startswith(prefix) for prefix in prefixes.split(",")):
+                if macro in member:
+                    raise InputError(f"{macro} lies in groups {member[macro]} and {group}")
+                member[macro] = group
+    missing = sorted(set(macros) - set(member))
+    if missing:
+        raise InputError(f"{', '.join(missing)} in no march group")
+
+    windows = {}
+    tested = {}
+    idle = {}
+    for macro, power_mw in macros.items():
+        entry = clocks[macro]
+        if "A_BIST_EN" not in entry["activity"]:
+            raise InputError(f"no activity on {macro}/A_BIST_EN")
+        window = entry["activity"]["A_BIST_EN"][1]
+        if window <= 1e-6:
+            raise InputError(f"{macro} is never under test in the window (A_BIST_EN duty {window:g})")
+        group = member[macro]
+        windows.setdefault(group, []).append(window)
+
+        # Within its window the enables of a macro keep the duty of the whole
+        # run divided by the window, and outside it they are low
+        window_clock = 0.0
+        for rises, table, fixed, moving, pin_nets in entry["pins"]:
+            if any(duty > window * 1.001 for duty in moving.values()):
+                raise InputError(f"{macro}: an enable is high for longer than A_BIST_EN")
+            window_clock += rises * clock_energy(table, fixed, moving, pin_nets, 1.0 / window)[0] * 1e-9
+
+        # Every part of the sign-off figure other than the clock pins and the
+        # leakage is taken as march activity, inside the window only
+        rest = power_mw - entry["independent"] - leakage[macro]
+        if rest < -1e-4:
+            raise InputError(f"{macro}: clock pins {entry['independent']:.4f} mW and leakage exceed the "
+                             f"sign-off figure {power_mw:.4f} mW")
+        tested[macro] = window_clock + max(rest, 0.0) / window + leakage[macro]
+        idle[macro] = entry["low"] + leakage[macro]
+
+    shares = {}
+    for group, values in windows.items():
+        if max(values) - min(values) > 0.01 * max(values):
+            raise InputError(f"group {group}: A_BIST_EN duties from {min(values):.4f} to {max(values):.4f}, "
+                             f"so its macros are not marched together")
+        shares[group] = sum(values) / len(values)
+    if sum(shares.values()) > 1.0 + 1e-3:
+        raise InputError(f"the group windows add up to {sum(shares.values()):.3f} of the run")
+
+    powers = {group: {macro: tested[macro] if member[macro] == group else idle[macro] for macro in macros}
+              for group, _ in groups}
+    return powers, shares, member, tested, idle
+
+
+# The case never drops below release 1.1's workload case, because the power
+# work lowers the sign-off figure while the grid stays.
 def case_power(peak_mw):
     return max(SCALE * peak_mw, CASE_FLOOR_MW)
 
@@ -638,12 +724,11 @@ def solve_added(cases, arguments):
     """Solve each case's grid with the macros alone at their added power. The
     solutions add to those of the sign-off run, because drop and current are
     linear in the load."""
-    if not arguments.grid_lef and any(case["added_mw"] > 0.0 for case in cases):
+    solved = [case for case in cases if any(case["added"].values())]
+    if not arguments.grid_lef and solved:
         raise InputError("no LEF views of the layout for the solver")
     jobs = []
-    for case in cases:
-        if case["added_mw"] <= 0.0:
-            continue
+    for case in solved:
         folder = os.path.join(arguments.work, case["name"])
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
@@ -656,32 +741,42 @@ def solve_added(cases, arguments):
             environment = dict(os.environ, GRID_LEFS=" ".join(arguments.grid_lef), GRID_DEF=os.path.abspath(arguments.def_path),
                                GRID_NET=net, GRID_SUPPLY=f"{arguments.supply:g}", GRID_POWERS=os.path.abspath(powers),
                                GRID_OUT=os.path.abspath(folder))
-            log = os.path.join(folder, f"{net}.log")
-            command = [arguments.solver, "-no_splash", "-no_init", "-threads", "1", "-exit", SOLVE_SCRIPT]
-            try:
-                with open(log, "w") as handle:
-                    process = subprocess.Popen(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
-            except OSError as error:
-                raise InputError(f"{arguments.solver} did not start: {error}")
-            jobs.append((case, net, log, process))
+            jobs.append((case, net, os.path.join(folder, f"{net}.log"), environment))
 
+    # One solver thread a job, at most SOLVE_JOBS at once
+    command = [arguments.solver, "-no_splash", "-no_init", "-threads", "1", "-exit", SOLVE_SCRIPT]
+    running = []
     failed = []
-    for case, net, log, process in jobs:
+    for index, (case, net, log, environment) in enumerate(jobs):
         try:
-            status = process.wait(timeout=SOLVE_TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            process.wait()
-            status = "time-out"
-        text = open(log).read()
-        found = re.search(r"^grid powers: (\d+) instances, ([0-9.]+) mW", text, re.MULTILINE)
-        solved = (status == 0 and "grid solve done" in text and found is not None
-                  and int(found.group(1)) == len(case["added"])
-                  and abs(float(found.group(2)) - case["added_mw"]) <= 1e-4)
-        if not solved:
-            failed.append(f"{case['name']} {net} (exit {status}, see {log})")
+            with open(log, "w") as handle:
+                process = subprocess.Popen(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
+        except OSError as error:
+            for entry in running:
+                entry[3].kill()
+            raise InputError(f"{arguments.solver} did not start: {error}")
+        running.append((case, net, log, process, time.monotonic()))
+        if len(running) == SOLVE_JOBS or index == len(jobs) - 1:
+            while running:
+                failed += finish_solve(*running.pop(0))
+
     if failed:
         raise InputError(f"the solve of the added macro power failed: {'; '.join(failed)}")
+
+
+def finish_solve(case, net, log, process, start):
+    try:
+        status = process.wait(timeout=max(SOLVE_TIMEOUT_S - (time.monotonic() - start), 1.0))
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+        status = "time-out"
+    text = open(log).read()
+    found = re.search(r"^grid powers: (\d+) instances, (-?[0-9.]+) mW", text, re.MULTILINE)
+    solved = (status == 0 and "grid solve done" in text and found is not None
+              and int(found.group(1)) == len(case["added"])
+              and abs(float(found.group(2)) - case["added_mw"]) <= 1e-4)
+    return [] if solved else [f"{case['name']} {net} (exit {status}, see {log})"]
 
 
 # ----------------------------------------------------------------------------
@@ -1044,6 +1139,8 @@ def main():
                         help="folder of a sign-off power and drop run")
     parser.add_argument("--traced", nargs=2, action="append", default=[], metavar=("NAME", "TABLE"),
                         help="macro table of the power breakdown of a case's run")
+    parser.add_argument("--group", nargs=3, action="append", default=[], metavar=("NAME", "GROUP", "PREFIXES"),
+                        help="macros marched together in a case's run, by instance prefixes separated by commas")
     parser.add_argument("--grid-lef", action="append", default=[], help="the layout's LEF views, for the solver")
     parser.add_argument("--solver", default="openroad")
     parser.add_argument("--work", required=True, help="folder for the solutions of the added macro power")
@@ -1082,42 +1179,79 @@ def main():
 
     # Case power
     traced_tables = dict(arguments.traced)
-    for name in sorted(set(traced_tables) - {name for name, _ in arguments.case}):
+    case_names = [name for name, _ in arguments.case]
+    for name in sorted(set(traced_tables) - set(case_names)):
         report(False, f"macro table {traced_tables[name]} names no case {name}")
+    march = collections.defaultdict(list)
+    for name, group, prefixes in arguments.group:
+        march[name].append((group, prefixes))
+    for name in sorted(set(march) - set(case_names)):
+        report(False, f"march groups name no case {name}")
     cases = []
     for name, run in arguments.case:
-        bounded = set()
         try:
-            power_mw, inputs, signoff = signoff_power(run)
+            power_mw, inputs, signoff, figures, leakage = signoff_power(run)
             if len(signoff) != len(layout["macros"]):
                 raise InputError(f"{len(signoff)} macros in the run's power, {len(layout['macros'])} in the layout")
+            activity_path = os.path.join(run, "activity", "activity.tcl")
+            if name in traced_tables and name in march:
+                raise InputError("a case takes either traced port states or march groups")
             if name in traced_tables:
                 source = f"traced port states from {traced_tables[name]}"
-                traced = traced_from_breakdown(traced_tables[name], signoff)
+                members = [(None, traced_from_breakdown(traced_tables[name], signoff),
+                            {macro: "traced" for macro in signoff})]
+            elif name in march:
+                source = f"march groups, port states from {activity_path}"
+                powers, shares, member, tested, idle = march_groups(run, arguments.def_path, signoff, leakage,
+                                                                    march[name])
+                members = [(group, powers[group],
+                            {macro: "under test" if member[macro] == group else "idle" for macro in signoff})
+                           for group, _ in march[name]]
             else:
-                source = f"port states from {os.path.join(run, 'activity', 'activity.tcl')}"
+                source = f"port states from {activity_path}"
                 traced, bounded = traced_from_activity(run, arguments.def_path, signoff)
+                members = [(None, traced, {macro: "bounded" if macro in bounded else "exact" for macro in signoff})]
         except (InputError, OSError) as error:
             report(False, f"{name} macro power not taken: {error}")
             continue
-        added = {macro: max(traced[macro] - signoff[macro], 0.0) for macro in signoff}
-        peak_mw = power_mw + sum(added.values())
-        states = {macro: "traced" if name in traced_tables else "bounded" if macro in bounded else "exact"
-                  for macro in signoff}
-        case = {"name": name, "run": run, "inputs": inputs, "power_mw": power_mw, "signoff": signoff,
-                "traced": traced, "states": states, "added": added, "added_mw": sum(added.values()), "source": source,
-                "peak_mw": peak_mw, "case_mw": case_power(peak_mw)}
-        case["factor"] = case["case_mw"] / peak_mw
-        cases.append(case)
 
-        print(f"{name} macros, {source}:")
-        for macro in sorted(signoff):
-            notes = [", bounded"] if macro in bounded else []
-            notes += [", sign-off's figure kept"] if traced[macro] < signoff[macro] else []
-            print(f"  {macro:<40} {signoff[macro]:8.4f} mW in sign-off, {traced[macro]:8.4f} mW taken{''.join(notes)}")
-        print(f"{name} case {case['case_mw']:.2f} mW, the larger of {SCALE:g} x peak and {CASE_FLOOR_MW:.2f} mW. "
-              f"Peak {peak_mw:.2f} mW: sign-off {power_mw:.2f} mW, of which {sum(signoff.values()):.2f} mW "
-              f"in the macros, and {case['added_mw']:.2f} mW added to the macros")
+        period = figures.get("period_ns")
+        print(f"{name} run {run}: {power_mw:.2f} mW, period "
+              f"{f'{period:g} ns' if isinstance(period, (int, float)) else 'not among its figures'}")
+        if name in march:
+            print(f"{name} macros, {source}:")
+            for macro in sorted(signoff):
+                print(f"  {macro:<40} {signoff[macro]:8.4f} mW in sign-off, group {member[macro]} "
+                      f"{tested[macro]:8.4f} mW under test, {idle[macro]:8.4f} mW idle")
+            print(f"{name} windows: " + ", ".join(f"group {group} {shares[group] * 100.0:.1f}%"
+                                                 for group, _ in march[name]) + " of the run")
+
+        # A march group adds its difference to the run's average at every
+        # macro, which is negative at the idle ones. Drops add with their
+        # sign, while segment currents add as sizes and so read high there.
+        for group, taken, states in members:
+            added = {macro: taken[macro] - signoff[macro] for macro in signoff}
+            if group is None:
+                added = {macro: max(value, 0.0) for macro, value in added.items()}
+            peak_mw = power_mw + sum(added.values())
+            case = {"name": name if group is None else f"{name}_group_{group}", "judged": name, "group": group,
+                    "run": run, "inputs": inputs, "power_mw": power_mw, "signoff": signoff, "traced": taken,
+                    "states": states, "added": added, "added_mw": sum(added.values()), "source": source,
+                    "peak_mw": peak_mw, "case_mw": case_power(peak_mw)}
+            case["factor"] = case["case_mw"] / peak_mw
+            cases.append(case)
+
+            if group is None:
+                print(f"{name} macros, {source}:")
+                for macro in sorted(signoff):
+                    notes = [", bounded"] if states[macro] == "bounded" else []
+                    notes += [", sign-off's figure kept"] if taken[macro] < signoff[macro] else []
+                    print(f"  {macro:<40} {signoff[macro]:8.4f} mW in sign-off, {taken[macro]:8.4f} mW taken"
+                          f"{''.join(notes)}")
+            title = name if group is None else f"{name} group {group}"
+            print(f"{title} case {case['case_mw']:.2f} mW, the larger of {SCALE:g} x peak and {CASE_FLOOR_MW:.2f} mW. "
+                  f"Peak {peak_mw:.2f} mW: sign-off {power_mw:.2f} mW, of which {sum(signoff.values()):.2f} mW "
+                  f"in the macros, and {case['added_mw']:+.2f} mW added to the macros")
 
     # Added macro current
     start = time.monotonic()
@@ -1127,43 +1261,66 @@ def main():
         report(False, str(error))
         print(f"{check} FAIL  the added macro power could not be solved")
         return 1
-    if any(case["added_mw"] > 0.0 for case in cases):
+    if any("added_folder" in case for case in cases):
         print(f"added macro power solved in {arguments.work} in {time.monotonic() - start:.0f} s")
 
-    drop_limit_mv = arguments.supply * DROP_LIMIT_PCT * 10.0
+    # Solutions
     results = {}
     for case in cases:
-        name = case["name"]
-        factor = case["factor"]
-        at = f"at {case['case_mw']:.2f} mW"
-        results[name] = {}
+        results[case["name"]] = {}
         for net in NETS:
-            taps = layout["pins"][net]
             folder = os.path.join(case["run"], "ir")
             added = case.get("added_folder")
             try:
                 drops, (drop, row) = pin_drops(os.path.join(folder, f"{net}.voltage.csv"), net, arguments.supply,
                                                added and os.path.join(added, f"{net}.voltage.csv"))
                 worst, unmatched, tap_current = densities(os.path.join(folder, f"{net}.current.csv"), net,
-                                                          technology, layout["wires"], layout["via_places"], taps,
+                                                          technology, layout["wires"], layout["via_places"],
+                                                          layout["pins"][net],
                                                           added and os.path.join(added, f"{net}.current.csv"))
             except (InputError, OSError, StopIteration) as error:
-                report(False, f"{name} {net}: {error}")
+                report(False, f"{case['name']} {net}: {error}")
                 continue
-            results[name][net] = {"drops": drops, "worst": (drop, row), "worst_density": worst,
-                                  "unmatched": unmatched, "taps": tap_current}
+            results[case["name"]][net] = {"drops": drops, "worst": (drop, row), "worst_density": worst,
+                                          "unmatched": unmatched, "taps": tap_current}
 
-            scaled_mv = drop * factor * 1000.0
+    # A case with march groups is judged at its worst group, item by item
+    drop_limit_mv = arguments.supply * DROP_LIMIT_PCT * 10.0
+    for name in dict.fromkeys(case["judged"] for case in cases):
+        members = [case for case in cases if case["judged"] == name]
+        for case in members:
+            if case["group"] is not None:
+                worst_mv = max((result["worst"][0] * case["factor"] * 1000.0
+                                for result in results[case["name"]].values()), default=math.nan)
+                print(f"{name} group {case['group']}: worst drop {worst_mv:.2f} mV at {case['case_mw']:.2f} mW")
+        for net in NETS:
+            solved = [case for case in members if net in results[case["name"]]]
+            if len(solved) < len(members):
+                continue
+
+            def where(case):
+                return "" if case["group"] is None else f", group {case['group']} of {len(members)}"
+
+            case = max(solved, key=lambda entry: results[entry["name"]][net]["worst"][0] * entry["factor"])
+            result = results[case["name"]][net]
+            drop, row = result["worst"]
+            scaled_mv = drop * case["factor"] * 1000.0
             report(scaled_mv <= drop_limit_mv,
-                   f"{name} {net} drop {scaled_mv:.2f} mV {at} "
+                   f"{name} {net} drop {scaled_mv:.2f} mV at {case['case_mw']:.2f} mW "
                    f"({scaled_mv / arguments.supply / 10.0:.2f}% of {arguments.supply:.2f} V, "
-                   f"limit {DROP_LIMIT_PCT:.1f}%), {drop * 1000.0:.2f} mV at peak, at {row[0]}/{row[1]}")
+                   f"limit {DROP_LIMIT_PCT:.1f}%), {drop * 1000.0:.2f} mV at peak, at {row[0]}/{row[1]}{where(case)}")
 
             for layer in technology.order:
                 for key in (layer, (layer, "pins")):
-                    if key not in worst:
+                    found = [entry for entry in solved if key in results[entry["name"]][net]["worst_density"]]
+                    if not found:
                         continue
-                    share, value, where = worst[key]
+                    case = max(found, key=lambda entry: results[entry["name"]][net]["worst_density"][key][0]
+                               * entry["factor"])
+                    result = results[case["name"]][net]
+                    share, value, spot = result["worst_density"][key]
+                    factor = case["factor"]
+                    unmatched = result["unmatched"]
                     if technology.kind[layer] == "ROUTING":
                         unit = "mA/um"
                         what = layer if key == layer else f"{layer} off the grid wires ({unmatched[layer]} segments at the minimum width)"
@@ -1171,9 +1328,9 @@ def main():
                         unit = "mA/cut"
                         what = layer if key == layer else f"{layer} off the grid vias ({unmatched[layer]} segments as single cuts)"
                     report(share * factor <= DENSITY_LIMIT,
-                           f"{name} {net} {what} {value * factor:.3f} {unit} {at}, "
+                           f"{name} {net} {what} {value * factor:.3f} {unit} at {case['case_mw']:.2f} mW, "
                            f"{share * factor * 100.0:.1f}% of {technology.limit[layer]:g} "
-                           f"(limit {DENSITY_LIMIT * 100.0:.0f}%), at ({where[0]:.2f}, {where[1]:.2f})")
+                           f"(limit {DENSITY_LIMIT * 100.0:.0f}%), at ({spot[0]:.2f}, {spot[1]:.2f}){where(case)}")
 
     if arguments.views:
         # One colour scale for every map, so that the cases compare at a glance

@@ -10,7 +10,6 @@ module reset_x_tb;
   //  Settings
   // ==========================================================================
 
-  localparam realtime CORE_PERIOD  = 7.5;
   localparam realtime REG_PERIOD   = 20.0;
   localparam realtime REG_PHASE    = 3.3;
   localparam realtime RESET_LENGTH = 80.0;
@@ -21,8 +20,9 @@ module reset_x_tb;
   localparam logic [31:0] CONTROL_RESET    = 32'h0;
   localparam int          HEADER_QP_BIT    = 1;
 
-  string order = "both";
-  bit    access_failed;
+  string   order = "both";
+  bit      access_failed;
+  realtime core_period;
 
   // ==========================================================================
   //  Design under test
@@ -78,7 +78,14 @@ module reset_x_tb;
   bit core_clock_on;
   bit reg_clock_on;
 
-  initial forever #(CORE_PERIOD / 2) core_clk = core_clock_on && !core_clk;
+  // The core period comes from the speed grade, so a run without it must stop
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period) || !(core_period > 0.0)) begin
+      $display("reset-x FAIL  no core period, give +core_period_ns=NS");
+      $fatal(1, "reset-x: +core_period_ns is missing or not a period");
+    end
+    forever #(core_period / 2) core_clk = core_clock_on && !core_clk;
+  end
 
   initial begin
     #(REG_PHASE);
@@ -287,10 +294,10 @@ module reset_x_tb;
     end
 
     if (failures == 0) begin
-      $display("reset-x PASS  %s: %0d of %0d outputs known, CONTROL at its reset value", order,
-               OUTPUTS, OUTPUTS);
+      $display("reset-x PASS  %s at %0g ns: %0d of %0d outputs known, CONTROL at its reset value",
+               order, core_period, OUTPUTS, OUTPUTS);
     end else begin
-      $display("reset-x FAIL  %s: %0d items failed", order, failures);
+      $display("reset-x FAIL  %s at %0g ns: %0d items failed", order, core_period, failures);
       $error("reset-x: unknown control output or register");
     end
     $finish;

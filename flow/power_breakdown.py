@@ -358,7 +358,20 @@ def observer_source(banks, gates, macros, domains):
     return "\n".join(lines)
 
 
-def run_trace(design, kit, out, threads, banks, gates, macros, domains, recorded):
+def core_period(figures, design):
+    """Core clock period in ns of the sign-off run, which must be that of the design file."""
+    clocks = [clock for clock in json.loads(design.read_text()).get("clocks", []) if clock.get("port") == "core_clk"]
+    if len(clocks) != 1 or not isinstance(clocks[0].get("period_ns"), (int, float)):
+        raise Failure(f"{design}: no period_ns of core_clk")
+    if not isinstance(figures.get("period_ns"), (int, float)):
+        raise Failure("the sign-off run has no figure period_ns")
+    if abs(figures["period_ns"] - clocks[0]["period_ns"]) > 1e-6:
+        raise Failure(f"the sign-off run has a period of {figures['period_ns']:g} ns, {design} "
+                      f"{clocks[0]['period_ns']:g} ns")
+    return float(figures["period_ns"])
+
+
+def run_trace(design, kit, out, threads, banks, gates, macros, domains, recorded, period_ns):
     out = out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     observer = out / "power_observer.sv"
@@ -398,7 +411,7 @@ def run_trace(design, kit, out, threads, banks, gates, macros, domains, recorded
     # whole run, and so does this one.
     counts = out / "counts.txt"
     counts.unlink(missing_ok=True)
-    run = [str(out / "obj" / "bench"), "+verilator+seed+1", "+test=workload", "+period_ns=7.5",
+    run = [str(out / "obj" / "bench"), "+verilator+seed+1", "+test=workload", f"+period_ns={period_ns:g}",
            f"+power_counts={counts}"]
     with (out / "run.log").open("w") as log:
         status = subprocess.run(run, cwd=out, stdout=log, stderr=subprocess.STDOUT).returncode
@@ -449,6 +462,7 @@ def main():
         figures = report["figures"]
         signoff_mw = figures["power_mw"]
         window_ns = figures["workload_ns"]
+        period_ns = core_period(figures, args.design)
         activity = read_activity(args.signoff / "activity" / "activity.tcl")
 
         sta_dir = args.out / "sta"
@@ -458,13 +472,13 @@ def main():
                                ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w",
                                 "clock_pin_internal_w"))
         netlist = Netlist(instances, read_table(sta_dir / "nets.tsv", ("net", "pin", "role")))
-        breakdown(args, report, figures, signoff_mw, window_ns, activity, instances, netlist)
+        breakdown(args, report, figures, signoff_mw, window_ns, period_ns, activity, instances, netlist)
     except (Failure, OSError, KeyError, json.JSONDecodeError) as error:
         print(f"power-breakdown FAIL  {error}")
         sys.exit(1)
 
 
-def breakdown(args, report, figures, signoff_mw, window_ns, activity, instances, netlist):
+def breakdown(args, report, figures, signoff_mw, window_ns, period_ns, activity, instances, netlist):
     power = {}
     clock_pin = {}
     for name, cell, internal, switching, leakage, _, clock_only in instances:
@@ -593,7 +607,7 @@ def breakdown(args, report, figures, signoff_mw, window_ns, activity, instances,
     wrappers = [name.rpartition(".")[0] for name in macros]
     gate_paths = [name.rpartition(".")[0] for name in gates]
     trace = run_trace(args.design, args.kit, args.out / "trace", args.threads,
-                      traced_banks, gate_paths, wrappers, domains, report.get("inputs", {}))
+                      traced_banks, gate_paths, wrappers, domains, report.get("inputs", {}), period_ns)
     core_cycles = trace["core_edges"]
     reg_cycles = trace["reg_edges"]
     window_s = window_ns * 1e-9
@@ -707,7 +721,7 @@ def breakdown(args, report, figures, signoff_mw, window_ns, activity, instances,
         sink_kinds[f"{netlist.cell[inst]}/{port}"] += 1
 
     result = {
-        "report": report, "figures": figures, "signoff_mw": signoff_mw, "window_ns": window_ns,
+        "report": report, "figures": figures, "signoff_mw": signoff_mw, "window_ns": window_ns, "period_ns": period_ns,
         "total": total, "deviation": deviation, "groups": groups, "signoff_groups": signoff_groups,
         "units": unit_rows, "banks": bank_rows, "gates": gate_rows, "macros": macro_rows, "trace": trace,
         "clock_cells": len(clock_cells), "gate_count": len(gates), "sink_kinds": sink_kinds,
@@ -774,8 +788,8 @@ def write_outputs(args, result):
              f"{trace['time_ns']:.1f} ns, {trace['core_edges']} core_clk and {trace['reg_edges']} reg_clk edges",
              f"bench figures   " + " ".join(f"{key} {value}" for key, value in sorted(trace["figures"].items())),
              f"total           {total_mw:.3f} mW, sign-off {signoff_mw:.3f} mW, {100 * result['deviation']:+.3f}%",
-             f"energy          {total_mw * CYCLES_PER_MACROBLOCK * 7.5e-3:.2f} nJ per macroblock "
-             f"({CYCLES_PER_MACROBLOCK} cycles of 7.5 ns)",
+             f"energy          {total_mw * CYCLES_PER_MACROBLOCK * result['period_ns'] * 1e-3:.2f} nJ per macroblock "
+             f"({CYCLES_PER_MACROBLOCK} cycles of {result['period_ns']:g} ns)",
              f"clock network   {result['clock_cells']} cells ({result['gate_count']} gates), sinks "
              + ", ".join(f"{count} {kind}" for kind, count in sorted(result["sink_kinds"].items())),
              f"trace check     {result['compared']} banks, RTL {result['rtl_sum']} and netlist "

@@ -64,26 +64,27 @@ scan-shift:
 # FOUR_STATE_RTL may name a changed copy of the RTL, kept under build/
 FOUR_STATE_RTL    ?= $(RTL_FILES)
 FOUR_STATE_ORDERS := both core_first reg_first
+FOUR_STATE_DIR     = $(CHECK_DIR)/four_state_$(GRADE)
 
 .PHONY: four-state
 four-state:
-	@mkdir -p $(CHECK_DIR)/four_state
+	@mkdir -p $(FOUR_STATE_DIR)
 	@$(call need,$(CHECK_NETLIST),four-state)
-	@echo "four-state on the RTL and on $(CHECK_NETLIST)"
+	@echo "four-state on the RTL and on $(CHECK_NETLIST), grade $(GRADE), core period $(CORE_PERIOD) ns"
 	@failed=0; \
 	for order in $(FOUR_STATE_ORDERS); do \
 	  echo "four-state run: RTL, $$order"; \
-	  $(call simulate,$(CHECK_DIR)/four_state/rtl_$$order.log,reset-x, \
+	  $(call simulate,$(FOUR_STATE_DIR)/rtl_$$order.log,reset-x, \
 	    --top reset_x_tb checks/reset_x_tb.sv $(FOUR_STATE_RTL) $(KIT_SIM_MODELS) \
-	    +order=$$order) || failed=$$((failed + 1)); \
+	    +order=$$order +core_period_ns=$(CORE_PERIOD)) || failed=$$((failed + 1)); \
 	  echo "four-state run: netlist, $$order"; \
-	  $(call simulate,$(CHECK_DIR)/four_state/netlist_$$order.log,reset-x, \
+	  $(call simulate,$(FOUR_STATE_DIR)/netlist_$$order.log,reset-x, \
 	    --top reset_x_tb checks/reset_x_tb.sv $(CHECK_NETLIST) $(KIT_SIM_MODELS) \
-	    +order=$$order) || failed=$$((failed + 1)); \
+	    +order=$$order +core_period_ns=$(CORE_PERIOD)) || failed=$$((failed + 1)); \
 	done; \
 	runs=$$((2 * $(words $(FOUR_STATE_ORDERS)))); \
-	if [ $$failed -eq 0 ]; then echo "four-state PASS  $$runs of $$runs runs"; \
-	else echo "four-state FAIL  $$failed of $$runs runs"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "four-state PASS  $$runs of $$runs runs at $(CORE_PERIOD) ns"; \
+	else echo "four-state FAIL  $$failed of $$runs runs at $(CORE_PERIOD) ns"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 #  Memory BIST on the netlist
@@ -95,35 +96,41 @@ BIST_STUCK_MACRO   ?= $(BIST_EXPECT)
 BIST_STUCK_ADDRESS ?= 77
 BIST_STUCK_BIT     ?= 13
 BIST_STUCK_VALUE   ?= 1
+BIST_NETLIST_DIR    = $(CHECK_DIR)/bist_netlist_$(GRADE)
 
 .PHONY: bist-netlist
 bist-netlist:
-	@mkdir -p $(CHECK_DIR)/bist_netlist
+	@mkdir -p $(BIST_NETLIST_DIR)
 	@$(call need,$(CHECK_NETLIST),bist-netlist)
-	@echo "bist-netlist on $(CHECK_NETLIST)"
+	@echo "bist-netlist on $(CHECK_NETLIST), grade $(GRADE), core period $(CORE_PERIOD) ns"
 	@failed=0; \
-	$(call simulate,$(CHECK_DIR)/bist_netlist/kit_model.log,bist-netlist, \
+	$(call simulate,$(BIST_NETLIST_DIR)/kit_model.log,bist-netlist, \
 	  --top bist_netlist_tb checks/bist_netlist_tb.sv $(CHECK_NETLIST) \
-	  $(KIT_SIM_MODELS)) || failed=$$((failed + 1)); \
-	$(call simulate,$(CHECK_DIR)/bist_netlist/stuck_cell.log,bist-netlist, \
+	  $(KIT_SIM_MODELS) +core_period_ns=$(CORE_PERIOD)) || failed=$$((failed + 1)); \
+	$(call simulate,$(BIST_NETLIST_DIR)/stuck_cell.log,bist-netlist, \
 	  --top bist_netlist_tb checks/bist_netlist_tb.sv checks/sram_stuck_bit.sv \
-	  $(CHECK_NETLIST) $(KIT_GATE_MODELS) \
+	  $(CHECK_NETLIST) $(KIT_GATE_MODELS) +core_period_ns=$(CORE_PERIOD) \
 	  +stuck_macro=$(BIST_STUCK_MACRO) +stuck_address=$(BIST_STUCK_ADDRESS) \
 	  +stuck_bit=$(BIST_STUCK_BIT) +stuck_value=$(BIST_STUCK_VALUE) \
 	  +expect_fail=$(BIST_EXPECT)) || failed=$$((failed + 1)); \
-	if [ $$failed -eq 0 ]; then echo "bist-netlist PASS  2 of 2 runs"; \
-	else echo "bist-netlist FAIL  $$failed of 2 runs"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "bist-netlist PASS  2 of 2 runs at $(CORE_PERIOD) ns"; \
+	else echo "bist-netlist FAIL  $$failed of 2 runs at $(CORE_PERIOD) ns"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 #  Drop and current density at 1.25 times peak power
 # ----------------------------------------------------------------------------
 # Both cases start from the pin voltages and segment currents of a sign-off
-# power and drop run: the workload of the main configuration, and the BIST run
-# of its variant. The sign-off power weights the macros' clock-pin tables by
-# independent pin duties, which reads low. So the macros' missing power is
+# power and drop run of the 160 MHz grade, the faster of the two grades signed
+# off on the one layout: the workload of its main configuration, and the BIST
+# run of its variant. The sign-off power weights the macros' clock-pin tables
+# by independent pin duties, which reads low. So the macros' missing power is
 # solved on the layout alone, with OpenROAD, and added. The workload takes it
-# from the traced port states of the power breakdown (IR_TRACED), the BIST run
-# from its own activity, where each port's enables share one net.
+# from the traced port states of the power breakdown of the same run
+# (IR_TRACED), the BIST run from its own activity, where each port's enables
+# share one net.
+# The BIST run averages the march over the whole window, while the march
+# tests one group of four macros at a time. So the BIST case is solved once
+# for each group of BIST_GROUPS under test and judged at the worst.
 # LAYOUT_BUILD and SIGNOFF_RUNS point the figures at a snapshot of the layout
 # and its sign-off runs, while their own outputs go under BUILD.
 PYTHON       := $(or $(PYTHON_EXE),python3)
@@ -134,11 +141,19 @@ GRID_SOLVER  := openroad
 LAYOUT_BUILD ?= $(BUILD)
 SIGNOFF_RUNS ?= build/signoff
 IR_DEF       ?= $(LAYOUT_BUILD)/final/ime.final.def
-IR_WORKLOAD  ?= $(SIGNOFF_RUNS)/ime
-IR_BIST      ?= $(SIGNOFF_RUNS)/ime_bist_power
+IR_WORKLOAD  ?= $(SIGNOFF_RUNS)/ime_160
+IR_BIST      ?= $(SIGNOFF_RUNS)/ime_bist_power_160
 IR_TRACED    ?= $(POWER_DIR)/macros.tsv
+
+# March groups, each as GROUP:PREFIX,PREFIX (specification, section 3.2)
+BIST_GROUPS  := 0:u_input.u_coefficient_ram_ \
+                1:u_input.u_pixel_ram_ \
+                2:u_reconstruct.u_line_ram_,u_output.u_fifo_ram_
+BIST_GROUP_NAMES := $(foreach group,$(BIST_GROUPS),$(firstword $(subst :, ,$(group))))
+
 IR_ARGUMENTS  = --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) --def $(IR_DEF) \
   --case workload $(IR_WORKLOAD) --traced workload $(IR_TRACED) --case bist $(IR_BIST) \
+  $(foreach group,$(BIST_GROUPS),--group bist $(subst :, ,$(group))) \
   $(foreach lef,$(filter %.lef,$(LAYOUT_VIEWS)),--grid-lef $(lef)) --solver $(GRID_SOLVER)
 
 .PHONY: ir-density
@@ -150,7 +165,7 @@ POWER_VIEWS ?= $(BUILD)/views/power
 
 .PHONY: power-views
 power-views:
-	@rm -rf $(POWER_VIEWS)/workload $(POWER_VIEWS)/bist $(POWER_VIEWS)/added
+	@rm -rf $(POWER_VIEWS)/workload $(POWER_VIEWS)/bist $(POWER_VIEWS)/bist_group_* $(POWER_VIEWS)/added
 	@mkdir -p $(POWER_VIEWS)
 	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS) --work $(POWER_VIEWS)/added --views $(POWER_VIEWS)
 
@@ -202,10 +217,12 @@ view-check:
 #  Integration figures
 # ----------------------------------------------------------------------------
 # One text file for each figure of the integration notes, measured on the
-# final layout in LAYOUT_BUILD and the sign-off runs in SIGNOFF_RUNS.
-INTEGRATION_DIR ?= $(BUILD)/views/integration
+# final layout in LAYOUT_BUILD and the sign-off runs in SIGNOFF_RUNS. The BIST
+# run time is counted in core cycles of the grade, from its own bench run.
+GRADE_SUFFIX     = $(if $(filter-out 133,$(GRADE)),_$(GRADE))
+INTEGRATION_DIR ?= $(BUILD)/views/integration$(GRADE_SUFFIX)
 CHAIN_LIST      ?= $(LAYOUT_BUILD)/place/scan_chains.txt
-BIST_LOG        ?= $(SIGNOFF_RUNS)/ime/bench/run.test=bist.log
+BIST_LOG        ?= $(SIGNOFF_RUNS)/ime$(GRADE_SUFFIX)/bench/run.test=bist.log
 KIT_LIBERTY      = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
   $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
@@ -232,7 +249,9 @@ integration-figures: power-views view-check
 	  >> $$out/1_clocks.txt || failed=$$((failed + 1)); \
 	cat $$out/1_clocks.txt; \
 	$(FIGURES) taps --out $$out/2_supply_taps.txt \
-	  --case workload $(POWER_VIEWS)/workload --case bist $(POWER_VIEWS)/bist || failed=$$((failed + 1)); \
+	  --case workload $(POWER_VIEWS)/workload \
+	  $(foreach group,$(BIST_GROUP_NAMES),--case bist_group_$(group) $(POWER_VIEWS)/bist_group_$(group)) \
+	  || failed=$$((failed + 1)); \
 	{ echo "View check (make view-check, logs in $(VIEW_CHECK_DIR))"; echo; \
 	  cat $(VIEW_CHECK_DIR)/view_check.txt; echo; } > $$out/3_views.txt; \
 	$(FIGURES) liberty --out $$out/3_views.txt --append \
@@ -242,7 +261,7 @@ integration-figures: power-views view-check
 	$(FIGURES) scan --out $$out/5_scan_time.txt --chains $(CHAIN_LIST) \
 	  --shift-sdc constraints/ime_shift.sdc || failed=$$((failed + 1)); \
 	$(FIGURES) bist --out $$out/6_bist.txt --bench-log '$(BIST_LOG)' \
-	  --func-sdc constraints/ime_func.sdc || failed=$$((failed + 1)); \
+	  --grade '$(GRADE)' --core-period '$(CORE_PERIOD)' || failed=$$((failed + 1)); \
 	if [ $$failed -eq 0 ]; then echo "integration-figures PASS  six items in $$out"; \
 	else echo "integration-figures FAIL  $$failed items"; exit 1; fi
 
