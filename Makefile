@@ -69,7 +69,6 @@ endif
 
 -include tools/checks.mk
 include tools/unit.mk
-include tools/gates.mk
 
 # ----------------------------------------------------------------------------
 #  Sign-off
@@ -86,7 +85,7 @@ bench:
 # fails the target. What the drop check reads of the two power runs, and the
 # breakdown's macro table, is kept beside the layout, where the copies that
 # sign-off makes for its planted faults find it.
-OWN_CHECKS := gate-checks check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
+OWN_CHECKS := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
 
 # $(call keep_power_run,RUN,FOLDER) copies what the drop check reads of a power run
 keep_power_run = mkdir -p $(2)/power $(2)/activity $(2)/ir && cp $(1)/report.json $(2)/ && \
@@ -163,7 +162,7 @@ power-breakdown:
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the
 # cores, and a failing step does not stop the rest.
-CI_STEPS := rtl-lint bench unit-bench gate-checks place equivalence-place early check-placed eco check-abstract
+CI_STEPS := rtl-lint bench unit-bench place equivalence-place early check-placed eco check-abstract
 
 .PHONY: ci
 ci:

@@ -1119,7 +1119,10 @@ falls. With M the last march cycle, the last compare is at M + 5,
 enable falls one cycle later. It is set after reset with the same tail. The
 sequencer's state and command registers, the start decoder and the status
 flops stay ungated, and ``bist_active`` keeps driving ``s_axis_tready``, the
-FIFO read and BUSY.
+FIFO read and BUSY. An assertion in each macro wrapper checks that no
+functional read or write is requested while its collar holds the ports, so
+every simulation of the RTL checks the margin between M + 9 and the earliest
+functional access.
 
 12.5 Verification
 -----------------
@@ -1128,9 +1131,13 @@ The testbench and model of version 2 are unchanged. Each gate group has a
 planted fault with its enable inverted that the sign-off configuration
 plants at release: the testbench must fail, except for the collar gate,
 whose fault rebuilds the layout and must make the BIST check on the final
-netlist miss its stuck macro bit. An assertion module bound into the design
-checks for each gate with a load condition that the gate is open in every
-cycle in which the bank loads (``make gate-checks``).
+netlist miss its stuck macro bit. Assertions in the RTL check, for each gate
+with a load condition, that the gate's enable pin is 1 in every cycle in which
+its bank loads, and in every ``ime_clock_gate`` that the gated clock is low
+while the clock is low and follows the latched enables while it is high. They
+run in every simulation of the RTL, the sign-off testbench included, and
+synthesis drops them. Sign-off simulates its mutants on a netlist written
+without them, and its mutant counts are the testbench's alone.
 
 13 Speed Grade of 160 MHz
 =========================

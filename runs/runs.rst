@@ -289,3 +289,43 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 629,238
      - r27_release_1_2.rst
+   * - R28
+     - 67e721f
+     - Bench at 7.5 and 6.25 ns: withdrawn write and race phases from the period, mutants and coverage at both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r28_bench_periods.rst
+   * - R29
+     - (this commit)
+     - RTL assertions: gate checks moved into the clock-gated units, BIST port and march checks, mutant draws
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r29_rtl_assertions.rst
+   * - R30
+     - 27a9659
+     - Own checks at 7.5 and 6.25 ns on the release 1.2 rebuild; drop and density at the 160 MHz case, BIST by march group
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r30_own_checks_grades.rst
+   * - R31
+     - 43eb982
+     - Release 1.2 layout rebuilt (ime SIGNOFF PASS) and signed off at 160 MHz; placement at 160 MHz from synthesis
+     - -0.212 (6.25 ns)
+     - -5.07
+     - +0.031
+     - 0
+     - 0
+     - 629,238
+     - r31_layout_at_160.rst

@@ -166,7 +166,10 @@ module ime_bist_tb;
     end
     $display("FIGURE bist_cycles %0d", run_cycles);
 
-    // Every macro holds the background after a run
+    // Every macro holds the background after a run. The collars return the
+    // functional ports three cycles after bist_active falls.
+    wait (!bist_active);
+    repeat (3) @(negedge clk);
     for (int m = 0; m < 12; m++) begin
       read_enable[m]  = 1'b1;
       read_address[m] = 8'd77;
