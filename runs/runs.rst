@@ -300,7 +300,7 @@ that the stage does not give. Area is the standard-cell area without macros.
      - -
      - r28_bench_periods.rst
    * - R29
-     - (this commit)
+     - 4a38e81
      - RTL assertions: gate checks moved into the clock-gated units, BIST port and march checks, mutant draws
      - -
      - -
