@@ -22,7 +22,8 @@ ifeq ($(CORE_PERIOD),)
 $(error GRADE $(GRADE) is not a grade of constraints/ime_grades.tcl)
 endif
 
-BUILD  := build/$(TOP)$(if $(filter-out 133,$(GRADE)),_$(GRADE))
+GRADE_SUFFIX := $(if $(filter-out 133,$(GRADE)),_$(GRADE))
+BUILD        := build/$(TOP)$(GRADE_SUFFIX)
 KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -67,25 +68,46 @@ floorplan place:
 	@exit 1
 endif
 
+# The drop check judges the 160 MHz runs, which draw the most current, with
+# the macros at the traced port states of that run's power breakdown
+POWER_DIR_160 := build/power_breakdown_160
+IR_TRACED     ?= $(POWER_DIR_160)/macros.tsv
+
 -include tools/checks.mk
 include tools/unit.mk
 
 # ----------------------------------------------------------------------------
 #  Sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/ime.toml
+# One layout serves both grades. Each grade has its own sign-off
+# configuration, and the configuration of the grade judges the early checks.
+SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
 
-# The testbench with its mutants and coverage, and the specification checks
+# The testbench with its mutants and coverage, and the specification checks,
+# for each grade. The two runs go one after the other, since two at -j 4
+# took longer than both at -j 8. The mutants of the 160 MHz grade are left
+# to make signoff, whose whole run of signoff/ime_160.toml includes them,
+# to keep CI near 20 minutes.
+BENCH_CHECKS     ?= lock,design,bench,mutants,coverage
+BENCH_CHECKS_160 ?= lock,design,bench,coverage
+
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
+	status=0; \
+	GRADE=133 signoff run signoff/ime.toml -j 8 --only $(BENCH_CHECKS) --out $(BUILD)/bench || status=1; \
+	GRADE=160 signoff run signoff/ime_160.toml -j 8 --only $(BENCH_CHECKS_160) --out $(BUILD)/bench_160 || status=1; \
+	exit $$status
 
-# The whole sign-off on the final layout, the BIST power case, the power
-# breakdown, and the project's own checks. Every part runs, and any failure
-# fails the target. What the drop check reads of the two power runs, and the
-# breakdown's macro table, is kept beside the layout, where the copies that
+# The whole sign-off of both grades on the final layout, the BIST power case
+# of each, the power breakdown of each, and the own checks. Every part runs,
+# and any failure fails the target. Each run is given the GRADE of its
+# configuration, which the make commands of its planted faults inherit.
+#
+# What the drop check reads of the two 160 MHz power runs, and the
+# breakdown's macro table, is copied beside the layout, where the copies that
 # sign-off makes for its planted faults find it.
-OWN_CHECKS := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
+OWN_CHECKS     := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
+OWN_CHECKS_160 := four-state bist-netlist
 
 # $(call keep_power_run,RUN,FOLDER) copies what the drop check reads of a power run
 keep_power_run = mkdir -p $(2)/power $(2)/activity $(2)/ir && cp $(1)/report.json $(2)/ && \
@@ -95,22 +117,45 @@ keep_power_run = mkdir -p $(2)/power $(2)/activity $(2)/ir && cp $(1)/report.jso
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
-	signoff run signoff/ime_bist_power.toml -j 4 --only power,ir || status=1; \
-	$(MAKE) power-breakdown || status=1; \
+	GRADE=133 signoff run signoff/ime.toml -j 8 -D layout=$(BUILD) || status=1; \
+	GRADE=160 signoff run signoff/ime_160.toml -j 8 -D layout=$(BUILD) || status=1; \
+	GRADE=133 signoff run signoff/ime_bist_power.toml -j 4 -D layout=$(BUILD) --only power,ir \
+	  --out build/signoff/ime_bist_power || status=1; \
+	GRADE=160 signoff run signoff/ime_bist_power_160.toml -j 4 -D layout=$(BUILD) --only power,ir \
+	  --out build/signoff/ime_bist_power_160 || status=1; \
+	$(MAKE) power-breakdown GRADE=133 || status=1; \
+	$(MAKE) power-breakdown GRADE=160 || status=1; \
 	rm -rf $(BUILD)/ir && \
-	$(call keep_power_run,build/signoff/ime,$(BUILD)/ir/workload) && \
-	$(call keep_power_run,build/signoff/ime_bist_power,$(BUILD)/ir/bist) && \
-	cp $(POWER_DIR)/macros.tsv $(BUILD)/ir/workload/ || status=1; \
+	$(call keep_power_run,build/signoff/ime_160,$(BUILD)/ir/workload) && \
+	$(call keep_power_run,build/signoff/ime_bist_power_160,$(BUILD)/ir/bist) && \
+	cp $(POWER_DIR_160)/macros.tsv $(BUILD)/ir/workload/ || status=1; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
+	$(MAKE) $(OWN_CHECKS_160) GRADE=160 BUILD=$(BUILD) || status=1; \
 	exit $$status
+
+# The release run plants the drop-check faults in copies of the files that
+# make signoff keeps beside the layout, so it refuses to start without them.
+RELEASE_NEEDS := $(BUILD)/ir/workload/report.json $(BUILD)/ir/workload/macros.tsv $(BUILD)/ir/bist/report.json
+
+.PHONY: release
+release:
+	@for file in $(RELEASE_NEEDS); do \
+	  test -f $$file || { echo "release: $$file is missing, run make signoff first" >&2; exit 1; }; \
+	done; \
+	for folder in $(BUILD)/ir/workload $(BUILD)/ir/bist; do \
+	  ls $$folder/ir/*.csv > /dev/null 2>&1 || { echo "release: $$folder/ir holds no drop tables, run make signoff first" >&2; exit 1; }; \
+	done; \
+	grep -q '"name": "ime_160"' $(BUILD)/ir/workload/report.json && \
+	grep -q '"name": "ime_bist_power_160"' $(BUILD)/ir/bist/report.json || \
+	  { echo "release: $(BUILD)/ir holds copies of other runs than the 160 MHz ones, run make signoff first" >&2; exit 1; }
+	GRADE=133 signoff run signoff/ime.toml -j 8 -D layout=$(BUILD) --release
 
 # Early checks judge the placed layout, or EARLY_INPUT where it is given
 EARLY_INPUT ?= $(PLACED_DEF)
 
 .PHONY: early
 early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),place)
-	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(EARLY_INPUT) --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(BUILD) --early $(EARLY_INPUT) --out $(BUILD)/early
 
 # ----------------------------------------------------------------------------
 #  Pictures
@@ -147,14 +192,15 @@ repair-census:
 # ----------------------------------------------------------------------------
 # The workload power of a sign-off run by group, unit, register bank, clock
 # gate and macro, with the run's own activity and corner and a cycle trace of
-# the RTL workload run
-POWER_SIGNOFF ?= build/signoff/ime
-POWER_DIR     := build/power_breakdown
+# the RTL workload run. Each grade has its own run, design file and folder.
+POWER_SIGNOFF ?= build/signoff/$(TOP)$(GRADE_SUFFIX)
+POWER_DESIGN  ?= design$(GRADE_SUFFIX).json
+POWER_DIR     ?= build/power_breakdown$(GRADE_SUFFIX)
 
 .PHONY: power-breakdown
 power-breakdown:
 	@test -f $(POWER_SIGNOFF)/report.json || { echo "power-breakdown FAIL  $(POWER_SIGNOFF)/report.json is missing, run make signoff" >&2; exit 1; }
-	$(or $(PYTHON_EXE),python3) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --design design.json \
+	$(or $(PYTHON_EXE),python3) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --design $(POWER_DESIGN) \
 	  --out $(POWER_DIR) --threads 4
 
 # ----------------------------------------------------------------------------

@@ -40,10 +40,11 @@ vars = { GRADE = "133" }
 #  Faults
 # ----------------------------------------------------------------------------
 # Every own check reads the layout under $layout. The drop check reads copies
-# of the ir folders of the two sign-off runs in $layout/ir, because a fault's
-# copy of the build holds no sign-off run folder. The floorplan and abstract
-# checks run with -o on their stage targets, so that make judges the layout
-# as it stands and redoes no stage in the copy.
+# of the ir folders of the two 160 MHz power runs (ime_160 and
+# ime_bist_power_160) in $layout/ir, because a fault's copy of the build
+# holds no sign-off run folder. The floorplan and abstract checks run with
+# -o on their stage targets, so that make judges the layout as it stands and
+# redoes no stage in the copy.
 
 [[fault]]
 name    = "macro_in_keepout"
