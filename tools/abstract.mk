@@ -38,7 +38,7 @@ ABSTRACT_COMMAND = \
 abstract: $(if $(filter $(BUILD)/eco/ime.eco.odb,$(ABSTRACT_DB)),eco)
 	@test -f $(ABSTRACT_DB) || { echo "abstract: $(ABSTRACT_DB) does not exist"; exit 1; }
 	@mkdir -p $(ABSTRACT_DIR)
-	@$(call redo,$(ABSTRACT_OUT),$(ABSTRACT_INPUTS),$(LAYPNR_VERSION),$(ABSTRACT_COMMAND))
+	@$(call redo,$(ABSTRACT_OUT),$(ABSTRACT_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(ABSTRACT_COMMAND))
 	@grep -h "^abstract" $(ABSTRACT_LOG)
 
 # ----------------------------------------------------------------------------

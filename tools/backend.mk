@@ -46,7 +46,7 @@ CTS_INPUTS := $(PLACED_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/l
 .PHONY: cts
 cts: place
 	@mkdir -p $(CTS_DIR)
-	@$(call redo,$(CTS_DB),$(CTS_INPUTS),$(LAYPNR_VERSION),$(call backend_run_log,4,flow/cts.tcl,$(CTS_DIR)/cts.log))
+	@$(call redo,$(CTS_DB),$(CTS_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(call backend_run_log,4,flow/cts.tcl,$(CTS_DIR)/cts.log))
 	@grep -h "^clock arrival\|^worst slack\|^tns" $(CTS_DIR)/cts.log
 
 # ----------------------------------------------------------------------------
@@ -58,7 +58,7 @@ ROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/la
 .PHONY: route
 route: cts
 	@mkdir -p $(ROUTE_DIR)
-	@$(call redo,$(ROUTE_DB),$(ROUTE_INPUTS),$(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/route.tcl,$(ROUTE_DIR)/route.log))
+	@$(call redo,$(ROUTE_DB),$(ROUTE_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/route.tcl,$(ROUTE_DIR)/route.log))
 	@grep -h "^global route\|^worst slack\|^tns\|^route" $(ROUTE_DIR)/route.log
 
 # ----------------------------------------------------------------------------
@@ -70,7 +70,7 @@ ECO_INPUTS := $(ROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/la
 .PHONY: eco
 eco: route
 	@mkdir -p $(ECO_DIR)
-	@$(call redo,$(ECO_DB),$(ECO_INPUTS),$(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/eco.tcl,$(ECO_DIR)/eco.log))
+	@$(call redo,$(ECO_DB),$(ECO_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/eco.tcl,$(ECO_DIR)/eco.log))
 	@grep -h "^eco\|^worst slack\|^tns" $(ECO_DIR)/eco.log
 
 # ----------------------------------------------------------------------------
@@ -89,14 +89,16 @@ FINAL_COMMAND = $(call backend_run_log,4,flow/finish.tcl,$(FINAL_DIR)/finish.log
 .PHONY: final
 final: eco
 	@mkdir -p $(FINAL_DIR)
-	@$(call redo,$(FINAL_DEF),$(FINAL_INPUTS),$(LAYPNR_VERSION),$(FINAL_COMMAND))
+	@$(call redo,$(FINAL_DEF),$(FINAL_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(FINAL_COMMAND))
 	@grep -h "^gds" $(FINAL_DIR)/gds.log
 
 # ----------------------------------------------------------------------------
 #  Timing views, parasitics and constraints by mode
 # ----------------------------------------------------------------------------
 # The views are timed from a copy of the functional constraints without
-# set_driving_cell, one corner a session.
+# set_driving_cell, one corner a session. The copy of the grade table holds
+# only the grade of the build, so the copies time alike whatever GRADE is
+# set when they are read again.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func capture shift
 VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
@@ -108,6 +110,9 @@ VIEWS_INPUTS := $(ECO_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk \
 VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
   cp constraints/ime_func.sdc $(VIEW_SDC_DIR)/ && \
   grep -v "^set_driving_cell" constraints/ime_ports.tcl > $(VIEW_SDC_DIR)/ime_ports.tcl && \
+  grade=$$(echo 'source constraints/ime_grades.tcl; puts $$grade' | tclsh) && \
+  printf '\# Grade %s of constraints/ime_grades.tcl, for which the views were written\nset grade       {%s}\nset core_period %s\n' \
+    $(GRADE) "$$grade" $(CORE_PERIOD) > $(VIEW_SDC_DIR)/ime_grades.tcl && \
   for corner in $(VIEW_CORNERS); do \
     VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC_DIR)/ime_func.sdc \
       $(call backend_run_log,4,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log); \
@@ -120,5 +125,5 @@ VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
 .PHONY: views
 views: final abstract
 	@mkdir -p $(VIEWS_DIR)
-	@$(call redo,$(VIEWS_DONE),$(VIEWS_INPUTS),$(LAYPNR_VERSION),$(VIEWS_COMMAND))
+	@$(call redo,$(VIEWS_DONE),$(VIEWS_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(VIEWS_COMMAND))
 	@ls $(FINAL_DIR)/*.lib $(FINAL_DIR)/*.spef $(VIEWS_DIR)/*.sdc

@@ -4,15 +4,18 @@
 
 # The routed database of $(BUILD) is extracted and timed as the routing
 # stage does it, one corner in each laypnr session, and joined endpoint by
-# endpoint with the reports of the sign-off run in CORRELATION_SIGNOFF.
-CORRELATION_SIGNOFF ?= build/signoff/ime
+# endpoint with the reports of the sign-off run in CORRELATION_SIGNOFF, the
+# run of the grade. The 160 MHz run of make signoff judges the layout of the
+# 133 MHz build, so that grade is correlated with
+# CORRELATION_DB=build/ime/eco/ime.eco.odb.
+CORRELATION_SIGNOFF ?= build/signoff/ime$(GRADE_SUFFIX)
 CORRELATION_DB      ?= $(BUILD)/eco/ime.eco.odb
 CORRELATION_DIR     ?= $(BUILD)/correlation
 CORRELATION_COUNT   ?= 50
 
 LAYPNR             ?= laypnr
 CORRELATION_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-CORRELATION_ENV     = LAYOUT_HOOKS=tools/laypnr_hooks.tcl \
+CORRELATION_ENV     = GRADE=$(GRADE) LAYOUT_HOOKS=tools/laypnr_hooks.tcl \
   CORRELATE_DB=$(CORRELATION_DB) CORRELATE_DIR=$(CORRELATION_DIR)
 
 .PHONY: correlation

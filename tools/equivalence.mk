@@ -17,7 +17,7 @@ EQ_SYNTH_COMMAND = tools/eqcheck.sh $(SYNTH_NETLIST) $(EQ_SYNTH_DIR) $(LANES) \
 .PHONY: equivalence
 equivalence: synth
 	@mkdir -p $(EQ_SYNTH_DIR)
-	@$(call redo,$(EQ_SYNTH_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST),LANES=$(LANES) $(EQCHECK_VERSION),$(EQ_SYNTH_COMMAND) | tee $(EQ_SYNTH_DIR)/eqcheck.txt)
+	@$(call redo,$(EQ_SYNTH_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST),LANES=$(LANES) GRADE=$(GRADE) $(EQCHECK_VERSION),$(EQ_SYNTH_COMMAND) | tee $(EQ_SYNTH_DIR)/eqcheck.txt)
 
 # ----------------------------------------------------------------------------
 #  Placed netlist
@@ -33,4 +33,4 @@ EQ_PLACE_COMMAND = EQ_GOLDEN=$(SYNTH_NETLIST) tools/eqcheck.sh $(PLACED_NETLIST)
 .PHONY: equivalence-place
 equivalence-place: place equivalence
 	@mkdir -p $(EQ_PLACE_DIR)
-	@$(call redo,$(EQ_PLACE_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST) $(PLACED_NETLIST),LANES=$(LANES) $(EQCHECK_VERSION),$(EQ_PLACE_COMMAND) | tee $(EQ_PLACE_DIR)/eqcheck.txt)
+	@$(call redo,$(EQ_PLACE_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST) $(PLACED_NETLIST),LANES=$(LANES) GRADE=$(GRADE) $(EQCHECK_VERSION),$(EQ_PLACE_COMMAND) | tee $(EQ_PLACE_DIR)/eqcheck.txt)

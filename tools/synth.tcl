@@ -45,6 +45,15 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/ime_func.sdc
 
+# Without GRADE the constraints lose every clock and gatesyn only warns, so
+# the script stops unless core_clk runs at the period of the grade.
+source constraints/ime_grades.tcl
+set period [get_property [get_clocks core_clk] period]
+if {$period != $core_period} {
+  error "core_clk has a period of $period ns, grade $::env(GRADE) asks for $core_period ns"
+}
+puts "grade $::env(GRADE): core_clk period $period ns"
+
 # ----------------------------------------------------------------------------
 #  Synthesis
 # ----------------------------------------------------------------------------

@@ -35,15 +35,18 @@ rtl-lint:
 # ----------------------------------------------------------------------------
 #  Synthesis
 # ----------------------------------------------------------------------------
+# A line of the constraints that gatesyn cannot run is only a warning
+# (SDC-002), so any such warning fails the stage.
 SYNTH_COMMAND = $(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(RTL_FILES) \
   > $(SYNTH_DIR)/ime.synth.log 2>&1 \
-  || { tail -20 $(SYNTH_DIR)/ime.synth.log; exit 1; }
+  || { tail -20 $(SYNTH_DIR)/ime.synth.log; exit 1; } && \
+  if grep "SDC-002" $(SYNTH_DIR)/ime.synth.log; then exit 1; fi
 
 .PHONY: synth
 synth:
 	@mkdir -p $(SYNTH_DIR)
-	@$(call redo,$(SYNTH_NETLIST),$(SYNTH_INPUTS),LANES=$(LANES) $(GATESYN_VERSION),$(SYNTH_COMMAND))
-	@grep -h "FLOW-040" $(SYNTH_DIR)/ime.synth.log
+	@$(call redo,$(SYNTH_NETLIST),$(SYNTH_INPUTS),LANES=$(LANES) GRADE=$(GRADE) $(GATESYN_VERSION),$(SYNTH_COMMAND))
+	@grep -h "^grade\|FLOW-040" $(SYNTH_DIR)/ime.synth.log
 
 # ----------------------------------------------------------------------------
 #  Lane counts
@@ -58,6 +61,7 @@ LANES_COMMAND = for lanes in 2 3 4; do \
     $(GATESYN) tools/synth.tcl $$lanes $(LANES_DIR)/lanes_$$lanes $(RTL_FILES) \
       > $(LANES_DIR)/lanes_$$lanes/ime.synth.log 2>&1 \
       || { tail -20 $(LANES_DIR)/lanes_$$lanes/ime.synth.log; exit 1; }; \
+    if grep "SDC-002" $(LANES_DIR)/lanes_$$lanes/ime.synth.log; then exit 1; fi; \
   done; \
   { printf '%-6s %8s %10s %16s\n' lanes cells registers logic_area_um2; \
     for lanes in 2 3 4; do \
@@ -70,5 +74,5 @@ LANES_COMMAND = for lanes in 2 3 4; do \
 .PHONY: lanes
 lanes:
 	@mkdir -p $(LANES_DIR)
-	@$(call redo,$(LANES_COUNTS),$(SYNTH_INPUTS),$(GATESYN_VERSION),$(LANES_COMMAND))
+	@$(call redo,$(LANES_COUNTS),$(SYNTH_INPUTS),GRADE=$(GRADE) $(GATESYN_VERSION),$(LANES_COMMAND))
 	@cat $(LANES_COUNTS)
