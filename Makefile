@@ -188,6 +188,28 @@ repair-census:
 	  $(FINAL_DEF)
 
 # ----------------------------------------------------------------------------
+#  Path classes
+# ----------------------------------------------------------------------------
+# Setup endpoints of one mode at the slow corner, within PATHS_SLACK_MAX of
+# failing, by class and unit: on the final layout with the SPEF of the grade's
+# sign-off run, or on a placement (PATHS_SPEF empty) with estimated wires
+PATHS_DEF       ?= $(FINAL_DEF)
+PATHS_SPEF      ?= build/signoff/$(TOP)$(GRADE_SUFFIX)/parasitics/slow_1p08V_125C.spef
+PATHS_MODE      ?= func
+PATHS_SLACK_MAX ?= 0.5
+PATHS_DIR       := $(BUILD)/paths
+
+.PHONY: path-classes
+path-classes:
+	@test -f $(PATHS_DEF) || { echo "path-classes: $(PATHS_DEF) is missing" >&2; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) PATHS_MODE=$(PATHS_MODE) PATHS_CORNER=slow \
+	  PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_OUT=$(PATHS_DIR)/$(PATHS_MODE)_slow.tsv \
+	  openroad -no_init -exit -threads 4 flow/path_classes.tcl > $(PATHS_DIR)/$(PATHS_MODE)_slow.log 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/$(PATHS_MODE)_slow.log; exit 1; }
+	$(or $(PYTHON_EXE),python3) flow/path_classes.py $(PATHS_DIR)/$(PATHS_MODE)_slow.tsv
+
+# ----------------------------------------------------------------------------
 #  Power breakdown
 # ----------------------------------------------------------------------------
 # The workload power of a sign-off run by group, unit, register bank, clock

@@ -1050,7 +1050,8 @@ check can see, so lane 0's DC register stays ungated.
 ----------
 
 The gates added for release 1.2 are listed below, with the cycles in which
-each opens. Loop steps t1 to t22 are those of section 5.2.
+each opens. Loop steps t1 to t22 are those of section 5.2. They are 54
+``ime_clock_gate`` instances, which with the 49 of version 2 make 103.
 
 .. list-table::
    :header-rows: 1
