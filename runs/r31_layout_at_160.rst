@@ -113,7 +113,10 @@ clocks, a BIST collar's address counter (``u_output.u_fifo_ram_1.u_collar``,
 lock-up latch path +0.257 ns and the macro reads +0.185 ns. The flow's own
 report gives -0.685 ns on another collar's address counter
 (``u_reconstruct.u_line_ram_0.u_collar``), timed with ``scan_en`` and
-``test_mode`` free as its repair leaves them. Apart from the collar counters,
+``test_mode`` free as its repair leaves them. Timed that way, a second
+collar counter misses by 0.445 ns, and the macro inputs reach -0.177 ns
+(``line_step[1]`` into line RAM 1's ``B_ADDR[7]``), before the tree clocks
+the macros ahead of the logic. Apart from the collar counters,
 synthesis and placement meet 6.25 ns, and the layout loses it after the tree:
 at the gates ahead of the leaf buffers, in hold repair, and in a placement
 made for 7.5 ns.
