@@ -445,7 +445,22 @@ its outputs come up to 0.89 ns later. The port budgets of the specification
 run R27). A chip that balanced its clock to the views of release 1.1 must be
 balanced again to these views.
 
-8 Status
+8 Speed Grade of 160 MHz
+========================
+
+The block is offered in a 160 MHz grade on the same layout (specification,
+section 13). For the chip, the grade changes the core period to 6.25 ns in
+func and capture, the decoder stream budgets to 2.5 ns and the entropy-coder
+stream budgets to 2.85 ns. The outline, pins, supply taps, keep-out and
+abstract LEF are those of release 1.2, and shift stays at 50 MHz. The
+constraints take the grade from ``GRADE`` (``constraints/ime_grades.tcl``).
+The grade is not yet closed: on the release 1.2 layout it misses setup by
+0.212 ns at 6.25 ns (run R31), so no timing views are issued for it, and the
+views of section 7.2 hold for 133 MHz only. At 160 MHz the workload draws
+23.2 mW by sign-off's figure, and the drop and density case is 54.4 mW or
+more (run R30).
+
+9 Status
 ========
 
 The release 1.2 layout (runs R25 and R27) passes the whole sign-off run
