@@ -187,64 +187,64 @@ loop or of like macros are summed into one row, with the range of their
 duties. The clock power is that of the gate, its branch and the clock pins
 behind it.
 
-====================================================   =====   =================   =====   ========
-Gate                                                   Gates   Enable duty         Flops   Clock mW
-====================================================   =====   =================   =====   ========
-``u_bist.u_march_gate``                                    1   0.0022                 17      0.002
-``u_feature.g_block[*].u_entry_gate``                     16   0.0027                 80      0.034
-``u_feature.g_row[*].u_row_gate``                          7   0.0429                133      0.054
-``u_feature.u_diagonal_gate``                              1   0.0214                 34      0.007
-``u_feature.u_header_gate``                                1   0.0027                 22      0.002
-``u_feature.u_horizontal_gate``                            1   0.0214                 32      0.007
-``u_feature.u_mode_gate``                                  1   0.0429                 16      0.007
-``u_feature.u_settings_gate``                              1   0.0027                126      0.004
-``u_feature.u_vertical_gate``                              1   0.0214                 35      0.008
-``u_input.u_beat_gate``                                    1   0.3891                 66      0.181
-``u_input.u_coefficient_ram_*.u_collar_gate``              4   0.0022                112      0.010
-``u_input.u_coefficient_ram_*.u_read_data_gate``           4   0.3483                128      0.309
-``u_input.u_coefficient_write_gate``                       1   0.1768                136      0.152
-``u_input.u_pixel_ram_*.u_collar_gate``                    4   0.0022                112      0.010
-``u_input.u_pixel_ram_*.u_read_data_gate``                 4   0.0429                128      0.046
-``u_input.u_pixel_write_gate``                             1   0.1714                 40      0.046
-``u_lane[*].u_core.g_dc.u_cost_gate``                      1   0.2143                 28      0.044
-``u_lane[*].u_core.g_directional.u_column_gate``           1   0.1286                135      0.115
+========================================================   =====   =================   =====   ========
+Gate                                                       Gates   Enable duty         Flops   Clock mW
+========================================================   =====   =================   =====   ========
+``u_bist.u_march_gate``                                        1   0.0022                 17      0.002
+``u_feature.g_block[*].u_entry_gate``                         16   0.0027                 80      0.034
+``u_feature.g_row[*].u_row_gate``                              7   0.0429                133      0.054
+``u_feature.u_diagonal_gate``                                  1   0.0214                 34      0.007
+``u_feature.u_header_gate``                                    1   0.0027                 22      0.002
+``u_feature.u_horizontal_gate``                                1   0.0214                 32      0.007
+``u_feature.u_mode_gate``                                      1   0.0429                 16      0.007
+``u_feature.u_settings_gate``                                  1   0.0027                126      0.004
+``u_feature.u_vertical_gate``                                  1   0.0214                 35      0.008
+``u_input.u_beat_gate``                                        1   0.3891                 66      0.181
+``u_input.u_coefficient_ram_*.u_collar_gate``                  4   0.0022                112      0.010
+``u_input.u_coefficient_ram_*.u_read_data_gate``               4   0.3483                128      0.309
+``u_input.u_coefficient_write_gate``                           1   0.1768                136      0.152
+``u_input.u_pixel_ram_*.u_collar_gate``                        4   0.0022                112      0.010
+``u_input.u_pixel_ram_*.u_read_data_gate``                     4   0.0429                128      0.046
+``u_input.u_pixel_write_gate``                                 1   0.1714                 40      0.046
+``u_lane[*].u_core.g_dc.u_cost_gate``                          1   0.2143                 28      0.044
+``u_lane[*].u_core.g_directional.u_column_gate``               1   0.1286                135      0.115
 ``u_lane[*].u_core.g_directional.u_prediction_row_gate``       1   0.0429                128      0.038
-``u_lane[*].u_core.g_directional.u_row_stage_gate``        1   0.1286                176      0.147
-``u_output.g_entry[*].u_gate``                             4   0.0000 to 0.3455      128      0.084
-``u_output.u_fifo_ram_*.u_collar_gate``                    2   0.0022                 56      0.005
-``u_output.u_fifo_ram_*.u_read_data_gate``                 2   0.1942                 64      0.097
-``u_output.u_fifo_write_gate``                             1   0.2170                 80      0.122
-``u_output.u_hold_gate``                                   1   0.0429                264      0.074
-``u_output.u_tdata_gate``                                  1   0.3884                 32      0.086
-``u_reconstruct.g_cost[*].u_gate``                         2   0.0429                 30      0.014
-``u_reconstruct.g_edge[*].u_above_gate``                   4   0.0107                128      0.018
-``u_reconstruct.g_edge[*].u_left_gate``                    4   0.0107                128      0.018
-``u_reconstruct.g_line_gate[*].u_gate``                    3   0.0027                168      0.009
-``u_reconstruct.u_dequantize.u_coefficient_gate``          1   0.3429                 34      0.080
+``u_lane[*].u_core.g_directional.u_row_stage_gate``            1   0.1286                176      0.147
+``u_output.g_entry[*].u_gate``                                 4   0.0000 to 0.3455      128      0.084
+``u_output.u_fifo_ram_*.u_collar_gate``                        2   0.0022                 56      0.005
+``u_output.u_fifo_ram_*.u_read_data_gate``                     2   0.1942                 64      0.097
+``u_output.u_fifo_write_gate``                                 1   0.2170                 80      0.122
+``u_output.u_hold_gate``                                       1   0.0429                264      0.074
+``u_output.u_tdata_gate``                                      1   0.3884                 32      0.086
+``u_reconstruct.g_cost[*].u_gate``                             2   0.0429                 30      0.014
+``u_reconstruct.g_edge[*].u_above_gate``                       4   0.0107                128      0.018
+``u_reconstruct.g_edge[*].u_left_gate``                        4   0.0107                128      0.018
+``u_reconstruct.g_line_gate[*].u_gate``                        3   0.0027                168      0.009
+``u_reconstruct.u_dequantize.u_coefficient_gate``              1   0.3429                 34      0.080
 ``u_reconstruct.u_forward_transform.u_coefficient_gate``       1   0.3429                 30      0.064
-``u_reconstruct.u_forward_transform.u_row_gate``           1   0.0429                192      0.052
-``u_reconstruct.u_intake_gate``                            1   0.0027                190      0.006
-``u_reconstruct.u_inverse_transform.u_store_gate``         1   0.1714                288      0.338
-``u_reconstruct.u_issue_gate``                             1   0.0429                174      0.053
-``u_reconstruct.u_level_gate``                             1   0.3429                208      0.472
-``u_reconstruct.u_line_ram_*.u_collar_gate``               2   0.0022                 56      0.005
-``u_reconstruct.u_line_ram_*.u_read_data_gate``            2   0.0040 to 0.0057       64      0.006
-``u_reconstruct.u_line_write_gate``                        1   0.0429                 41      0.019
-``u_reconstruct.u_original_gate``                          1   0.0429                128      0.036
-``u_reconstruct.u_original_transform.u_column_gate``       1   0.1714                 52      0.057
-``u_reconstruct.u_original_transform.u_row_gate``          1   0.1714                176      0.188
-``u_reconstruct.u_original_transform.u_sum_gate``          1   0.1714                 28      0.033
-``u_reconstruct.u_quantize.u_scaled_gate``                 1   0.3429                 26      0.065
-``u_reconstruct.u_rescaled_first_gate``                    1   0.1714                 34      0.044
-``u_reconstruct.u_winner_gate``                            1   0.0429                  6      0.005
-``u_registers.u_file.u_bias_high_gate``                    1   0.0019                 32      0.002
-``u_registers.u_file.u_bias_low_gate``                     1   0.0019                 32      0.002
-``u_registers.u_file.u_default_modes_gate``                1   0.0019                 12      0.002
-``u_registers.u_file.u_read_gate``                         1   0.0002                 32      0.002
-``u_registers.u_file.u_settings_gate``                     1   0.0022                 27      0.002
-``u_registers.u_file.u_threshold_diag_gate``               1   0.0019                 16      0.002
-``u_registers.u_file.u_threshold_flat_gate``               1   0.0019                 16      0.002
-====================================================   =====   =================   =====   ========
+``u_reconstruct.u_forward_transform.u_row_gate``               1   0.0429                192      0.052
+``u_reconstruct.u_intake_gate``                                1   0.0027                190      0.006
+``u_reconstruct.u_inverse_transform.u_store_gate``             1   0.1714                288      0.338
+``u_reconstruct.u_issue_gate``                                 1   0.0429                174      0.053
+``u_reconstruct.u_level_gate``                                 1   0.3429                208      0.472
+``u_reconstruct.u_line_ram_*.u_collar_gate``                   2   0.0022                 56      0.005
+``u_reconstruct.u_line_ram_*.u_read_data_gate``                2   0.0040 to 0.0057       64      0.006
+``u_reconstruct.u_line_write_gate``                            1   0.0429                 41      0.019
+``u_reconstruct.u_original_gate``                              1   0.0429                128      0.036
+``u_reconstruct.u_original_transform.u_column_gate``           1   0.1714                 52      0.057
+``u_reconstruct.u_original_transform.u_row_gate``              1   0.1714                176      0.188
+``u_reconstruct.u_original_transform.u_sum_gate``              1   0.1714                 28      0.033
+``u_reconstruct.u_quantize.u_scaled_gate``                     1   0.3429                 26      0.065
+``u_reconstruct.u_rescaled_first_gate``                        1   0.1714                 34      0.044
+``u_reconstruct.u_winner_gate``                                1   0.0429                  6      0.005
+``u_registers.u_file.u_bias_high_gate``                        1   0.0019                 32      0.002
+``u_registers.u_file.u_bias_low_gate``                         1   0.0019                 32      0.002
+``u_registers.u_file.u_default_modes_gate``                    1   0.0019                 12      0.002
+``u_registers.u_file.u_read_gate``                             1   0.0002                 32      0.002
+``u_registers.u_file.u_settings_gate``                         1   0.0022                 27      0.002
+``u_registers.u_file.u_threshold_diag_gate``                   1   0.0019                 16      0.002
+``u_registers.u_file.u_threshold_flat_gate``                   1   0.0019                 16      0.002
+========================================================   =====   =================   =====   ========
 
 6 Not Run
 =========

@@ -329,3 +329,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 629,238
      - r31_layout_at_160.rst
+   * - R32
+     - 62845df
+     - make signoff of both grades on a clean checkout: ime SIGNOFF PASS, ime_160 SIGNOFF OPEN (slack), own checks at both grades; CI 1,305 s
+     - +1.038 (7.5 ns), -0.212 (6.25 ns)
+     - -5.07 (6.25 ns)
+     - +0.031
+     - 0
+     - 0
+     - 629,238
+     - r32_both_grades.rst
