@@ -47,6 +47,11 @@ empty = sorted({layout.cell(index).name for index in top.each_child_cell()
 if empty:
     sys.exit("no layout for: " + " ".join(empty))
 
-layout.write(gds_file)
+# The library and structure headers of the GDS carry no write time, so that
+# two merges of one DEF give the same file
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("gds %s: top %s, %d cell types, %d instances" %
       (gds_file, top.name, len(list(top.each_child_cell())), top.child_instances()))
