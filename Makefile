@@ -12,18 +12,40 @@ endif
 TOP    := ime
 LANES  ?= 2
 
-# Speed grade, 133 or 160 (MHz). It sets the core period of the constraints,
-# the flow and the own checks. A grade other than 133 builds in a folder of
-# its own.
-GRADE  ?= 133
+# ----------------------------------------------------------------------------
+#  Speed grades
+# ----------------------------------------------------------------------------
+# One layout serves both grades (MHz) of constraints/ime_grades.tcl, and it is
+# built at LAYOUT_GRADE in BUILD: synthesis, floorplan, grid, placement, clock
+# trees, routing, ECO, final layout, extraction and abstract read the
+# constraints of that grade, and their content stamps hold it. GRADE is the
+# grade that a check, a sign-off run or a timing view judges the layout at.
+# Setting it never redoes or moves a layout stage, and every folder that a
+# step of GRADE writes carries the grade in its name. Each stage prints the
+# grade of the layout, and each check its own.
+LAYOUT_GRADE ?= 160
+GRADE        ?= 133
+GRADES       := 133 160
 export GRADE
-CORE_PERIOD := $(shell tclsh constraints/ime_grades.tcl $(GRADE) core_period 2>/dev/null)
+
+grade_period = $(shell tclsh constraints/ime_grades.tcl $(1) core_period 2>/dev/null)
+LAYOUT_CORE_PERIOD := $(call grade_period,$(LAYOUT_GRADE))
+CORE_PERIOD        := $(call grade_period,$(GRADE))
+ifeq ($(LAYOUT_CORE_PERIOD),)
+$(error LAYOUT_GRADE $(LAYOUT_GRADE) is not a grade of constraints/ime_grades.tcl)
+endif
 ifeq ($(CORE_PERIOD),)
 $(error GRADE $(GRADE) is not a grade of constraints/ime_grades.tcl)
 endif
 
+# Grade lines at the start of each stage and check
+layout_stage = echo "$(1): layout grade $(LAYOUT_GRADE), core period $(LAYOUT_CORE_PERIOD) ns"
+grade_check  = echo "$(1): grade $(GRADE), core period $(CORE_PERIOD) ns, layout grade $(LAYOUT_GRADE)"
+
+# Sign-off configurations, design files and sign-off runs of the 133 MHz
+# grade carry no suffix
 GRADE_SUFFIX := $(if $(filter-out 133,$(GRADE)),_$(GRADE))
-BUILD        := build/$(TOP)$(GRADE_SUFFIX)
+BUILD        := build/$(TOP)
 KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -98,16 +120,28 @@ bench:
 	GRADE=160 signoff run signoff/ime_160.toml -j 8 --only $(BENCH_CHECKS_160) --out $(BUILD)/bench_160 || status=1; \
 	exit $$status
 
-# The whole sign-off of both grades on the final layout, the BIST power case
-# of each, the power breakdown of each, and the own checks. Every part runs,
-# and any failure fails the target. Each run is given the GRADE of its
-# configuration, which the make commands of its planted faults inherit.
+# The whole sign-off of both grades on the one final layout, the BIST power
+# case of each, the power breakdown of each, and the own checks of each.
+# Every part runs, and any failure fails the target. Each run and check is
+# given the GRADE of its configuration, which the make commands of the
+# planted faults inherit, so GRADE on the command line changes nothing here
+# and no grade writes the folders of the other.
 #
 # What the drop check reads of the two 160 MHz power runs, and the
 # breakdown's macro table, is copied beside the layout, where the copies that
-# sign-off makes for its planted faults find it.
+# sign-off makes for its planted faults find it. The copies are recorded with
+# the digests of the files that the runs read, taken before the runs.
+# The drop check and the power views read the 160 MHz runs at both grades, so
+# the second pass takes the power views of the first.
+#
+# make runs a line that names $(MAKE) even under -n, and this recipe's one
+# line starts the sign-off runs, so it calls make by another name and
+# make -n signoff only prints it.
+STEP_MAKE       = $(MAKE)
 OWN_CHECKS     := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
-OWN_CHECKS_160 := four-state bist-netlist
+OWN_CHECKS_160 := four-state bist-netlist integration-figures
+RELEASE_SOURCES = $(SYNTH_NETLIST) $(FINAL_DEF) $(SDC_FILES) design_160.json
+RELEASE_RECORD  = $(BUILD)/ir/sources.sha256
 
 # $(call keep_power_run,RUN,FOLDER) copies what the drop check reads of a power run
 keep_power_run = mkdir -p $(2)/power $(2)/activity $(2)/ir && cp $(1)/report.json $(2)/ && \
@@ -117,28 +151,39 @@ keep_power_run = mkdir -p $(2)/power $(2)/activity $(2)/ir && cp $(1)/report.jso
 .PHONY: signoff
 signoff: views
 	status=0; \
+	sources=$$(sha256sum $(RELEASE_SOURCES)); \
 	GRADE=133 signoff run signoff/ime.toml -j 8 -D layout=$(BUILD) || status=1; \
 	GRADE=160 signoff run signoff/ime_160.toml -j 8 -D layout=$(BUILD) || status=1; \
 	GRADE=133 signoff run signoff/ime_bist_power.toml -j 4 -D layout=$(BUILD) --only power,ir \
 	  --out build/signoff/ime_bist_power || status=1; \
 	GRADE=160 signoff run signoff/ime_bist_power_160.toml -j 4 -D layout=$(BUILD) --only power,ir \
 	  --out build/signoff/ime_bist_power_160 || status=1; \
-	$(MAKE) power-breakdown GRADE=133 || status=1; \
-	$(MAKE) power-breakdown GRADE=160 || status=1; \
+	$(STEP_MAKE) power-breakdown GRADE=133 || status=1; \
+	$(STEP_MAKE) power-breakdown GRADE=160 || status=1; \
 	rm -rf $(BUILD)/ir && \
 	$(call keep_power_run,build/signoff/ime_160,$(BUILD)/ir/workload) && \
 	$(call keep_power_run,build/signoff/ime_bist_power_160,$(BUILD)/ir/bist) && \
-	cp $(POWER_DIR_160)/macros.tsv $(BUILD)/ir/workload/ || status=1; \
-	$(MAKE) $(OWN_CHECKS) || status=1; \
-	$(MAKE) $(OWN_CHECKS_160) GRADE=160 BUILD=$(BUILD) || status=1; \
+	cp $(POWER_DIR_160)/macros.tsv $(BUILD)/ir/workload/ && \
+	echo "$$sources" > $(RELEASE_RECORD) || status=1; \
+	$(STEP_MAKE) $(OWN_CHECKS) GRADE=133 || status=1; \
+	$(STEP_MAKE) $(OWN_CHECKS_160) GRADE=160 -o power-views || status=1; \
 	exit $$status
 
-# The release run plants the drop-check faults in copies of the files that
-# make signoff keeps beside the layout, so it refuses to start without them.
-RELEASE_NEEDS := $(BUILD)/ir/workload/report.json $(BUILD)/ir/workload/macros.tsv $(BUILD)/ir/bist/report.json
+# The release runs of both configurations, one after the other. The release
+# run plants the drop-check faults in copies of the files that make signoff
+# keeps beside the layout, so it refuses to start without them, and when
+# they were made from other files than the current layout and inputs.
+RELEASE_NEEDS := $(BUILD)/ir/workload/report.json $(BUILD)/ir/workload/macros.tsv $(BUILD)/ir/bist/report.json \
+  $(RELEASE_RECORD)
 
-.PHONY: release
-release:
+.PHONY: release release-inputs
+release: release-inputs
+	status=0; \
+	GRADE=133 signoff run signoff/ime.toml -j 8 -D layout=$(BUILD) --release || status=1; \
+	GRADE=160 signoff run signoff/ime_160.toml -j 8 -D layout=$(BUILD) --release || status=1; \
+	exit $$status
+
+release-inputs:
 	@for file in $(RELEASE_NEEDS); do \
 	  test -f $$file || { echo "release: $$file is missing, run make signoff first" >&2; exit 1; }; \
 	done; \
@@ -148,14 +193,25 @@ release:
 	grep -q '"name": "ime_160"' $(BUILD)/ir/workload/report.json && \
 	grep -q '"name": "ime_bist_power_160"' $(BUILD)/ir/bist/report.json || \
 	  { echo "release: $(BUILD)/ir holds copies of other runs than the 160 MHz ones, run make signoff first" >&2; exit 1; }
-	GRADE=133 signoff run signoff/ime.toml -j 8 -D layout=$(BUILD) --release
+	@sha256sum $(RELEASE_SOURCES) | diff $(RELEASE_RECORD) - >&2 || \
+	  { echo "release: the copies in $(BUILD)/ir were made from other files than the current ones (above), run make signoff first" >&2; exit 1; }
+	@echo "release: the copies in $(BUILD)/ir were made from the current $(FINAL_DEF) and inputs"
 
-# Early checks judge the placed layout, or EARLY_INPUT where it is given
+# Early checks judge the placed layout, or EARLY_INPUT where it is given, at
+# GRADE. early-grades runs them at every grade.
 EARLY_INPUT ?= $(PLACED_DEF)
 
-.PHONY: early
+.PHONY: early early-grades
 early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),place)
-	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(BUILD) --early $(EARLY_INPUT) --out $(BUILD)/early
+	@$(call grade_check,early)
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(BUILD) --early $(EARLY_INPUT) --out $(BUILD)/early_$(GRADE)
+
+early-grades: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),place)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -o place early GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 #  Pictures
@@ -197,10 +253,11 @@ PATHS_DEF       ?= $(FINAL_DEF)
 PATHS_SPEF      ?= build/signoff/$(TOP)$(GRADE_SUFFIX)/parasitics/slow_1p08V_125C.spef
 PATHS_MODE      ?= func
 PATHS_SLACK_MAX ?= 0.5
-PATHS_DIR       := $(BUILD)/paths
+PATHS_DIR       := $(BUILD)/paths_$(GRADE)
 
 .PHONY: path-classes
 path-classes:
+	@$(call grade_check,path-classes)
 	@test -f $(PATHS_DEF) || { echo "path-classes: $(PATHS_DEF) is missing" >&2; exit 1; }
 	@mkdir -p $(PATHS_DIR)
 	PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) PATHS_MODE=$(PATHS_MODE) PATHS_CORNER=slow \
@@ -221,6 +278,7 @@ POWER_DIR     ?= build/power_breakdown$(GRADE_SUFFIX)
 
 .PHONY: power-breakdown
 power-breakdown:
+	@$(call grade_check,power-breakdown)
 	@test -f $(POWER_SIGNOFF)/report.json || { echo "power-breakdown FAIL  $(POWER_SIGNOFF)/report.json is missing, run make signoff" >&2; exit 1; }
 	$(or $(PYTHON_EXE),python3) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --design $(POWER_DESIGN) \
 	  --out $(POWER_DIR) --threads 4
@@ -229,8 +287,9 @@ power-breakdown:
 #  Continuous integration
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the
-# cores, and a failing step does not stop the rest.
-CI_STEPS := rtl-lint bench unit-bench place equivalence-place early check-placed eco check-abstract
+# cores, and a failing step does not stop the rest. The routed layout and
+# its abstract check are left to make signoff, to keep CI near 20 minutes.
+CI_STEPS := rtl-lint bench unit-bench place equivalence-place early-grades check-placed
 
 .PHONY: ci
 ci:

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -186,6 +187,50 @@ def bist_time(arguments):
 
 
 # ----------------------------------------------------------------------------
+#  Clock figures of the grade's sign-off run
+# ----------------------------------------------------------------------------
+
+CLOCKS = ("core_clk", "reg_clk")
+CORNERS = ("slow", "typ", "fast")
+
+
+def signoff_clocks(arguments):
+    path = os.path.join(arguments.signoff, "report.json")
+    try:
+        figures = json.loads(read(path))["figures"]
+    except (ValueError, KeyError, TypeError):
+        raise InputError(f"{path}: no figures")
+    period = period_value(arguments.core_period, f"core period of grade {arguments.grade}")
+
+    # The run must have timed the grade's core period
+    run_period = figures.get("period_core_clk_ns")
+    if run_period is None or abs(run_period - period) > 1e-6:
+        raise InputError(f"{path}: core_clk ran at {run_period} ns, grade {arguments.grade} has {period:g} ns")
+
+    arrivals = {}
+    for key, value in figures.items():
+        match = re.fullmatch(r"clock_arrival_(\w+?)_func_([a-z]+)_\w+_ns", key)
+        if match:
+            arrivals[(match.group(1), match.group(2))] = value
+    rows = []
+    for clock in CLOCKS:
+        missing = [corner for corner in CORNERS if (clock, corner) not in arrivals]
+        if missing:
+            raise InputError(f"{path}: no func arrival of {clock} at {', '.join(missing)}")
+        clock_period = figures.get(f"period_{clock}_ns")
+        rows.append([clock, f"{clock_period:g}" if clock_period else "-"] +
+                    [f"{arrivals[(clock, corner)]:.3f}" for corner in CORNERS])
+    for key in ("clock_skew_ns", "port_skew_ns"):
+        if key not in figures:
+            raise InputError(f"{path}: no figure {key}")
+
+    return ["", f"Sign-off's mean clock arrival in the func mode, from {path}, grade {arguments.grade}", "",
+            table(["clock", "period (ns)"] + [f"{corner} (ns)" for corner in CORNERS], rows), "",
+            f"clock skew {figures['clock_skew_ns']:.3f} ns, port skew {figures['port_skew_ns']:.3f} ns "
+            f"(figures clock_skew_ns and port_skew_ns)"]
+
+
+# ----------------------------------------------------------------------------
 #  Operating conditions of the Liberty views
 # ----------------------------------------------------------------------------
 
@@ -267,7 +312,7 @@ def view_changes(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("item", choices=["taps", "fill", "scan", "bist", "liberty", "changes"])
+    parser.add_argument("item", choices=["taps", "fill", "scan", "bist", "signoff-clocks", "liberty", "changes"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--append", action="store_true")
     parser.add_argument("--case", nargs=2, action="append", default=[], metavar=("NAME", "FOLDER"))
@@ -278,6 +323,7 @@ def main():
     parser.add_argument("--grade")
     parser.add_argument("--core-period")
     parser.add_argument("--bench-log")
+    parser.add_argument("--signoff")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--before", action="append", default=[])
     parser.add_argument("--after", action="append", default=[])
@@ -293,6 +339,8 @@ def main():
             text = scan_time(arguments)
         elif arguments.item == "bist":
             text = bist_time(arguments)
+        elif arguments.item == "signoff-clocks":
+            text = signoff_clocks(arguments)
         elif arguments.item == "changes":
             text = view_changes(arguments)
         else:

@@ -5,7 +5,7 @@
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram    RM_IHPSG13_2P_256x32_c2_bm_bist
 set mode    $::env(VIEW_MODE)
-set out_dir $::env(BUILD_DIR)/views
+set out_dir $::env(VIEW_DIR)
 file mkdir $out_dir
 
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -17,6 +17,18 @@ read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
 read_liberty $kit/sg13g2_sram/lib/$macro.lib
 
 # ------------------------------------------------------------------------------
+#  Grade of the views
+# ------------------------------------------------------------------------------
+
+# The views of a grade are written beside a copy of the grade table that
+# holds that grade alone
+namespace eval record { source $::env(VIEW_GRADE_RECORD) }
+if {$record::core_period != $::env(VIEW_CORE_PERIOD)} {
+  puts "Error: $::env(VIEW_GRADE_RECORD) gives a core period of $record::core_period ns, the grade $::env(VIEW_CORE_PERIOD) ns"
+  exit 1
+}
+
+# ------------------------------------------------------------------------------
 #  Liberty view against the netlist's ports
 # ------------------------------------------------------------------------------
 
@@ -63,6 +75,13 @@ if {$kind eq "sdc"} {
   link_design ime
   read_spef $::env(VIEW_SPEF)
   read_sdc $view
+  if {$::env(VIEW_CLOCK_PERIOD) ne ""} {
+    set period [get_property [get_clocks core_clk] period]
+    if {abs($period - $::env(VIEW_CLOCK_PERIOD)) > 1e-6} {
+      puts "Error: core_clk has a period of [format %g $period] ns in $view, the grade $::env(VIEW_CLOCK_PERIOD) ns"
+      exit 1
+    }
+  }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   puts "view $view: [llength [all_clocks]] clocks"

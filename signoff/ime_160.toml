@@ -6,7 +6,7 @@ include = ["signoff/ime_160.limits.toml", "signoff/ime_common.toml"]
 design  = "design_160.json"
 patience = 3
 
-# The grade is signed off on the layout of the 133 MHz grade
+# The grade is signed off on the one layout of both grades
 [vars]
 layout = "build/ime"
 
