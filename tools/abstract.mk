@@ -25,7 +25,7 @@ ABSTRACT_INPUTS = $(ABSTRACT_DB) $(ABSTRACT_TECH) tools/abstract.mk flow/abstrac
 # A fresh session reads the abstract back on the technology LEF, and any
 # warning or error fails the target.
 ABSTRACT_COMMAND = \
-  ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_OUT=$(ABSTRACT_OUT) $(LAYPNR) -threads 4 -exit flow/abstract.tcl \
+  GRADE=$(LAYOUT_GRADE) ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_OUT=$(ABSTRACT_OUT) $(LAYPNR) -threads 4 -exit flow/abstract.tcl \
     > $(ABSTRACT_LOG) 2>&1 || { tail -30 $(ABSTRACT_LOG); exit 1; } && \
   $(LAYPNR) -threads 1 -exit <(printf 'read_lef %s\nread_lef %s\n' $(ABSTRACT_TECH) $(ABSTRACT_OUT)) \
     > $(ABSTRACT_READ_LOG) 2>&1 || { tail -30 $(ABSTRACT_READ_LOG); exit 1; } && \
@@ -36,9 +36,10 @@ ABSTRACT_COMMAND = \
 
 .PHONY: abstract
 abstract: $(if $(filter $(BUILD)/eco/ime.eco.odb,$(ABSTRACT_DB)),eco)
+	@$(call layout_stage,abstract)
 	@test -f $(ABSTRACT_DB) || { echo "abstract: $(ABSTRACT_DB) does not exist"; exit 1; }
 	@mkdir -p $(ABSTRACT_DIR)
-	@$(call redo,$(ABSTRACT_OUT),$(ABSTRACT_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(ABSTRACT_COMMAND))
+	@$(call redo,$(ABSTRACT_OUT),$(ABSTRACT_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION),$(ABSTRACT_COMMAND))
 	@grep -h "^abstract" $(ABSTRACT_LOG)
 
 # ----------------------------------------------------------------------------

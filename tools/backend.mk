@@ -32,7 +32,6 @@ ECO_DB     := $(ECO_DIR)/ime.eco.odb
 FINAL_DEF  := $(FINAL_DIR)/ime.final.def
 FINAL_GDS  := $(FINAL_DIR)/ime.final.gds
 FINAL_PNG  := $(FINAL_DIR)/ime.final.png
-VIEWS_DONE := $(VIEWS_DIR)/views.done
 
 # $(call backend_run_log,THREADS,SCRIPT,LOG) runs one stage and shows the log's end if it fails
 backend_run_log = $(call BACKEND_RUN,$(1)) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
@@ -45,8 +44,9 @@ CTS_INPUTS := $(PLACED_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/l
 
 .PHONY: cts
 cts: place
+	@$(call layout_stage,cts)
 	@mkdir -p $(CTS_DIR)
-	@$(call redo,$(CTS_DB),$(CTS_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(call backend_run_log,4,flow/cts.tcl,$(CTS_DIR)/cts.log))
+	@$(call redo,$(CTS_DB),$(CTS_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION),$(call backend_run_log,4,flow/cts.tcl,$(CTS_DIR)/cts.log))
 	@grep -h "^clock arrival\|^worst slack\|^tns" $(CTS_DIR)/cts.log
 
 # ----------------------------------------------------------------------------
@@ -57,8 +57,9 @@ ROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/la
 
 .PHONY: route
 route: cts
+	@$(call layout_stage,route)
 	@mkdir -p $(ROUTE_DIR)
-	@$(call redo,$(ROUTE_DB),$(ROUTE_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/route.tcl,$(ROUTE_DIR)/route.log))
+	@$(call redo,$(ROUTE_DB),$(ROUTE_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/route.tcl,$(ROUTE_DIR)/route.log))
 	@grep -h "^global route\|^worst slack\|^tns\|^route" $(ROUTE_DIR)/route.log
 
 # ----------------------------------------------------------------------------
@@ -69,8 +70,9 @@ ECO_INPUTS := $(ROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/la
 
 .PHONY: eco
 eco: route
+	@$(call layout_stage,eco)
 	@mkdir -p $(ECO_DIR)
-	@$(call redo,$(ECO_DB),$(ECO_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/eco.tcl,$(ECO_DIR)/eco.log))
+	@$(call redo,$(ECO_DB),$(ECO_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/eco.tcl,$(ECO_DIR)/eco.log))
 	@grep -h "^eco\|^worst slack\|^tns" $(ECO_DIR)/eco.log
 
 # ----------------------------------------------------------------------------
@@ -88,26 +90,54 @@ FINAL_COMMAND = $(call backend_run_log,4,flow/finish.tcl,$(FINAL_DIR)/finish.log
 
 .PHONY: final
 final: eco
+	@$(call layout_stage,final)
 	@mkdir -p $(FINAL_DIR)
-	@$(call redo,$(FINAL_DEF),$(FINAL_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(FINAL_COMMAND))
+	@$(call redo,$(FINAL_DEF),$(FINAL_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION),$(FINAL_COMMAND))
 	@grep -h "^gds" $(FINAL_DIR)/gds.log
 
 # ----------------------------------------------------------------------------
-#  Timing views, parasitics and constraints by mode
+#  Parasitics of the final layout
 # ----------------------------------------------------------------------------
-# The views are timed from a copy of the functional constraints without
-# set_driving_cell, one corner a session. The copy of the grade table holds
-# only the grade of the build, so the copies time alike whatever GRADE is
-# set when they are read again.
+# One extraction a corner serves the timing views of every grade
 VIEW_CORNERS := slow typ fast
-VIEW_MODES   := func capture shift
-VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
+FINAL_SPEF   := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/ime_$(corner).spef)
+SPEF_DONE    := $(FINAL_DIR)/spef.done
+SPEF_INPUTS  := $(ECO_DB) tools/backend.mk tools/laypnr_hooks.tcl flow/extract.tcl flow/corner_libraries.tcl \
+  flow/parasitics.tcl $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-VIEWS_INPUTS := $(ECO_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk \
-  flow/views.tcl flow/modes.tcl flow/parasitics.tcl tools/laypnr_hooks.tcl \
-  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+SPEF_COMMAND = for corner in $(VIEW_CORNERS); do \
+    VIEW_CORNER=$$corner $(call backend_run_log,4,flow/extract.tcl,$(FINAL_DIR)/extract_$$corner.log); \
+  done && \
+  ls $(FINAL_SPEF) > $(SPEF_DONE)
 
-VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
+.PHONY: spef
+spef: eco
+	@$(call layout_stage,spef)
+	@mkdir -p $(FINAL_DIR)
+	@$(call redo,$(SPEF_DONE),$(SPEF_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION),$(SPEF_COMMAND))
+	@cat $(SPEF_DONE)
+
+# ----------------------------------------------------------------------------
+#  Timing views and constraints of one grade
+# ----------------------------------------------------------------------------
+# The Liberty views and the SDC of each mode are written at GRADE into a
+# folder of the grade, one corner a session. They are timed from a copy of
+# the functional constraints without set_driving_cell. The copy of the grade
+# table holds only that grade, so the copies time alike whatever GRADE is set
+# when they are read again.
+VIEW_MODES       := func capture shift
+GRADE_VIEWS      := $(VIEWS_DIR)/$(GRADE)
+GRADE_VIEWS_DONE := $(GRADE_VIEWS)/views.done
+VIEW_SDC_DIR     := $(GRADE_VIEWS)/sdc
+VIEW_ENV         := $(filter-out GRADE=%,$(BACKEND_ENV)) GRADE=$(GRADE) VIEW_DIR=$(GRADE_VIEWS)
+
+# $(call view_run_log,SCRIPT,LOG) runs one session at GRADE
+view_run_log = $(VIEW_ENV) $(LAYPNR) -threads 4 -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+TIMING_VIEWS_INPUTS := $(ECO_DB) $(FINAL_SPEF) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk \
+  flow/views.tcl flow/modes.tcl flow/corner_libraries.tcl tools/laypnr_hooks.tcl
+
+TIMING_VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
   cp constraints/ime_func.sdc $(VIEW_SDC_DIR)/ && \
   grep -v "^set_driving_cell" constraints/ime_ports.tcl > $(VIEW_SDC_DIR)/ime_ports.tcl && \
   grade=$$(echo 'source constraints/ime_grades.tcl; puts $$grade' | tclsh) && \
@@ -115,15 +145,29 @@ VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
     $(GRADE) "$$grade" $(CORE_PERIOD) > $(VIEW_SDC_DIR)/ime_grades.tcl && \
   for corner in $(VIEW_CORNERS); do \
     VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC_DIR)/ime_func.sdc \
-      $(call backend_run_log,4,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log); \
+      $(call view_run_log,flow/views.tcl,$(GRADE_VIEWS)/views_$$corner.log); \
   done && \
   for mode in $(VIEW_MODES); do \
-    VIEW_MODE=$$mode $(call backend_run_log,4,flow/modes.tcl,$(VIEWS_DIR)/modes_$$mode.log); \
+    VIEW_MODE=$$mode $(call view_run_log,flow/modes.tcl,$(GRADE_VIEWS)/modes_$$mode.log); \
   done && \
-  ls $(FINAL_DIR)/*.lib $(FINAL_DIR)/*.spef $(VIEWS_DIR)/*.sdc > $(VIEWS_DONE)
+  ls $(GRADE_VIEWS)/*.lib $(GRADE_VIEWS)/*.sdc > $(GRADE_VIEWS_DONE)
 
+.PHONY: timing-views
+timing-views: spef
+	@$(call grade_check,timing-views)
+	@mkdir -p $(GRADE_VIEWS)
+	@$(call redo,$(GRADE_VIEWS_DONE),$(TIMING_VIEWS_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(TIMING_VIEWS_COMMAND))
+	@cat $(GRADE_VIEWS_DONE)
+
+# ----------------------------------------------------------------------------
+#  Hand-off views
+# ----------------------------------------------------------------------------
+# The layout's own views once, and the timing views of every grade. The
+# layout views are brought up to date here, so the runs for each grade take
+# them as they stand.
 .PHONY: views
-views: final abstract
-	@mkdir -p $(VIEWS_DIR)
-	@$(call redo,$(VIEWS_DONE),$(VIEWS_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(VIEWS_COMMAND))
-	@ls $(FINAL_DIR)/*.lib $(FINAL_DIR)/*.spef $(VIEWS_DIR)/*.sdc
+views: final abstract spef
+	@for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -o spef timing-views GRADE=$$grade || exit 1; \
+	done
+	@ls $(FINAL_GDS) $(ABSTRACT_OUT) $(FINAL_DIR)/ime.final.v $(FINAL_DIR)/*.spef

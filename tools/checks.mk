@@ -158,6 +158,7 @@ IR_ARGUMENTS  = --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) --def $(IR_DEF) \
 
 .PHONY: ir-density
 ir-density:
+	@echo "ir-density on $(IR_DEF) with the power runs $(IR_WORKLOAD) and $(IR_BIST), whatever GRADE"
 	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS) --work $(CHECK_DIR)/ir_density
 
 # The same judgement, and for each case a folder of tables and a drop map
@@ -167,18 +168,24 @@ POWER_VIEWS ?= $(BUILD)/views/power
 power-views:
 	@rm -rf $(POWER_VIEWS)/workload $(POWER_VIEWS)/bist $(POWER_VIEWS)/bist_group_* $(POWER_VIEWS)/added
 	@mkdir -p $(POWER_VIEWS)
+	@echo "power-views on $(IR_DEF) with the power runs $(IR_WORKLOAD) and $(IR_BIST), whatever GRADE"
 	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS) --work $(POWER_VIEWS)/added --views $(POWER_VIEWS)
 
 # ----------------------------------------------------------------------------
 #  Hand-off views in a fresh timing session
 # ----------------------------------------------------------------------------
-# Each SDC view and each Liberty view is loaded on its own with the final
-# netlist. Any warning or error in a log fails the check.
+# Each SDC view and each Liberty view of GRADE is loaded on its own with the
+# final netlist. Any warning or error in a log fails the check. The views
+# must have been written for the core period of GRADE: the grade table
+# copied beside them, and core_clk of the func and capture views, must give
+# it. Shift runs at the tester's 50 MHz in every grade.
 STA_RUN            := sta -no_init -no_splash -threads 4 -exit
-VIEW_CHECK_DIR     ?= $(BUILD)/views/check
+VIEW_GRADE_DIR     ?= $(LAYOUT_BUILD)/views/$(GRADE)
+VIEW_CHECK_DIR     ?= $(BUILD)/views/$(GRADE)/check
 VIEW_CHECK_MODES   ?= func capture shift
 VIEW_CHECK_CORNERS ?= slow typ fast
 VIEW_NETLIST        = $(LAYOUT_BUILD)/final/ime.final.v
+VIEW_GRADE_ENV      = VIEW_CORE_PERIOD=$(CORE_PERIOD) VIEW_GRADE_RECORD=$(VIEW_GRADE_DIR)/sdc/ime_grades.tcl
 
 # $(call judge_log,LOG,WHAT) passes a log that ends its script and holds no warning or error
 judge_log = \
@@ -188,41 +195,46 @@ judge_log = \
 
 .PHONY: view-check
 view-check:
+	@$(call grade_check,view-check)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@$(call need,$(VIEW_NETLIST),view-check)
+	@$(call need,$(VIEW_GRADE_DIR)/sdc/ime_grades.tcl,view-check)
 	@{ for mode in $(VIEW_CHECK_MODES); do \
-	  view=$(LAYOUT_BUILD)/views/ime_$$mode.sdc; log=$(VIEW_CHECK_DIR)/sdc_$$mode.log; \
+	  view=$(VIEW_GRADE_DIR)/ime_$$mode.sdc; log=$(VIEW_CHECK_DIR)/sdc_$$mode.log; \
 	  if [ ! -f $$view ]; then echo "FAIL  $$view does not exist"; continue; fi; \
-	  VIEW_KIND=sdc VIEW_FILE=$$view VIEW_CORNER=slow VIEW_NETLIST=$(VIEW_NETLIST) \
-	    VIEW_SPEF=$(LAYOUT_BUILD)/final/ime_slow.spef $(STA_RUN) flow/view_check.tcl > $$log 2>&1 || true; \
+	  if [ $$mode = shift ]; then period=; else period=$(CORE_PERIOD); fi; \
+	  VIEW_KIND=sdc VIEW_FILE=$$view VIEW_CORNER=slow VIEW_NETLIST=$(VIEW_NETLIST) VIEW_CLOCK_PERIOD=$$period \
+	    VIEW_SPEF=$(LAYOUT_BUILD)/final/ime_slow.spef $(VIEW_GRADE_ENV) $(STA_RUN) flow/view_check.tcl > $$log 2>&1 || true; \
 	  if $(call judge_log,$$log,view check); then \
 	    echo "PASS  $$view loads without a warning ($$(grep -h 'worst slack' $$log | paste -sd, -))"; \
 	  fi; \
 	done; \
 	for corner in $(VIEW_CHECK_CORNERS); do \
-	  view=$(LAYOUT_BUILD)/final/ime_$$corner.lib; log=$(VIEW_CHECK_DIR)/liberty_$$corner.log; \
+	  view=$(VIEW_GRADE_DIR)/ime_$$corner.lib; log=$(VIEW_CHECK_DIR)/liberty_$$corner.log; \
 	  if [ ! -f $$view ]; then echo "FAIL  $$view does not exist"; continue; fi; \
 	  VIEW_KIND=liberty VIEW_FILE=$$view VIEW_CORNER=$$corner VIEW_NETLIST=$(VIEW_NETLIST) \
-	    $(STA_RUN) flow/view_check.tcl > $$log 2>&1 || true; \
+	    $(VIEW_GRADE_ENV) $(STA_RUN) flow/view_check.tcl > $$log 2>&1 || true; \
 	  if $(call judge_log,$$log,view check); then \
 	    echo "PASS  $$view loads without a warning ($$(grep -h '^view .*: ' $$log | sed 's/^view [^:]*: //'))"; \
 	  fi; \
 	done; } | tee $(VIEW_CHECK_DIR)/view_check.txt; \
 	passed=$$(grep -c '^PASS' $(VIEW_CHECK_DIR)/view_check.txt || true); \
 	views=$$(( $(words $(VIEW_CHECK_MODES)) + $(words $(VIEW_CHECK_CORNERS)) )); \
-	if [ $$passed -eq $$views ]; then echo "view-check PASS  $$views views on $(VIEW_NETLIST)"; \
-	else echo "view-check FAIL  $$((views - passed)) of $$views views"; exit 1; fi
+	if [ $$passed -eq $$views ]; then echo "view-check PASS  $$views views of grade $(GRADE) on $(VIEW_NETLIST)"; \
+	else echo "view-check FAIL  $$((views - passed)) of $$views views of grade $(GRADE)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 #  Integration figures
 # ----------------------------------------------------------------------------
-# One text file for each figure of the integration notes, measured on the
-# final layout in LAYOUT_BUILD and the sign-off runs in SIGNOFF_RUNS. The BIST
-# run time is counted in core cycles of the grade, from its own bench run.
-GRADE_SUFFIX     = $(if $(filter-out 133,$(GRADE)),_$(GRADE))
-INTEGRATION_DIR ?= $(BUILD)/views/integration$(GRADE_SUFFIX)
+# One text file for each figure of the integration notes at GRADE, measured
+# on the final layout in LAYOUT_BUILD, its views of the grade and the grade's
+# sign-off run in SIGNOFF_RUNS. The clock figures are timed with the
+# constraints of the grade and set beside the sign-off run's. The BIST run
+# time is counted in core cycles of the grade, from its own bench run.
+INTEGRATION_DIR ?= $(BUILD)/views/$(GRADE)/integration
 CHAIN_LIST      ?= $(LAYOUT_BUILD)/place/scan_chains.txt
-BIST_LOG        ?= $(SIGNOFF_RUNS)/ime$(GRADE_SUFFIX)/bench/run.test=bist.log
+GRADE_SIGNOFF   ?= $(SIGNOFF_RUNS)/ime$(GRADE_SUFFIX)
+BIST_LOG        ?= $(GRADE_SIGNOFF)/bench/run.test=bist.log
 KIT_LIBERTY      = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
   $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
@@ -232,9 +244,10 @@ FIGURES          = $(PYTHON) checks/integration_figures.py
 .PHONY: integration-figures
 .NOTPARALLEL: integration-figures
 integration-figures: power-views view-check
+	@$(call grade_check,integration-figures)
 	@mkdir -p $(INTEGRATION_DIR)
 	@failed=0; out=$(INTEGRATION_DIR); rm -f $$out/*.txt $$out/clocks.tmp; \
-	{ echo "Clock insertion delay and port flop skew in the func mode (constraints/ime_func.sdc)"; \
+	{ echo "Clock insertion delay and port flop skew in the func mode (constraints/ime_func.sdc), grade $(GRADE)"; \
 	  echo "Netlist $(VIEW_NETLIST), parasitics $(LAYOUT_BUILD)/final/ime_CORNER.spef, flow/clock_report.tcl"; \
 	  echo; } > $$out/1_clocks.txt; \
 	for corner in $(VIEW_CHECK_CORNERS); do \
@@ -248,6 +261,8 @@ integration-figures: power-views view-check
 	for corner in $(VIEW_CHECK_CORNERS); do grep -h "^port flops" $$out/clock_$$corner.log; done \
 	  >> $$out/1_clocks.txt || failed=$$((failed + 1)); \
 	cat $$out/1_clocks.txt; \
+	$(FIGURES) signoff-clocks --out $$out/1_clocks.txt --append --signoff $(GRADE_SIGNOFF) \
+	  --grade '$(GRADE)' --core-period '$(CORE_PERIOD)' || failed=$$((failed + 1)); \
 	$(FIGURES) taps --out $$out/2_supply_taps.txt \
 	  --case workload $(POWER_VIEWS)/workload \
 	  $(foreach group,$(BIST_GROUP_NAMES),--case bist_group_$(group) $(POWER_VIEWS)/bist_group_$(group)) \
@@ -255,26 +270,28 @@ integration-figures: power-views view-check
 	{ echo "View check (make view-check, logs in $(VIEW_CHECK_DIR))"; echo; \
 	  cat $(VIEW_CHECK_DIR)/view_check.txt; echo; } > $$out/3_views.txt; \
 	$(FIGURES) liberty --out $$out/3_views.txt --append \
-	  $(foreach file,$(KIT_LIBERTY) $(foreach corner,$(VIEW_CHECK_CORNERS),$(LAYOUT_BUILD)/final/ime_$(corner).lib),--liberty $(file)) \
+	  $(foreach file,$(KIT_LIBERTY) $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_GRADE_DIR)/ime_$(corner).lib),--liberty $(file)) \
 	  || failed=$$((failed + 1)); \
 	$(FIGURES) fill --out $$out/4_fill_decap.txt --def $(IR_DEF) --cell-lef $(CELL_LEF) || failed=$$((failed + 1)); \
 	$(FIGURES) scan --out $$out/5_scan_time.txt --chains $(CHAIN_LIST) \
 	  --shift-sdc constraints/ime_shift.sdc || failed=$$((failed + 1)); \
 	$(FIGURES) bist --out $$out/6_bist.txt --bench-log '$(BIST_LOG)' \
 	  --grade '$(GRADE)' --core-period '$(CORE_PERIOD)' || failed=$$((failed + 1)); \
-	if [ $$failed -eq 0 ]; then echo "integration-figures PASS  six items in $$out"; \
+	if [ $$failed -eq 0 ]; then echo "integration-figures PASS  six items of grade $(GRADE) in $$out"; \
 	else echo "integration-figures FAIL  $$failed items"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 #  Timing view changes against a release
 # ----------------------------------------------------------------------------
 # RELEASED_VIEWS names a folder with the Liberty views of an earlier release,
-# for example the final folder of release 1.1 built from its commit
+# for example the final folder of release 1.2 built from its commit, which
+# are compared with the views of GRADE
 RELEASED_VIEWS ?=
 
 .PHONY: view-changes
 view-changes:
+	@$(call grade_check,view-changes)
 	@test -n "$(RELEASED_VIEWS)" || { echo "view-changes FAIL  RELEASED_VIEWS names no folder"; exit 1; }
-	@mkdir -p $(BUILD)/views/integration
-	@$(PYTHON) checks/integration_figures.py changes --out $(BUILD)/views/integration/7_view_changes.txt \
-	  $(foreach corner,slow typ fast,--before $(RELEASED_VIEWS)/ime_$(corner).lib --after $(BUILD)/final/ime_$(corner).lib)
+	@mkdir -p $(INTEGRATION_DIR)
+	@$(PYTHON) checks/integration_figures.py changes --out $(INTEGRATION_DIR)/7_view_changes.txt \
+	  $(foreach corner,slow typ fast,--before $(RELEASED_VIEWS)/ime_$(corner).lib --after $(VIEW_GRADE_DIR)/ime_$(corner).lib)

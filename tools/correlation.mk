@@ -2,15 +2,13 @@
 #  correlation.mk    Flow against sign-off timing with laypnr
 # ============================================================================
 
-# The routed database of $(BUILD) is extracted and timed as the routing
-# stage does it, one corner in each laypnr session, and joined endpoint by
-# endpoint with the reports of the sign-off run in CORRELATION_SIGNOFF, the
-# run of the grade. The 160 MHz run of make signoff judges the layout of the
-# 133 MHz build, so that grade is correlated with
-# CORRELATION_DB=build/ime/eco/ime.eco.odb.
+# The routed database of $(BUILD) is extracted and timed at GRADE as the
+# routing stage does it, one corner in each laypnr session, and joined
+# endpoint by endpoint with the reports of the sign-off run of the grade in
+# CORRELATION_SIGNOFF.
 CORRELATION_SIGNOFF ?= build/signoff/ime$(GRADE_SUFFIX)
 CORRELATION_DB      ?= $(BUILD)/eco/ime.eco.odb
-CORRELATION_DIR     ?= $(BUILD)/correlation
+CORRELATION_DIR     ?= $(BUILD)/correlation_$(GRADE)
 CORRELATION_COUNT   ?= 50
 
 LAYPNR             ?= laypnr
@@ -20,6 +18,7 @@ CORRELATION_ENV     = GRADE=$(GRADE) LAYOUT_HOOKS=tools/laypnr_hooks.tcl \
 
 .PHONY: correlation
 correlation:
+	@$(call grade_check,correlation)
 	@test -f $(CORRELATION_DB) || { echo "correlation FAIL  $(CORRELATION_DB) does not exist"; exit 1; }
 	@test -d $(CORRELATION_SIGNOFF)/timing || { echo "correlation FAIL  $(CORRELATION_SIGNOFF) holds no timing reports"; exit 1; }
 	@mkdir -p $(CORRELATION_DIR)

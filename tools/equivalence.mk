@@ -11,13 +11,14 @@ EQ_INPUTS := $(RTL_FILES) $(KIT_VIEWS) tools/eqcheck.sh tools/equivalence.mk
 # ----------------------------------------------------------------------------
 EQ_SYNTH_DIR := $(BUILD)/eqcheck/synth
 
-EQ_SYNTH_COMMAND = tools/eqcheck.sh $(SYNTH_NETLIST) $(EQ_SYNTH_DIR) $(LANES) \
+EQ_SYNTH_COMMAND = GRADE=$(LAYOUT_GRADE) tools/eqcheck.sh $(SYNTH_NETLIST) $(EQ_SYNTH_DIR) $(LANES) \
   $(SYNTH_DIR)/stages $(RTL_FILES)
 
 .PHONY: equivalence
 equivalence: synth
+	@$(call layout_stage,equivalence)
 	@mkdir -p $(EQ_SYNTH_DIR)
-	@$(call redo,$(EQ_SYNTH_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST),LANES=$(LANES) GRADE=$(GRADE) $(EQCHECK_VERSION),$(EQ_SYNTH_COMMAND) | tee $(EQ_SYNTH_DIR)/eqcheck.txt)
+	@$(call redo,$(EQ_SYNTH_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST),LANES=$(LANES) GRADE=$(LAYOUT_GRADE) $(EQCHECK_VERSION),$(EQ_SYNTH_COMMAND) | tee $(EQ_SYNTH_DIR)/eqcheck.txt)
 
 # ----------------------------------------------------------------------------
 #  Placed netlist
@@ -27,10 +28,11 @@ equivalence: synth
 # The stages of synthesis still guide the proof after scan swap and repair.
 EQ_PLACE_DIR := $(BUILD)/eqcheck/place
 
-EQ_PLACE_COMMAND = EQ_GOLDEN=$(SYNTH_NETLIST) tools/eqcheck.sh $(PLACED_NETLIST) $(EQ_PLACE_DIR) $(LANES) \
+EQ_PLACE_COMMAND = GRADE=$(LAYOUT_GRADE) EQ_GOLDEN=$(SYNTH_NETLIST) tools/eqcheck.sh $(PLACED_NETLIST) $(EQ_PLACE_DIR) $(LANES) \
   $(SYNTH_DIR)/stages $(RTL_FILES)
 
 .PHONY: equivalence-place
 equivalence-place: place equivalence
+	@$(call layout_stage,equivalence-place)
 	@mkdir -p $(EQ_PLACE_DIR)
-	@$(call redo,$(EQ_PLACE_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST) $(PLACED_NETLIST),LANES=$(LANES) GRADE=$(GRADE) $(EQCHECK_VERSION),$(EQ_PLACE_COMMAND) | tee $(EQ_PLACE_DIR)/eqcheck.txt)
+	@$(call redo,$(EQ_PLACE_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST) $(PLACED_NETLIST),LANES=$(LANES) GRADE=$(LAYOUT_GRADE) $(EQCHECK_VERSION),$(EQ_PLACE_COMMAND) | tee $(EQ_PLACE_DIR)/eqcheck.txt)

@@ -13,8 +13,9 @@ LAYOUT_VIEWS := \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# The stage scripts find their inputs and outputs through these
-LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/ime_func.sdc GRADE=$(GRADE)
+# The stage scripts find their inputs and outputs through these. Every stage
+# reads the constraints at the grade of the layout, whatever GRADE is set.
+LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/ime_func.sdc GRADE=$(LAYOUT_GRADE)
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR       := $(BUILD)/pdn
@@ -38,8 +39,9 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_VIEWS) tools/layout.mk \
 
 .PHONY: floorplan
 floorplan: synth
+	@$(call layout_stage,floorplan)
 	@mkdir -p $(FLOORPLAN_DIR)
-	@$(call redo,$(FLOORPLAN_DB),$(FLOORPLAN_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(call layout_run,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log))
+	@$(call redo,$(FLOORPLAN_DB),$(FLOORPLAN_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION),$(call layout_run,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log))
 	@grep -h "^outline" $(FLOORPLAN_DIR)/floorplan.log
 
 # ----------------------------------------------------------------------------
@@ -49,8 +51,9 @@ PDN_INPUTS := $(FLOORPLAN_DB) tools/layout.mk flow/pdn.tcl flow/scan_swap.tcl fl
 
 .PHONY: pdn
 pdn: floorplan
+	@$(call layout_stage,pdn)
 	@mkdir -p $(PDN_DIR)
-	@$(call redo,$(PDN_DB),$(PDN_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),$(call layout_run,flow/pdn.tcl,$(PDN_DIR)/pdn.log))
+	@$(call redo,$(PDN_DB),$(PDN_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION),$(call layout_run,flow/pdn.tcl,$(PDN_DIR)/pdn.log))
 	@grep -h "^scan swap" $(PDN_DIR)/pdn.log
 
 # ----------------------------------------------------------------------------
@@ -61,8 +64,9 @@ PLACE_INPUTS := $(PDN_DB) $(LAYOUT_VIEWS) $(SDC_FILES) tools/layout.mk tools/lay
 
 .PHONY: place
 place: pdn
+	@$(call layout_stage,place)
 	@mkdir -p $(PLACE_DIR)
-	@$(call redo,$(PLACED_DB),$(PLACE_INPUTS),GRADE=$(GRADE) $(LAYPNR_VERSION),LAYOUT_HOOKS=tools/laypnr_hooks.tcl $(call layout_run,flow/place.tcl,$(PLACE_DIR)/place.log))
+	@$(call redo,$(PLACED_DB),$(PLACE_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION),LAYOUT_HOOKS=tools/laypnr_hooks.tcl $(call layout_run,flow/place.tcl,$(PLACE_DIR)/place.log))
 	@grep -h "^worst slack\|^tns\|^Design area" $(PLACE_DIR)/place.log
 
 # ----------------------------------------------------------------------------
@@ -70,9 +74,10 @@ place: pdn
 # ----------------------------------------------------------------------------
 .PHONY: picture
 picture: place
-	@$(call redo,$(PLACED_PNG),$(PLACED_DEF) flow/floorplan_picture.py,GRADE=$(GRADE),$(PICTURE) $(PLACED_DEF) $(PLACED_PNG) > $(PLACE_DIR)/picture.log 2>&1 || { tail -30 $(PLACE_DIR)/picture.log; exit 1; })
+	@$(call redo,$(PLACED_PNG),$(PLACED_DEF) flow/floorplan_picture.py,GRADE=$(LAYOUT_GRADE),$(PICTURE) $(PLACED_DEF) $(PLACED_PNG) > $(PLACE_DIR)/picture.log 2>&1 || { tail -30 $(PLACE_DIR)/picture.log; exit 1; })
 
 # Runs on every call: it is short, and a check that was skipped is no pass
 .PHONY: check-placed
 check-placed: place
+	@$(call layout_stage,check-placed)
 	@FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) $(LAYPNR_RUN) checks/check_placed.tcl

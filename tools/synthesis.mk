@@ -37,15 +37,16 @@ rtl-lint:
 # ----------------------------------------------------------------------------
 # A line of the constraints that gatesyn cannot run is only a warning
 # (SDC-002), so any such warning fails the stage.
-SYNTH_COMMAND = $(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(RTL_FILES) \
+SYNTH_COMMAND = GRADE=$(LAYOUT_GRADE) $(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(RTL_FILES) \
   > $(SYNTH_DIR)/ime.synth.log 2>&1 \
   || { tail -20 $(SYNTH_DIR)/ime.synth.log; exit 1; } && \
   if grep "SDC-002" $(SYNTH_DIR)/ime.synth.log; then exit 1; fi
 
 .PHONY: synth
 synth:
+	@$(call layout_stage,synth)
 	@mkdir -p $(SYNTH_DIR)
-	@$(call redo,$(SYNTH_NETLIST),$(SYNTH_INPUTS),LANES=$(LANES) GRADE=$(GRADE) $(GATESYN_VERSION),$(SYNTH_COMMAND))
+	@$(call redo,$(SYNTH_NETLIST),$(SYNTH_INPUTS),LANES=$(LANES) GRADE=$(LAYOUT_GRADE) $(GATESYN_VERSION),$(SYNTH_COMMAND))
 	@grep -h "^grade\|FLOW-040" $(SYNTH_DIR)/ime.synth.log
 
 # ----------------------------------------------------------------------------
@@ -58,7 +59,7 @@ LANES_COUNTS := $(LANES_DIR)/counts.txt
 
 LANES_COMMAND = for lanes in 2 3 4; do \
     mkdir -p $(LANES_DIR)/lanes_$$lanes; \
-    $(GATESYN) tools/synth.tcl $$lanes $(LANES_DIR)/lanes_$$lanes $(RTL_FILES) \
+    GRADE=$(LAYOUT_GRADE) $(GATESYN) tools/synth.tcl $$lanes $(LANES_DIR)/lanes_$$lanes $(RTL_FILES) \
       > $(LANES_DIR)/lanes_$$lanes/ime.synth.log 2>&1 \
       || { tail -20 $(LANES_DIR)/lanes_$$lanes/ime.synth.log; exit 1; }; \
     if grep "SDC-002" $(LANES_DIR)/lanes_$$lanes/ime.synth.log; then exit 1; fi; \
@@ -73,6 +74,7 @@ LANES_COMMAND = for lanes in 2 3 4; do \
 
 .PHONY: lanes
 lanes:
+	@$(call layout_stage,lanes)
 	@mkdir -p $(LANES_DIR)
-	@$(call redo,$(LANES_COUNTS),$(SYNTH_INPUTS),GRADE=$(GRADE) $(GATESYN_VERSION),$(LANES_COMMAND))
+	@$(call redo,$(LANES_COUNTS),$(SYNTH_INPUTS),GRADE=$(LAYOUT_GRADE) $(GATESYN_VERSION),$(LANES_COMMAND))
 	@cat $(LANES_COUNTS)
