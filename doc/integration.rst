@@ -39,10 +39,11 @@ Power              Drop, tap currents and current density at 1.25 times peak    
                    power, as tables and a drop map (section 3.3)
 =================  ============================================================  =============================
 
-``make views`` writes the first six to ``build/ime/final`` and
-``build/ime/views``, and ``make power-views`` writes the power views to
-``build/ime/views/power``. The PDK's extraction rules hold a single nominal
-model. Each SPEF file is extracted with a copy of these rules whose
+``make views`` writes the GDS, abstract LEF, netlist and SPEF of the layout
+to ``build/ime/final``, and the Liberty and SDC views of each speed grade to
+``build/ime/views/133`` and ``build/ime/views/160``. ``make power-views``
+writes the power views to ``build/ime/views/power``. The PDK's extraction
+rules hold a single nominal model. Each SPEF file is extracted with a copy of these rules whose
 capacitance is scaled to the corner, by 1.12 at the slow and 0.88 at the fast
 corner, while the resistance stays nominal. This is the scaling that sign-off
 applies to its own extraction.
@@ -76,10 +77,11 @@ cells and macro share 125 C and 25 C.
 2.3 View Check
 --------------
 
-``make view-check`` loads each SDC view and each Liberty view in a fresh
-timing session with the final netlist, and fails on any warning or error in
-the session's log. An SDC view is read with the slow corner's cell views and
-parasitics and then timed. A Liberty view is read beside the netlist, and its
+``make view-check`` loads each SDC view and each Liberty view of the grade
+``GRADE`` in a fresh timing session with the final netlist, and fails on any
+warning or error in the session's log, or where the views were written for
+another core period. An SDC view is read with the slow corner's cell views
+and parasitics and then timed. A Liberty view is read beside the netlist, and its
 cell ``ime`` must have exactly the ports of the netlist, with the same
 directions. The results on the release layout are below, with the worst
 slacks of the SDC views at the slow corner.
@@ -369,7 +371,8 @@ Drop, taps, density, drop map      ``power-views``           ``power/workload``,
 View logs                          ``view-check``            ``check/*.log``
 =================================  ========================  ==================================
 
-The files lie under ``$(BUILD)/views``. ``LAYOUT_BUILD`` names the build
+The files of a grade lie under ``$(BUILD)/views/GRADE``, and the power views
+under ``$(BUILD)/views/power``. ``LAYOUT_BUILD`` names the build
 folder whose layout is measured (``$(BUILD)`` by default), and
 ``SIGNOFF_RUNS`` the folder of the sign-off runs (``build/signoff`` by
 default). With these defaults the figures of the current build are measured
@@ -380,8 +383,8 @@ by the command below.
   make integration-figures
 
 The release run's ``make signoff`` runs this target among the project's own
-checks, after the two sign-off runs. The figures of these notes were measured
-by it on the layout and the sign-off runs of R14.
+checks at both grades, after the sign-off runs. The figures of these notes
+were measured by it on the layout and the sign-off runs of R14.
 
 7 Release 1.2
 =============
