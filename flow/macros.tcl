@@ -188,6 +188,27 @@ proc pair_cells {macros} {
       }
     }
   }
+  # A counter's bits share their decode, so no single bit's cone joins
+  # without adding a crossing, and the whole next-state logic stayed outside
+  # (R36: a fifo collar's address counter 0.35 ns short at 6.25 ns after
+  # placement). The cones of one collar register bus are therefore tried
+  # together.
+  set buses {}
+  foreach cell [dict keys $members] {
+    if {![[$cell getMaster] isSequential]} { continue }
+    if {![regexp {^(.*\.u_collar\.[a-z_]+)\\?\[[0-9]+\\?\]} [$cell getName] -> bus]} { continue }
+    foreach root [drivers $cell] {
+      if {[dict exists $members $root] || ![combinational $root]
+          || ![loads_inside $root $members]} { continue }
+      dict lappend buses $bus $root
+    }
+  }
+  dict for {bus roots} $buses {
+    set cone [fanin_cone [lsort -unique $roots] $members]
+    if {[crossings_added $cone $members] <= 0} {
+      foreach gate [dict keys $cone] { dict set members $gate 1 }
+    }
+  }
   foreach inst $macros { dict unset members $inst }
   return [dict keys $members]
 }
@@ -197,9 +218,10 @@ proc combinational {cell} {
   return [expr {![$master isBlock] && ![$master isSequential]}]
 }
 
-# Gates in front of a root whose loads all lie in the group or the cone
-proc fanin_cone {root members} {
-  set cone [dict create $root 1]
+# Gates in front of the roots whose loads all lie in the group or the cone
+proc fanin_cone {roots members} {
+  set cone [dict create]
+  foreach root $roots { dict set cone $root 1 }
   set inside [dict merge $members $cone]
   set grown 1
   while {$grown} {
