@@ -437,3 +437,82 @@ are listed below.
        saving is 0.95 mW, not 1.2
      - Runs power_up and register_traffic; planted faults of the register
        file gates
+
+6 Release 1.3: Speed Grade
+==========================
+
+Release 1.3 closes the clock-gated design of release 1.2 at 160 MHz on the
+same outline, pins, grid and macro placement (specification, section 13).
+The plan for the grade was reviewed against the requirements, the locked
+limits of both grades, the released documents, constraints, configurations
+and RTL, and runs R14 to R27. The budgets were found to close by reading.
+The faults lay in how the grade is verified and signed off, and the plan was
+fixed before work began. Findings G1 to G6 and their coverage are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The testbench cannot pass at 6.25 ns. Its withdrawn-write case of
+       ``reg_reset`` needs a core edge delay between 20 - 2T and T, which is
+       empty below 6.67 ns, and its race sweep tries three register-to-core
+       phases where 6.25 ns has five
+     - Serious
+     - The two period-dependent cases follow from the period (the outcome
+       of the register port's rule at the running period, T / gcd(20 ns, T)
+       race phases), with no other change, and the amended testbench is
+       then locked
+     - Run R28: twelve runs and the standard mutant draw at 7.5 and 6.25 ns
+   * - G2
+     - One design file and one mode list cannot give two configurations two
+       periods: the testbench runs at the design file's first clock, and the
+       power check needs the workload at the constraints' period
+     - Serious
+     - Each configuration has its own design file and its modes with the
+       grade as a mode variable, and each grade has its own BIST power
+       configuration
+     - Runs R30 and R32: sign-off of both configurations on the release 1.2
+       layout
+   * - G3
+     - The own checks are pinned to 7.5 ns: the integration figures parse a
+       literal clock period, the BIST netlist and four-state benches fix it,
+       and the drop check reads the 133 MHz runs
+     - Serious
+     - One make variable names the grade of a check and feeds the
+       constraints and every own check. The BIST netlist and four-state
+       checks run at both periods, and drop and density are judged on the
+       160 MHz runs. The layout has its own grade variable, so a check at
+       either grade never rebuilds it
+     - Runs R30 and R32: make signoff with every own check at both grades
+   * - G4
+     - The plan set a macro clock advance of about 0.5 ns, while the clock
+       tree already advances the macros by about 0.9 ns
+     - Minor
+     - The 0.9 ns advance is kept and derived again at 6.25 ns (read path
+       about 1.25 ns, write side about 3.6 ns)
+     - Runs R31 and R32: macro reads +0.217 ns and macro inputs +0.511 ns
+       at 6.25 ns on the release 1.2 layout
+   * - G5
+     - A clock gate sits ahead of its leaf buffers, so every enable loses
+       the same 1.25 ns as any path, with less of the cycle to start with
+     - Minor
+     - The enable paths are a path class of their own, repaired at the gate
+       or by an earlier registered enable
+     - Run R31: enable class +1.237 ns at 6.25 ns, and the enable duty
+       table of all 103 gates
+   * - G6
+     - The 160 MHz power and energy goals follow from the 133 MHz goals on
+       the same layout, since energy per macroblock hardly changes with the
+       clock
+     - Minor
+     - None to the limits. The specification states them as the figures
+       that the supply sees at the grade
+     - Run R32: 23.18 mW against 33.6 mW and 51.01 nJ against 73.92 nJ at
+       160 MHz
