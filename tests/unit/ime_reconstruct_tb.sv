@@ -175,8 +175,11 @@ module ime_reconstruct_tb;
     width_of[count] = width;
     start_of[count] = picture_start;
     qp_of[count]    = qp_choice[$urandom_range(5)];
+
+    // Every third macroblock takes biases of the whole 8-bit range, so that
+    // the mode cost products reach their top bits and differ between lanes
     for (int m = 0; m < 9; m++) begin
-      bias_of[count][m] = $urandom_range(12);
+      bias_of[count][m] = count % 3 == 2 ? $urandom_range(255) : $urandom_range(12);
     end
 
     kind    = $urandom_range(3);
