@@ -73,3 +73,22 @@ set_max_delay $core_period -ignore_clock_latency \
 set_false_path -hold \
   -from [get_cells u_registers.u_file.read_data*] \
   -to   [get_cells u_registers.u_port.reg_rdata*]
+
+# ----------------------------------------------------------------------------
+#  Scan lock-up latch, reg_clk to core_clk
+# ----------------------------------------------------------------------------
+# The lock-up latch drives nothing but the scan input of
+# u_registers.u_file.read_data, which scan_en at 0 deselects, so no data
+# crosses on it in this mode. Timed as a synchronous path, it asked for a
+# window of 1.25 ns at the 6.25 ns period, and delay cells for hold where the
+# edges of the two clocks meet. It is bounded like the crossings instead. The
+# latch comes in with the scan chains at layout, so synthesis and the first
+# placement find none.
+set lockup_latch  [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" scan_lockup_latch]
+set lockup_output [get_pins -quiet -of_objects $lockup_latch -filter "name == Q"]
+if {[llength $lockup_output] > 0} {
+  # Latch output into a deselected scan input, bounded to one core period
+  set_max_delay $core_period -ignore_clock_latency -through $lockup_output
+  # The scan input is deselected while scan_en is 0, so hold does not apply
+  set_false_path -hold -through $lockup_output
+}
