@@ -61,6 +61,59 @@ foreach gate [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+#  Register clock insertion
+# ------------------------------------------------------------------------------
+
+# Clock arrival at a pin, midway between early and late
+proc clock_arrival {clock pin scene} {
+  with_output_to_variable report [list report_arrival -scene $scene -digits 4 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+    error "no $clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Arrivals at a clock's registers, macros aside
+proc register_arrivals {clock scene} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} { continue }
+    lappend arrivals [clock_arrival $clock $pin $scene]
+  }
+  return $arrivals
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+# Shift runs both clocks in phase from one source, and the tree of reg_clk
+# ended 1.2 to 1.4 ns before that of core_clk. Hold repair then put delay
+# cells on the register-port words into the core (six on the held write flag
+# into u_registers.u_file.threshold_diag in run R31), which took up to 3.7 ns
+# of the crossings' one-period bound in func. A chain of
+# sg13g2_buf_4, a cell of the core tree, at the root of reg_clk gives it the
+# core tree's mean insertion delay at the slow corner, to half a buffer. Its
+# delay scales with the corner as the core tree's does.
+set insertion_target [mean [register_arrivals core_clk func_slow]]
+set insertion_start  [mean [register_arrivals reg_clk func_slow]]
+set insertion        $insertion_start
+set insertion_step   0.0
+set insertion_chain  {}
+set root_net         [[[$block findBTerm reg_clk] getNet] getName]
+while {$insertion_target - $insertion > $insertion_step / 2} {
+  lappend insertion_chain [insert_buffer -net $root_net -buffer_cell sg13g2_buf_4 \
+    -buffer_name reg_clk_insertion -net_name reg_clk_insertion]
+  estimate_parasitics -placement
+  set last           $insertion
+  set insertion      [mean [register_arrivals reg_clk func_slow]]
+  set insertion_step [expr {$insertion - $last}]
+  if {$insertion_step <= 0} { error "reg_clk insertion: a buffer at the root added no delay" }
+}
+# Repair would size or remove the chain as a plain buffer string
+set_dont_touch $insertion_chain
+puts [format "reg_clk insertion: %d sg13g2_buf_4 at the root, %.3f to %.3f ns against %.3f ns (slow)" \
+  [llength $insertion_chain] $insertion_start $insertion $insertion_target]
+
+# ------------------------------------------------------------------------------
 #  Constraints behind the tree
 # ------------------------------------------------------------------------------
 
@@ -73,23 +126,25 @@ foreach mode {func capture shift} { add_mode $mode }
 source $flow_dir/parasitics.tcl
 estimate_parasitics -placement
 
-proc clock_arrival {pin corner} {
-  with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-    error "no core_clk arrival at [get_full_name $pin]"
+# Insertion and skew of both trees at the registers, and the macro advance
+proc report_trees {stage} {
+  set macros       [get_cells -hierarchical -filter "ref_name == $::sram"]
+  set macro_clocks [get_pins -of_objects $macros -filter "direction == input && name =~ *CLK"]
+  foreach corner {slow fast} {
+    set line "clock arrival $stage $corner:"
+    foreach clock {core_clk reg_clk} {
+      set arrivals [register_arrivals $clock func_$corner]
+      set first    [tcl::mathfunc::min {*}$arrivals]
+      set last     [tcl::mathfunc::max {*}$arrivals]
+      append line [format " %s %.3f ns (%.3f to %.3f, skew %.3f)," \
+        $clock [mean $arrivals] $first $last [expr {$last - $first}]]
+    }
+    set arrivals [lmap pin $macro_clocks {clock_arrival core_clk $pin func_$corner}]
+    puts [format "%s macros %.3f to %.3f ns" $line \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
-  return [expr {($early + $late) / 2}]
 }
-
-# Macro advance as built
-set macros       [get_cells -hierarchical -filter "ref_name == $sram"]
-set macro_clocks [get_pins -of_objects $macros -filter "direction == input && name =~ *CLK"]
-foreach corner {slow fast} {
-  set arrivals [lmap pin $macro_clocks {clock_arrival $pin func_$corner}]
-  puts [format "clock arrival %s: registers %.3f ns, macros %.3f to %.3f ns" $corner \
-    [mean_clock_arrival core_clk func_$corner] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
+report_trees built
 
 # ------------------------------------------------------------------------------
 #  Timing repair
@@ -130,6 +185,7 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+report_trees repaired
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
