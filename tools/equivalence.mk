@@ -34,3 +34,25 @@ EQ_PLACE_COMMAND = EQ_GOLDEN=$(SYNTH_NETLIST) tools/eqcheck.sh $(PLACED_NETLIST)
 equivalence-place: place equivalence
 	@mkdir -p $(EQ_PLACE_DIR)
 	@$(call redo,$(EQ_PLACE_DIR)/eqcheck.txt,$(EQ_INPUTS) $(SYNTH_NETLIST) $(PLACED_NETLIST),LANES=$(LANES) GRADE=$(GRADE) $(EQCHECK_VERSION),$(EQ_PLACE_COMMAND) | tee $(EQ_PLACE_DIR)/eqcheck.txt)
+
+# ----------------------------------------------------------------------------
+#  Synthesized netlist against the RTL of a commit
+# ----------------------------------------------------------------------------
+# For an RTL change that keeps every register and its cycle, the new
+# netlist is proved against the RTL of EQ_REFERENCE, which is taken from git
+# into the build folder. The stages of the new synthesis guide the proof.
+# Together with the target equivalence on the same netlist, it shows the two
+# RTL versions equal.
+EQ_REFERENCE     ?=
+EQ_REFERENCE_RTL := $(BUILD)/eqcheck/reference_rtl
+EQ_REFERENCE_DIR := $(BUILD)/eqcheck/reference
+
+.PHONY: equivalence-reference
+equivalence-reference: synth
+	@test -n "$(EQ_REFERENCE)" || { echo "equivalence-reference: set EQ_REFERENCE to a commit" >&2; exit 1; }
+	@rm -rf $(EQ_REFERENCE_RTL) && mkdir -p $(EQ_REFERENCE_RTL) $(EQ_REFERENCE_DIR)
+	@git archive $(EQ_REFERENCE) rtl | tar -x -C $(EQ_REFERENCE_RTL)
+	@echo "equivalence-reference: reference is the RTL of $$(git rev-parse --short $(EQ_REFERENCE))"
+	@files="$(EQ_REFERENCE_RTL)/rtl/ime_pkg.sv $$(ls $(EQ_REFERENCE_RTL)/rtl/*.sv | grep -v '/ime_pkg\.sv$$' | sort)"; \
+	tools/eqcheck.sh $(SYNTH_NETLIST) $(EQ_REFERENCE_DIR) $(LANES) $(SYNTH_DIR)/stages $$files \
+	  | tee $(EQ_REFERENCE_DIR)/eqcheck.txt
