@@ -71,6 +71,21 @@ foreach port {test_mode scan_en} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Setup repair at 6.25 ns took out five of the decoder stream's input
+# buffers, and sign-off then found those ports wired straight into logic
+# (R36). The port buffers are therefore kept from every repair.
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} { lappend port_buffers [[$pin getInst] getName] }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 # The decoder stream enters at the west ends of two channels, 700 um from the
 # centre. Pushed out of the fence, its buffers left that wire on their gates
 # alone, and 39 inputs broke the antenna rule on Metal5. A buffer whose pin
