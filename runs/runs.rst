@@ -339,3 +339,43 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 629,238
      - r32_both_grades.rst
+   * - R33
+     - 209608f
+     - Feature sums as carry-save trees: placement at 6.25 ns, proof against release 1.2, bench and mutants at both periods
+     - +0.444 (u_feature, placement, 6.25 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r33_feature_csa.rst
+   * - R34
+     - b67297c
+     - Lane and mode cost sums as carry-save trees: placement at 6.25 ns, proof against release 1.2, bench and mutants at both periods
+     - +0.640 (lane 1 cost, placement, 6.25 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r34_cost_csa.rst
+   * - R35
+     - 16fe0f5
+     - Register clock tree with the core tree's insertion, lock-up latch path bounded; layout at 6.25 ns, slack and electrical
+     - +0.420 (6.25 ns)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - -
+     - r35_register_clock_tree.rst
+   * - R36
+     - d697c0a
+     - Layouts built at 6.25 ns (collar cones, port buffers kept, R33 to R35 merged); slack and electrical at both grades
+     - +0.704 (6.25 ns), +1.455 (7.5 ns)
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 641,998
+     - r36_layout_at_6_25.rst
