@@ -1225,6 +1225,37 @@ Scan is unchanged: eight chains, shift at 50 MHz, capture at the grade's core
 clock. Memory BIST runs at the core clock, so the BIST check on the final
 netlist and the four-state reset run are made at both core periods.
 
+13.5 Implementation at 6.25 ns
+------------------------------
+
+The layout is built at 6.25 ns: placement, clock trees, hold repair and the
+repair on routed wires all aim at the 160 MHz grade, and the 133 MHz grade is
+a check of the same database with 1.25 ns more on every register path.
+
+The weighted sums of the edge features, the SATD sums of the lanes and the
+mode cost (bias times lambda) are carry-save trees of 3:2 compressors ahead
+of one carry-propagate adder. The absolute values' +1 terms and the rounding
+constants take free carry positions of the tree. The mode cost selects each
+lane's mode before one bias select, and forms the product in radix 4: each
+pair of bias bits selects 0, 1, 2 or 3 times lambda, and the four rows pass
+two carry-save levels. Every register and its cycle are unchanged, and the
+new logic is proved equal to release 1.2's (runs R33, R34 and R36).
+
+The tree of ``reg_clk`` is given the insertion delay of the ``core_clk``
+tree. After both trees are built, buffers are added at the root of
+``reg_clk`` until its mean arrival at the registers is within half a buffer
+of ``core_clk``'s at the slow corner. In shift mode both clocks run in phase
+from one source, so the register-port words into the core then need no
+hold delay, and in func mode the register crossings keep their bound of one
+core period for logic and wire. The scan lock-up latch drives only the scan
+input of ``u_registers.u_file.read_data``, which ``scan_en`` deselects in
+func and capture. There its path is bounded to one core period like the
+crossings and has no hold check. Shift times it as within one clock.
+
+The collar registers of each macro pair stand in the pair's channel with the
+next-state logic of each register bus, so the BIST address counters keep
+their wires inside the channel.
+
 14 References
 =============
 
