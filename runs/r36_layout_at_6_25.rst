@@ -86,7 +86,7 @@ hold, in func (capture gives the same figures here).
    * - Setup, 6.25 ns
      - -0.212 ns
      - +0.105 ns
-     - +0.041 ns
+     - +0.113 ns
      - +0.704 ns
      - 0
    * - Setup, 7.5 ns
@@ -134,7 +134,13 @@ EQ_REFERENCE=73567c7``: EQUIVALENT, exit 0, registers free, ``scan_en`` at 0.
 The three RTL changes of R33 to R35 together keep every register and its
 cycle.
 
-The whole ``signoff/ime_160.toml`` run of layout B gave B_WHOLE.
+The whole ``signoff/ime_160.toml`` run of layout B (without ``--record``,
+with the two ``ime_160`` rows still in ``signoff/pending``) passed 28
+checks, among them drc, lvs, antenna, power (23.45 mW, 51.59 nJ per
+macroblock), ir, gatesim, bench, mutants, rtl and equiv. It failed slack only
+on the two pending rows with nothing under them, and record, whose rows are
+still those of the release 1.2 layout (setup -0.212 ns, 29,225 cells after
+synthesis against 30,160 here). It took 47 minutes, 43 of them for drc.
 
 5 Not Run
 =========
