@@ -12,7 +12,7 @@ cost (-0.117 ns, 3 endpoints) and the mode cost registers ``g_cost[i]``
 ``rtl/ime_lane.sv`` and ``rtl/ime_reconstruct.sv``. Every register keeps its
 value in every cycle, so the loop keeps 22 cycles and the macroblock 352.
 
-The commands below were run on the worktree, one at a time. The baseline is
+The commands below were run one at a time. The baseline is
 commit 73567c7, whose RTL is the logic of release 1.2 with the assertions of
 run R29, built in a folder of its own.
 
