@@ -122,7 +122,10 @@ bench:
 
 # The whole sign-off of both grades on the one final layout, the BIST power
 # case of each, the power breakdown of each, and the own checks of each.
-# Every part runs, and any failure fails the target. Each run and check is
+# Every part runs, and any failure fails the target. The two grades' runs go
+# side by side at -j 7 each (15 cores), since the design rule check, a
+# single long task, takes most of each run; each run's output goes to
+# build/signoff/NAME.log and is printed when both have ended. Each run and check is
 # given the GRADE of its configuration, which the make commands of the
 # planted faults inherit, so GRADE on the command line changes nothing here
 # and no grade writes the folders of the other.
@@ -152,12 +155,17 @@ keep_power_run = mkdir -p $(2)/power $(2)/activity $(2)/ir && cp $(1)/report.jso
 signoff: views
 	status=0; \
 	sources=$$(sha256sum $(RELEASE_SOURCES)); \
-	GRADE=133 signoff run signoff/ime.toml -j 8 -D layout=$(BUILD) || status=1; \
-	GRADE=160 signoff run signoff/ime_160.toml -j 8 -D layout=$(BUILD) || status=1; \
+	mkdir -p build/signoff; \
+	GRADE=133 signoff run signoff/ime.toml -j 7 -D layout=$(BUILD) > build/signoff/ime.log 2>&1 & first=$$!; \
+	GRADE=160 signoff run signoff/ime_160.toml -j 7 -D layout=$(BUILD) > build/signoff/ime_160.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff/ime.log build/signoff/ime_160.log; \
 	GRADE=133 signoff run signoff/ime_bist_power.toml -j 4 -D layout=$(BUILD) --only power,ir \
-	  --out build/signoff/ime_bist_power || status=1; \
+	  --out build/signoff/ime_bist_power > build/signoff/ime_bist_power.log 2>&1 & first=$$!; \
 	GRADE=160 signoff run signoff/ime_bist_power_160.toml -j 4 -D layout=$(BUILD) --only power,ir \
-	  --out build/signoff/ime_bist_power_160 || status=1; \
+	  --out build/signoff/ime_bist_power_160 > build/signoff/ime_bist_power_160.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff/ime_bist_power.log build/signoff/ime_bist_power_160.log; \
 	$(STEP_MAKE) power-breakdown GRADE=133 || status=1; \
 	$(STEP_MAKE) power-breakdown GRADE=160 || status=1; \
 	rm -rf $(BUILD)/ir && \
@@ -169,18 +177,22 @@ signoff: views
 	$(STEP_MAKE) $(OWN_CHECKS_160) GRADE=160 -o power-views || status=1; \
 	exit $$status
 
-# The release runs of both configurations, one after the other. The release
-# run plants the drop-check faults in copies of the files that make signoff
-# keeps beside the layout, so it refuses to start without them, and when
-# they were made from other files than the current layout and inputs.
+# The release runs of both configurations, side by side as in make signoff.
+# The release run plants the drop-check faults in copies of the files that
+# make signoff keeps beside the layout, so it refuses to start without them,
+# and when they were made from other files than the current layout and
+# inputs.
 RELEASE_NEEDS := $(BUILD)/ir/workload/report.json $(BUILD)/ir/workload/macros.tsv $(BUILD)/ir/bist/report.json \
   $(RELEASE_RECORD)
 
 .PHONY: release release-inputs
 release: release-inputs
 	status=0; \
-	GRADE=133 signoff run signoff/ime.toml -j 8 -D layout=$(BUILD) --release || status=1; \
-	GRADE=160 signoff run signoff/ime_160.toml -j 8 -D layout=$(BUILD) --release || status=1; \
+	mkdir -p build/signoff; \
+	GRADE=133 signoff run signoff/ime.toml -j 7 -D layout=$(BUILD) --release > build/signoff/ime_release.log 2>&1 & first=$$!; \
+	GRADE=160 signoff run signoff/ime_160.toml -j 7 -D layout=$(BUILD) --release > build/signoff/ime_160_release.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff/ime_release.log build/signoff/ime_160_release.log; \
 	exit $$status
 
 release-inputs:
