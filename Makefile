@@ -295,6 +295,14 @@ power-breakdown:
 	$(or $(PYTHON_EXE),python3) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --design $(POWER_DESIGN) \
 	  --out $(POWER_DIR) --threads 4
 
+# The clock gates' enable duties of the breakdown, as a table for the run
+# records (flow/gate_duties.py).
+.PHONY: gate-duties
+gate-duties:
+	@test -f $(POWER_DIR)/gates.tsv || { echo "gate-duties FAIL  $(POWER_DIR)/gates.tsv is missing, run make power-breakdown" >&2; exit 1; }
+	$(or $(PYTHON_EXE),python3) flow/gate_duties.py $(POWER_DIR)/gates.tsv > $(POWER_DIR)/gate_duties.rst
+	@echo "gate-duties: $(POWER_DIR)/gate_duties.rst"
+
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
