@@ -64,7 +64,7 @@ def table(rows):
     lines.append(rule)
     total_gates = sum(group["gates"] for group in groups.values())
     total_mw = sum(group["mw"] for group in groups.values())
-    lines.append(f"{len(groups)} rows, {total_gates} gates, {total_mw:.3f} mW of gated clock power.")
+    lines += ["", f"{len(groups)} rows, {total_gates} gates, {total_mw:.3f} mW of gated clock power."]
     return "\n".join(lines)
 
 
