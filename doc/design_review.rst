@@ -490,7 +490,8 @@ below.
        checks run at both periods, and drop and density are judged on the
        160 MHz runs. The layout has its own grade variable, so a check at
        either grade never rebuilds it
-     - Runs R30 and R32: make signoff with every own check at both grades
+     - Runs R30 and R32: make signoff with every own check at both grades.
+       Run R37: the same on the release 1.3 layout
    * - G4
      - The plan set a macro clock advance of about 0.5 ns, while the clock
        tree already advances the macros by about 0.9 ns
@@ -498,7 +499,9 @@ below.
      - The 0.9 ns advance is kept and derived again at 6.25 ns (read path
        about 1.25 ns, write side about 3.6 ns)
      - Runs R31 and R32: macro reads +0.217 ns and macro inputs +0.511 ns
-       at 6.25 ns on the release 1.2 layout
+       at 6.25 ns on the release 1.2 layout. Run R37: macros clocked 0.90 ns
+       ahead of the flops' mean at the slow corner, setup +0.704 ns at
+       6.25 ns
    * - G5
      - A clock gate sits ahead of its leaf buffers, so every enable loses
        the same 1.25 ns as any path, with less of the cycle to start with
@@ -506,7 +509,8 @@ below.
      - The enable paths are a path class of their own, repaired at the gate
        or by an earlier registered enable
      - Run R31: enable class +1.237 ns at 6.25 ns, and the enable duty
-       table of all 103 gates
+       table of all 103 gates. Run R37: the duty table of the release 1.3
+       layout
    * - G6
      - The 160 MHz power and energy goals follow from the 133 MHz goals on
        the same layout, since energy per macroblock hardly changes with the
@@ -515,4 +519,4 @@ below.
      - None to the limits. The specification states them as the figures
        that the supply sees at the grade
      - Run R32: 23.18 mW against 33.6 mW and 51.01 nJ against 73.92 nJ at
-       160 MHz
+       160 MHz. Run R37: 23.15 mW and 50.93 nJ on the release 1.3 layout

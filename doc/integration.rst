@@ -7,13 +7,14 @@ Kerkrade-IME Intra 4x4 Mode Estimator: Integration Notes
 
 The mode estimator is one hard block, the flat top module ``ime`` in IHP
 SG13G2, with a core clock of 133.3 MHz, a register clock of 50 MHz and twelve
-two-port SRAM macros. The transcoder contains one instance. Its function is
-given in the specification and its ports and registers in the interface
-specification.
+two-port SRAM macros. The same layout is offered in a 160 MHz grade, with a
+core clock of 6.25 ns (section 7). The transcoder contains one instance. Its
+function is given in the specification and its ports and registers in the
+interface specification.
 
-The figures in these notes are measured on the release layout (runs R14 and
-R15) by the make targets of section 6. Sign-off's own figures are quoted from
-run R14.
+The figures in these notes are measured on the release 1.3 layout (run R37)
+by the make targets of section 6. Sign-off's own figures are quoted from the
+same run.
 
 2 Views
 =======
@@ -41,7 +42,9 @@ Power              Drop, tap currents and current density at 1.25 times peak    
 
 ``make views`` writes the GDS, abstract LEF, netlist and SPEF of the layout
 to ``build/ime/final``, and the Liberty and SDC views of each speed grade to
-``build/ime/views/133`` and ``build/ime/views/160``. ``make power-views``
+``build/ime/views/133`` and ``build/ime/views/160``. The two grades share
+the GDS, abstract, netlist and SPEF, and their Liberty views hold the same
+arcs, since the arcs do not depend on the period. ``make power-views``
 writes the power views to ``build/ime/views/power``. The PDK's extraction
 rules hold a single nominal model. Each SPEF file is extracted with a copy of these rules whose
 capacitance is scaled to the corner, by 1.12 at the slow and 0.88 at the fast
@@ -84,18 +87,25 @@ another core period. An SDC view is read with the slow corner's cell views
 and parasitics and then timed. A Liberty view is read beside the netlist, and its
 cell ``ime`` must have exactly the ports of the netlist, with the same
 directions. The results on the release layout are below, with the worst
-slacks of the SDC views at the slow corner.
+slacks of the SDC views at the slow corner (files ``3_views.txt`` of both
+grades).
 
-==================  ============================================================
-View                Result
-==================  ============================================================
-ime_func.sdc        Loads without a warning, setup 0.877 ns, hold 0.194 ns
-ime_capture.sdc     Loads without a warning, setup 0.877 ns, hold 0.194 ns
-ime_shift.sdc       Loads without a warning, setup 7.163 ns, hold 0.194 ns
-ime_slow.lib        Loads without a warning, 201 pins equal to the 201 ports
-ime_typ.lib         Loads without a warning, 201 pins equal to the 201 ports
-ime_fast.lib        Loads without a warning, 201 pins equal to the 201 ports
-==================  ============================================================
+==================  ==========================================  ==========================================
+View                133 MHz                                     160 MHz
+==================  ==========================================  ==========================================
+ime_func.sdc        Loads without a warning, setup 1.504 ns,    Loads without a warning, setup 0.711 ns,
+                    hold 0.217 ns                               hold 0.217 ns
+ime_capture.sdc     Loads without a warning, setup 1.504 ns,    Loads without a warning, setup 0.711 ns,
+                    hold 0.217 ns                               hold 0.217 ns
+ime_shift.sdc       Loads without a warning, setup 7.205 ns,    The same as at 133 MHz
+                    hold 0.156 ns
+ime_slow.lib        Loads without a warning, 201 pins equal     The same as at 133 MHz
+                    to the 201 ports
+ime_typ.lib         Loads without a warning, 201 pins equal     The same as at 133 MHz
+                    to the 201 ports
+ime_fast.lib        Loads without a warning, 201 pins equal     The same as at 133 MHz
+                    to the 201 ports
+==================  ==========================================  ==========================================
 
 The check was seen to fail on an SDC view with one misspelled port and on a
 Liberty view without the ``scan_en`` pin.
@@ -146,75 +156,87 @@ even i (specification, section 8.1). The chip grid must land on all ten.
 The static drop of the block is limited to 1.6% of the supply at peak power,
 measured from these pins, which corresponds to 2% at 1.25 times peak power. The
 drop of the chip grid up to the pins adds to it. The chip's budget for the
-supply path to the block must therefore include the block's 1.6%. The peak case
-is the sustained workload of the block's testbench (36.23 mW), and the memory
-BIST run is analysed as a second case (25.99 mW).
+supply path to the block must therefore include the block's 1.6%. The peak
+case is the sustained workload of the block's testbench at 160 MHz, with the
+macros at the port states traced in that run (33.15 mW: sign-off's 23.15 mW
+and 10.00 mW more in the macros). The memory BIST run at 160 MHz is a second
+case, with one march group of four macros at a time under test (30.00 to
+30.09 mW). Each case is solved at 54.41 mW, which is more than 1.25 times
+either peak, so the 133 MHz grade is covered by the same figures.
 
 The figures below come from ``make power-views`` on the release layout and
-the segment currents of R14's sign-off drop runs (``signoff/ime.toml`` and
-``signoff/ime_bist_power.toml``). A tap's current is the sum over the grid
-segments that leave its pin. The five taps of each net together carry the
-block's current at 1.2 V to within 0.01%.
+the segment currents of the 160 MHz drop runs of run R37
+(``signoff/ime_160.toml`` and ``signoff/ime_bist_power_160.toml``). A tap's
+current is the sum over the grid segments that leave its pin. The five taps
+of each net together carry the case's current at 1.2 V (45.34 mA) to within
+0.01%.
 
-===  ===  ======  ===========  ===========  ===========  ===========
-Tap  Net  x (um)  Workload,    Workload,    BIST,        BIST,
-                  peak (mA)    1.25 x (mA)  peak (mA)    1.25 x (mA)
-===  ===  ======  ===========  ===========  ===========  ===========
-0    VDD  103.8   6.484        8.105        4.765        5.956
-1    VSS  311.3   5.189        6.486        3.859        4.824
-2    VDD  518.9   6.777        8.471        4.981        6.226
-3    VSS  726.4   4.461        5.576        3.298        4.123
-4    VDD  934.0   7.494        9.367        5.362        6.703
-5    VSS  1141.5  7.722        9.652        5.424        6.780
-6    VDD  1349.1  4.695        5.869        3.214        4.018
-7    VSS  1556.6  7.017        8.771        4.903        6.129
-8    VDD  1764.2  4.740        5.925        3.339        4.174
-9    VSS  1971.7  5.802        7.253        4.176        5.220
-All  VDD          30.190       37.737       21.661       27.076
-All  VSS          30.191       37.739       21.660       27.075
-===  ===  ======  ===========  ===========  ===========  ===========
+===  ===  ======  ===========  ===========  ===========  ===========  ===========
+Tap  Net  x (um)  Workload,    Workload,    BIST group   BIST group   BIST group
+                  peak (mA)    case (mA)    0, case      1, case      2, case
+                                            (mA)         (mA)         (mA)
+===  ===  ======  ===========  ===========  ===========  ===========  ===========
+0    VDD  103.8   6.238        10.240       11.898       12.001       9.230
+1    VSS  311.3   5.087        8.351        10.337       10.304       7.096
+2    VDD  518.9   6.444        10.578       12.065       12.188       9.669
+3    VSS  726.4   4.174        6.852        7.632        7.546        6.085
+4    VDD  934.0   6.674        10.956       10.269       10.127       10.807
+5    VSS  1141.5  6.962        11.428       10.885       10.868       10.950
+6    VDD  1349.1  4.104        6.737        5.529        5.480        7.304
+7    VSS  1556.6  6.233        10.232       8.947        8.999        11.033
+8    VDD  1764.2  4.162        6.832        5.580        5.543        8.329
+9    VSS  1971.7  5.165        8.479        7.541        7.624        10.179
+All  VDD          27.622       45.343       45.341       45.339       45.339
+All  VSS          27.621       45.342       45.342       45.341       45.343
+===  ===  ======  ===========  ===========  ===========  ===========  ===========
 
-The worst drop of each rail at 1.25 times peak power, and the pin where it
-lies, is given below. Every place is a Metal1 cell pin.
+The worst drop of each rail at the case power, and the pin where it lies, is
+given below. Every place is a Metal1 cell pin.
 
-========  ===  ===========  ===========  =======  ===================
-Case      Net  Peak (mV)    1.25 x (mV)  1.25 x   Place x, y (um)
-========  ===  ===========  ===========  =======  ===================
-Workload  VDD  3.310        4.137        0.345%   1911.360, 1285.200
-Workload  VSS  3.344        4.180        0.348%   903.120, 185.220
-BIST      VDD  2.600        3.250        0.271%   1911.360, 1285.200
-BIST      VSS  2.652        3.315        0.276%   1357.920, 1107.246
-========  ===  ===========  ===========  =======  ===================
+========  ===  ===========  ============  =======  ===================
+Case      Net  Peak (mV)    Case (mV)     Case     Place x, y (um)
+========  ===  ===========  ============  =======  ===================
+Workload  VDD  3.217        5.281         0.440%   481.440, 1315.440
+Workload  VSS  3.460        5.680         0.473%   338.640, 1288.980
+BIST 0    VDD  3.812        6.906         0.576%   346.560, 1292.760
+BIST 0    VSS  4.435        8.035         0.670%   357.600, 1288.980
+BIST 1    VDD  3.781        6.838         0.570%   409.920, 181.440
+BIST 1    VSS  4.184        7.567         0.631%   442.080, 185.220
+BIST 2    VDD  3.572        6.479         0.540%   1595.520, 1292.760
+BIST 2    VSS  3.445        6.249         0.521%   1583.520, 1266.300
+========  ===  ===========  ============  =======  ===================
 
-The worst current density at 1.25 times peak power, over both rails, is given
-below as a share of the DC limit (DCCURRENTDENSITY AVERAGE of the PDK's
-technology LEF). The check allows 70%. Metal1 is listed twice: the grid's rail
-wires, and the short segments from a rail to a cell pin, which are taken at the
-minimum width. Via1 to Via4 form the stacks from the rails to Metal5 and carry
-the same current. Metal2 and Metal3 carry no grid wire. The highest share is
-that of the Metal1 segments to the cell pins, 43.4% of the limit in the
-workload case.
+The worst current density at the case power, over both rails, is given below
+as a share of the DC limit (DCCURRENTDENSITY AVERAGE of the PDK's technology
+LEF), with the highest of the three BIST groups. The check allows 70%. Metal1
+is listed twice: the grid's rail wires, and the short segments from a rail to
+a cell pin, which are taken at the minimum width. Via1 to Via4 form the
+stacks from the rails to Metal5 and carry the same current. Metal2 and Metal3
+carry no grid wire. The highest share is that of the Metal1 segments to the
+cell pins, 66.6% of the limit in BIST group 1 and 62.8% in the workload case.
+The BIST case adds the currents of its two solves as magnitudes, so it reads
+high beside idle macros.
 
 ==========  ==========  ==============  ========  ==============
 Layer       DC limit    Workload        BIST      Unit
 ==========  ==========  ==============  ========  ==============
-Metal1      1           19.7%           14.9%     mA/um, rails
-Metal1      1           43.4%           40.9%     mA/um, pins
-Via1 to 4   0.4         2.1%            1.8%      mA/cut
-Metal4      2           4.8%            3.5%      mA/um
-Metal5      2           7.8%            5.8%      mA/um
-TopVia1     1.4         8.7%            6.4%      mA/cut
-TopMetal1   15          6.1%            4.5%      mA/um
-TopVia2     10          6.5%            4.8%      mA/cut
-TopMetal2   16          2.9%            2.0%      mA/um
+Metal1      1           22.8%           30.3%     mA/um, rails
+Metal1      1           62.8%           66.6%     mA/um, pins
+Via1 to 4   0.4         2.3%            3.3%      mA/cut
+Metal4      2           7.1%            10.4%     mA/um
+Metal5      2           11.3%           15.9%     mA/um
+TopVia1     1.4         12.6%           17.7%     mA/cut
+TopMetal1   15          7.5%            11.8%     mA/um
+TopVia2     10          8.4%            10.3%     mA/cut
+TopMetal2   16          3.4%            3.3%      mA/um
 ==========  ==========  ==============  ========  ==============
 
 Each case's folder in the power views holds ``summary.txt``, the tables
 ``drop.csv``, ``taps.csv`` and ``density.csv`` with the place of every worst
-value, and ``drop_map.png``, a map of the drop at 1.25 times peak power with
-the taps and macros drawn in. The drop is lowest beside the taps and highest
-in the rows between the north-east macros and at the north and south ends of
-the centre channel.
+value, and ``drop_map.png``, a map of the drop at the case power with the
+taps and macros drawn in. In the workload case the drop is lowest beside the
+taps and highest in the north rows, in the channel between the two
+north-west coefficient macros and at the north end of the centre channel.
 
 3.4 Decoupling
 --------------
@@ -229,10 +251,10 @@ holds the cells below
 ==============  =========
 Master          Instances
 ==============  =========
-sg13g2_fill_1   10,429
-sg13g2_fill_2   9,410
-sg13g2_fill_4   8,476
-sg13g2_fill_8   74,113
+sg13g2_fill_1   9,697
+sg13g2_fill_2   8,726
+sg13g2_fill_4   8,173
+sg13g2_fill_8   73,011
 sg13g2_decap_4  0
 sg13g2_decap_8  0
 ==============  =========
@@ -243,8 +265,8 @@ sg13g2_decap_8  0
 4.1 Clocks and Resets
 ---------------------
 
-``core_clk`` (7.5 ns) and ``reg_clk`` (20 ns) are asynchronous in functional
-operation. In shift both clocks run at 20 ns, in phase, from the tester, and
+``core_clk`` (7.5 ns, or 6.25 ns in the 160 MHz grade) and ``reg_clk``
+(20 ns) are asynchronous in functional operation. In shift both clocks run at 20 ns, in phase, from the tester, and
 in capture at their functional periods. No clock is divided or generated
 inside the block apart from gated clocks. The constraints of each mode, the
 port budgets at the block pins and the single crossing between the clocks are
@@ -267,39 +289,46 @@ early and the late arrival, which leaves out the 5% derates. The port flops
 are the 212 flops that launch a timed path to an output or capture one from an
 input in the func mode (stream, register port, resets and scan ports). The
 figures on the release layout are below (``make integration-figures``, file
-``1_clocks.txt``).
+``1_clocks.txt``). They are the same at both grades.
 
 ========  ======  =========  ==============  =========  ==============  =========
 Clock     Corner  Flops,     Flops,          Flops,     Port flops,     Port
                   mean (ns)  range (ns)      skew (ns)  range (ns)      skew (ns)
 ========  ======  =========  ==============  =========  ==============  =========
-core_clk  slow    1.605      1.497 to 1.709  0.211      1.551 to 1.673  0.122
-core_clk  typ     1.029      0.959 to 1.107  0.148      0.988 to 1.078  0.090
-core_clk  fast    0.703      0.660 to 0.770  0.110      0.672 to 0.739  0.067
-reg_clk   slow    0.511      0.501 to 0.519  0.018      0.501 to 0.519  0.018
-reg_clk   typ     0.325      0.320 to 0.332  0.012      0.320 to 0.332  0.012
-reg_clk   fast    0.218      0.214 to 0.225  0.010      0.214 to 0.225  0.010
+core_clk  slow    2.242      2.117 to 2.319  0.201      2.163 to 2.283  0.120
+core_clk  typ     1.410      1.317 to 1.489  0.172      1.352 to 1.434  0.082
+core_clk  fast    0.931      0.855 to 1.002  0.148      0.879 to 0.946  0.068
+reg_clk   slow    2.460      2.453 to 2.467  0.015      2.453 to 2.467  0.015
+reg_clk   typ     1.526      1.522 to 1.530  0.008      1.522 to 1.530  0.008
+reg_clk   fast    1.033      1.030 to 1.036  0.006      1.030 to 1.036  0.006
 ========  ======  =========  ==============  =========  ==============  =========
 
-``core_clk`` reaches 4,965 flops, 133 of them port flops, and the 24 clock pins
-of the macros, at 0.764, 0.500 and 0.349 ns on average at the slow, typical
-and fast corner. ``reg_clk`` reaches 81 flops, 79 of them port flops.
+``core_clk`` reaches 4,985 flops, 133 of them port flops, and the 24 clock pins
+of the macros, at 1.345, 0.843 and 0.555 ns on average at the slow, typical
+and fast corner. The macros are clocked about 0.9 ns ahead of the flops at
+the slow corner, which gives their read paths the time that they need at
+6.25 ns (specification, section 13). ``reg_clk`` reaches 81 flops, 79 of them
+port flops. Its tree starts with a buffer chain that gives it the insertion
+delay of the core tree, so that shift, where both clocks come in phase from
+the tester, needs no hold delay cells between them. After routing it ends
+0.22 ns (slow) and 0.10 ns (fast) after the mean of ``core_clk``.
 
 Sign-off extracts the layout itself and scales its capacitance by the same
-factors as the SPEF views. Its mean arrivals in run R14 (figures
-``clock_arrival_*``, equal in the three modes) are given below.
+factors as the SPEF views. Its mean arrivals in run R37 (func mode, equal at
+both grades) are given below.
 
 ========  ===========  ===========  ===========
 Clock     Slow (ns)    Typ (ns)     Fast (ns)
 ========  ===========  ===========  ===========
-core_clk  1.619        1.038        0.708
-reg_clk   0.512        0.325        0.219
+core_clk  2.266        1.425        0.940
+reg_clk   2.452        1.522        1.030
 ========  ===========  ===========  ===========
 
-Sign-off's arrivals of ``core_clk`` lie 5 to 14 ps (0.7 to 0.9%) above the
-flop means of the SPEF views, and those of ``reg_clk`` within 1 ps of them.
-Sign-off's run R14 gives a clock skew of 0.212 ns and a port skew of
-0.103 ns (figures ``clock_skew_ns`` and ``port_skew_ns``).
+Sign-off's arrivals of ``core_clk`` lie 9 to 24 ps (1.0 to 1.1%) above the
+flop means of the SPEF views, and those of ``reg_clk`` within 8 ps of them.
+Sign-off's run R37 gives a clock skew of 0.370 ns, which includes the macros'
+advance, and a port skew of 0.128 ns (figures ``clock_skew_ns`` and
+``port_skew_ns``).
 
 5 Test Access
 =============
@@ -310,18 +339,18 @@ Sign-off's run R14 gives a clock skew of 0.212 ns and a port skew of
 Scan uses ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
 with eight chains. ``test_mode`` is 1 in shift and capture, and ``scan_en`` is
 1 in shift. The chains are balanced for the test time of the block as one
-module (specification, section 9.1). Chains 0 and 7 hold 630 flops and the
-other six 631, 5,046 scan flops in all. Chain 0 starts with the 81 flops of
+module (specification, section 9.1). Chains 1 and 2 hold 634 flops and the
+other six 633, 5,066 scan flops in all. Chain 0 starts with the 81 flops of
 ``reg_clk``, followed by a lock-up latch and core flops.
 
 The block is tested as one module, so for p patterns its test time is
 T = (sc + 1) p + sc cycles, where sc is the length of the longest chain
 (E. Larsson, Design for Test of Digital Systems, TDDC33, sections "Scan Test
-Application" and "Wrapper Design"). With sc = 631 from the chain list of the
+Application" and "Wrapper Design"). With sc = 634 from the chain list of the
 placement and the shift period of 20 ns from the shift constraints
 (``make integration-figures``, file ``5_scan_time.txt``):
 
-  T = 632 p + 631 cycles = (12.64 p + 12.62) us
+  T = 635 p + 634 cycles = (12.70 p + 12.68) us
 
 The capture cycle is counted at the shift period, as the formula does.
 
@@ -343,13 +372,19 @@ section 6). The host proceeds as follows:
 5. Resume the decoder stream with a picture-start header, since the input
    searches for a picture start after a run.
 
-In the testbench's BIST test of R14's sign-off run (``run.test=bist.log``)
-the write of START completed at 31,972 ns, the last read with BUSY at 1 at
-89,652 ns and the first with BUSY at 0 at 90,052 ns. A run therefore takes between 57.68
-and 58.08 us, 7,691 to 7,744 core cycles at 7.5 ns
-(``make integration-figures``, file ``6_bist.txt``). The specification
-expects about 7,700 cycles (section 9.2). The gate-level simulation of the
-final netlist in the same run gives the same two figures.
+In the testbench's BIST test of each grade's sign-off run in R37
+(``run.test=bist.log``), the run takes the times below from the write of
+START to the first read with BUSY at 0, and at least the time to the last
+read with BUSY at 1 (``make integration-figures``, file ``6_bist.txt``). The
+specification expects about 7,700 cycles (section 9.2). The gate-level
+simulation of the final netlist in the same runs gives the same figures.
+
+=======  ============  ===========  ==================  ================
+Grade    START (ns)    BUSY 0 (ns)  Run (us)            Core cycles
+=======  ============  ===========  ==================  ================
+133 MHz  31,972        90,052       57.68 to 58.08      7,691 to 7,744
+160 MHz  27,072        75,312       47.86 to 48.24      7,658 to 7,718
+=======  ============  ===========  ==================  ================
 
 6 Figures and Their Targets
 ===========================
@@ -358,18 +393,20 @@ Every figure of these notes is written by a make target, so that it can be
 measured again on a new layout. ``integration-figures`` runs ``power-views``
 and ``view-check`` first and writes one file for each item.
 
-=================================  ========================  ==================================
+=================================  ========================  ====================================
 Figure                             Target                    File
-=================================  ========================  ==================================
+=================================  ========================  ====================================
 Insertion delay and port skew      ``integration-figures``   ``integration/1_clocks.txt``
 Tap currents                       ``integration-figures``   ``integration/2_supply_taps.txt``
 View check, operating conditions   ``integration-figures``   ``integration/3_views.txt``
 Fill and decap cells               ``integration-figures``   ``integration/4_fill_decap.txt``
 Scan test time                     ``integration-figures``   ``integration/5_scan_time.txt``
 BIST run time                      ``integration-figures``   ``integration/6_bist.txt``
-Drop, taps, density, drop map      ``power-views``           ``power/workload``, ``power/bist``
+Changes against released views     ``view-changes``          ``integration/7_view_changes.txt``
+Drop, taps, density, drop map      ``power-views``           ``power/workload``,
+                                                             ``power/bist_group_*``
 View logs                          ``view-check``            ``check/*.log``
-=================================  ========================  ==================================
+=================================  ========================  ====================================
 
 The files of a grade lie under ``$(BUILD)/views/GRADE``, and the power views
 under ``$(BUILD)/views/power``. ``LAYOUT_BUILD`` names the build
@@ -384,94 +421,79 @@ by the command below.
 
 The release run's ``make signoff`` runs this target among the project's own
 checks at both grades, after the sign-off runs. The figures of these notes
-were measured by it on the layout and the sign-off runs of R14.
+were measured by it on the layout and the sign-off runs of R37.
+``view-changes`` compares the grade's Liberty views with those of an earlier
+release in the folder ``RELEASED_VIEWS``, and is run by hand.
 
-7 Release 1.2
+7 Release 1.3
 =============
 
 7.1 Changes for the Chip
 ------------------------
 
-Release 1.2 is version 2 with about a hundred clock gates added, laid out
-again from synthesis in the outline of release 1.1 (specification, section
-12). The function, the ports and the registers are unchanged. The changes
-that the chip sees are listed below.
+Release 1.3 is release 1.2's design closed at 160 MHz and laid out again
+from synthesis at 6.25 ns in the outline of release 1.2 (specification,
+section 13). The function, the ports, the registers and the cycle counts are
+unchanged. The changes that the chip sees are listed below.
 
 =========================  ===================================================
-Item                       Release 1.2 against release 1.1
+Item                       Release 1.3 against release 1.2
 =========================  ===================================================
 Abstract LEF               Pins and obstructions equal (abstract check against
-                           the footprint of release 1.1); antenna figures of
+                           the footprint of release 1.2); antenna figures of
                            the pins follow the new routing
 Outline, taps, keep-out    Unchanged
-Workload power             19.4 mW at the typical corner (36.3 mW), sign-off's
-                           figure. With the macros at their traced port
-                           states, about 8.4 mW more
-Scan chains                Nineteen flops more (lane and loop enables, read
-                           enables, collar clock enable): 5,066 scan flops,
-                           chains of 633 and 634 flops
-Test time                  T = 635 p + 634 cycles, 12.70 p + 12.68 us at 20 ns
-BIST                       Unchanged in function and length; the collars are
-                           clocked only from the start request to three cycles
-                           after the march
-Clock tree                 Built again around the gates: the insertion delay
-                           of ``core_clk`` is about 0.44 ns longer at the slow
-                           corner (section 7.2)
+Speed grades               133 MHz and 160 MHz on the one layout, with timing
+                           views and constraints for each
+Workload power             19.39 mW at 133 MHz and 23.15 mW at 160 MHz,
+                           sign-off's figures at the typical corner
+Drop and density case      54.41 mW at 160 MHz (45.34 mW at 133 MHz in
+                           release 1.2)
+Scan chains                Unchanged in length: 5,066 scan flops, chains of
+                           633 and 634 flops, T = 635 p + 634 cycles
+Clock trees                ``core_clk`` about 0.24 ns later at the slow corner
+                           (2.242 ns on the flops' mean); ``reg_clk`` about
+                           2 ns later, given the core tree's insertion delay
 =========================  ===================================================
 
 7.2 Timing Views
 ----------------
 
-The Liberty views of release 1.2 were compared table by table with those of
-release 1.1's version 2 layout by ``make view-changes`` (file
-``7_view_changes.txt``, run R27). The arcs are the same. The main changes
-are given below for the slow corner, with the typical and fast corners in
-proportion.
+The Liberty views of release 1.3 were compared table by table with those of
+release 1.2 by ``make view-changes`` (file ``7_view_changes.txt``, run R37).
+The arcs are the same. The main changes are given below for the slow corner,
+with the typical and fast corners in proportion. The two grades' views hold
+the same tables.
 
 =======================================  ====================  ==============
-Arc                                      Release 1.1           Release 1.2
+Arc                                      Release 1.2           Release 1.3
 =======================================  ====================  ==============
-``core_clk`` clock tree path, late       1.61 to 2.09 ns       2.05 to 2.56 ns
-``core_clk`` clock tree path, early      0.64 to 1.12 ns       1.06 to 1.57 ns
-``core_clk`` minimum period              6.765 ns              6.474 ns
-``reg_clk`` clock tree path, late        0.41 to 0.74 ns       0.40 to 0.97 ns
-Stream input hold (``s_axis_tdata[7]``)  0.09 to 1.07 ns       0.73 to 1.74 ns
-Stream input setup (same)                -0.67 to 0.31 ns      -1.31 to -0.30 ns
-Clock to ``scan_out[7]``                 2.59 to 4.38 ns       3.46 to 5.27 ns
-``reg_req`` setup                        1.54 to 2.29 ns       2.15 to 3.16 ns
+``core_clk`` clock tree path, late       2.05 to 2.56 ns       2.19 to 2.70 ns
+``core_clk`` clock tree path, early      1.06 to 1.57 ns       1.16 to 1.67 ns
+``core_clk`` minimum period              6.474 ns              5.540 ns
+``reg_clk`` clock tree path, late        0.40 to 0.97 ns       2.43 to 3.03 ns
+Stream input hold (``s_axis_tdata[7]``)  0.73 to 1.74 ns       0.50 to 1.44 ns
+Stream input setup (same)                -1.31 to -0.30 ns     -0.95 to -0.01 ns
+Clock to ``scan_out[7]``                 3.46 to 5.27 ns       3.85 to 5.66 ns
+``reg_req`` setup                        2.15 to 3.16 ns       -0.55 to 0.48 ns
+``reg_req`` hold                         -0.75 to 0.26 ns      1.41 to 2.46 ns
+Clock to ``reg_rdata[28]``               0.84 to 2.72 ns       3.12 to 5.03 ns
 =======================================  ====================  ==============
 
-The later clock moves every input's window later by about the same amount,
-so the core clock's inputs need up to 0.64 ns more hold and less setup, and
-its outputs come up to 0.89 ns later. The port budgets of the specification
-(section 6.3) are met in every mode at both corners (sign-off's slack check,
-run R27). A chip that balanced its clock to the views of release 1.1 must be
-balanced again to these views.
+The register port's window moves about 2.2 ns later with the ``reg_clk``
+tree: its inputs need that much more hold and less setup, and its outputs
+come that much later. The core clock's ports move by up to 0.4 ns. The port
+budgets of the specification (sections 6.3 and 13) are met in every mode at
+both grades (sign-off's slack check, run R37). A chip that balanced its
+clocks to the views of release 1.2 must be balanced again to these views,
+the register clock above all.
 
-8 Speed Grade of 160 MHz
-========================
-
-The block is offered in a 160 MHz grade on the same layout (specification,
-section 13). For the chip, the grade changes the core period to 6.25 ns in
-func and capture, the decoder stream budgets to 2.5 ns and the entropy-coder
-stream budgets to 2.85 ns. The outline, pins, supply taps, keep-out and
-abstract LEF are those of release 1.2, and shift stays at 50 MHz. The
-constraints take the grade from ``GRADE`` (``constraints/ime_grades.tcl``).
-The grade is not yet closed: on the release 1.2 layout it misses setup by
-0.212 ns at 6.25 ns (run R31), so no timing views are issued for it, and the
-views of section 7.2 hold for 133 MHz only. At 160 MHz the workload draws
-23.2 mW by sign-off's figure, and the drop and density case is 54.4 mW or
-more (run R30).
-
-9 Status
+8 Status
 ========
 
-The release 1.2 layout (runs R25 and R27) passes the whole sign-off run
-(SIGNOFF PASS in ``make signoff``) and the project's own checks. Its workload
-draws 19.4 mW, and its drop at the case power of 45.34 mW, with the macros
-at their traced port states, is 0.40% of the supply. The figures of sections
-2 to 6 were measured on release 1.0's layout (run R14); those of release 1.2
-are written by ``make integration-figures`` into ``build/ime/views`` (run
-R27), and its clock insertion delay at the slow corner is 2.002 ns on the
-flops' mean (1.605 ns in release 1.0). The open items are listed in the
-project README.
+The release 1.3 layout passes the whole sign-off run of both grades
+(SIGNOFF PASS for ``signoff/ime.toml`` and ``signoff/ime_160.toml`` in
+``make signoff``) and the project's own checks at both grades, on a clean
+clone (run R37). Every figure of sections 2 to 7 was measured on that
+layout by ``make integration-figures`` and ``make view-changes``. The open
+items are listed in the project README.

@@ -379,3 +379,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 641,998
      - r36_layout_at_6_25.rst
+   * - R37
+     - ebc2bea
+     - Release 1.3: figures recorded on layout C, then make signoff and make release of both grades on a clean clone
+     - +0.704 (6.25 ns), +1.455 (7.5 ns)
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 641,998
+     - r37_release_1_3.rst
