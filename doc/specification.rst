@@ -1256,6 +1256,21 @@ The collar registers of each macro pair stand in the pair's channel with the
 next-state logic of each register bus, so the BIST address counters keep
 their wires inside the channel.
 
+The release 1.3 layout gives the figures below at the slow corner (setup)
+and the fast corner (hold), from sign-off's runs of both grades and the
+clock report of the final netlist (run R37).
+
+=========================================  ============  ============
+Item                                       133 MHz       160 MHz
+=========================================  ============  ============
+Core period (ns)                           7.5           6.25
+Worst setup slack, every mode (ns)         +1.455        +0.704
+Worst hold slack, every mode (ns)          +0.036        +0.036
+``core_clk`` insertion, flops' mean (ns)   2.242         2.242
+Macro clock advance on the flops (ns)      0.90          0.90
+``reg_clk`` after ``core_clk`` (ns)        0.22          0.22
+=========================================  ============  ============
+
 14 References
 =============
 
