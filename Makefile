@@ -141,7 +141,7 @@ bench:
 # line starts the sign-off runs, so it calls make by another name and
 # make -n signoff only prints it.
 STEP_MAKE       = $(MAKE)
-OWN_CHECKS     := check-placed scan-shift four-state bist-netlist ir-density check-abstract integration-figures
+OWN_CHECKS     := check-placed check-final scan-shift four-state bist-netlist ir-density check-abstract integration-figures
 OWN_CHECKS_160 := four-state bist-netlist integration-figures
 RELEASE_SOURCES = $(SYNTH_NETLIST) $(FINAL_DEF) $(SDC_FILES) design_160.json
 RELEASE_RECORD  = $(BUILD)/ir/sources.sha256

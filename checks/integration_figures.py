@@ -117,11 +117,19 @@ def fill_cells(arguments):
     other_decap = sorted(name for name in counts if "decap" in name.lower() and name not in kit_decaps)
     if other_decap:
         raise InputError(f"{arguments.def_path}: unknown decap masters {', '.join(other_decap)}")
+    # Gate-area estimate: 2.84 um2 of thin oxide in sg13g2_decap_8
+    estimate_ff = {"sg13g2_decap_8": 35.0, "sg13g2_decap_4": 17.5}
+    unknown = [name for name in kit_decaps if counts.get(name, 0) and name not in estimate_ff]
+    if unknown:
+        raise InputError(f"{arguments.def_path}: no capacitance estimate for {', '.join(unknown)}")
+    capacitance_nf = sum(counts.get(name, 0) * value for name, value in estimate_ff.items()) / 1000.0
     text = [f"Fill and decoupling cells in {arguments.def_path}",
             f"Kit masters from {arguments.cell_lef}", "",
             table(["master", "instances"], rows), "",
-            f"fill {fill}, decap {decap}, of {sum(counts.values())} components"]
-    return text, decap == 0
+            f"fill {fill}, decap {decap}, of {sum(counts.values())} components",
+            f"decap {capacitance_nf:.3f} nF between VDD and VSS (estimate from gate area, "
+            f"35 fF a sg13g2_decap_8, 17.5 fF a sg13g2_decap_4)"]
+    return text, decap > 0
 
 
 # ----------------------------------------------------------------------------

@@ -41,10 +41,11 @@ set_clock_latency -0.9 $macro_clocks
 #  Clock trees
 # ------------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the leaves too
+# Liberty's fanout limit of 8 binds the leaves too. They are built with
+# seven sinks, so that a spare flop can join the nearest leaf by metal alone.
 set channels [open_channels]
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 {*}$tool_options(tree)
+clock_tree_synthesis -sink_clustering_size 7 {*}$tool_options(tree)
 
 # A gated clock of a few flops can be left without a buffer of its own
 set block [ord::get_db_block]

@@ -102,6 +102,81 @@ says    = "Metal1 obstructions overlap the keep-out"
 needs   = ["$layout/final/ime.lef", "$layout/final/ime.final.def"]
 release = true
 
+# Spare cells and decap: each item of the floorplan check on a layout with
+# one cluster or cell misplaced or miswired (tests/faults/spares.py)
+
+[[fault]]
+name    = "spare_cluster_moved"
+build   = "python3 tests/faults/spares.py cluster_moved $layout/place/ime.place.def"
+command = "make -o place check-placed FLOORPLAN_DEF=$layout/floorplan/ime.floorplan.def PLACED_DEF=$layout/place/ime.place.def"
+says    = "FAIL  spare grid"
+needs   = ["$layout/floorplan/ime.floorplan.def", "$layout/place/ime.place.def"]
+release = true
+
+[[fault]]
+name    = "spare_mix_changed"
+build   = "python3 tests/faults/spares.py mix_changed $layout/place/ime.place.def"
+command = "make -o place check-placed FLOORPLAN_DEF=$layout/floorplan/ime.floorplan.def PLACED_DEF=$layout/place/ime.place.def"
+says    = "FAIL  spare mix"
+needs   = ["$layout/floorplan/ime.floorplan.def", "$layout/place/ime.place.def"]
+release = true
+
+[[fault]]
+name    = "spare_input_floats"
+build   = "python3 tests/faults/spares.py input_floats $layout/place/ime.place.def"
+command = "make -o place check-placed FLOORPLAN_DEF=$layout/floorplan/ime.floorplan.def PLACED_DEF=$layout/place/ime.place.def"
+says    = "FAIL  spare ties"
+needs   = ["$layout/floorplan/ime.floorplan.def", "$layout/place/ime.place.def"]
+release = true
+
+[[fault]]
+name    = "spare_cluster_ungrouped"
+build   = "python3 tests/faults/spares.py cluster_ungrouped $layout/place/ime.place.def"
+command = "make -o place check-placed FLOORPLAN_DEF=$layout/floorplan/ime.floorplan.def PLACED_DEF=$layout/place/ime.place.def"
+says    = "FAIL  spare channels"
+needs   = ["$layout/floorplan/ime.floorplan.def", "$layout/place/ime.place.def"]
+release = true
+
+[[fault]]
+name    = "spare_cluster_in_mouth"
+build   = "python3 tests/faults/spares.py cluster_in_mouth $layout/place/ime.place.def"
+command = "make -o place check-placed FLOORPLAN_DEF=$layout/floorplan/ime.floorplan.def PLACED_DEF=$layout/place/ime.place.def"
+says    = "FAIL  spare keep-outs"
+needs   = ["$layout/floorplan/ime.floorplan.def", "$layout/place/ime.place.def"]
+release = true
+
+[[fault]]
+name    = "spare_cluster_unreached"
+build   = "python3 tests/faults/spares.py cluster_unreached $layout/final/ime.final.def"
+command = "make -o final check-final FINAL_DEF=$layout/final/ime.final.def GROUTE_DEF=$layout/groute/ime.groute.def"
+says    = "FAIL  spare reach"
+needs   = ["$layout/final/ime.final.def", "$layout/groute/ime.groute.def"]
+release = true
+
+[[fault]]
+name    = "decap_moved"
+build   = "python3 tests/faults/spares.py decap_moved $layout/final/ime.final.def"
+command = "make -o final check-final FINAL_DEF=$layout/final/ime.final.def GROUTE_DEF=$layout/groute/ime.groute.def"
+says    = "FAIL  decap places"
+needs   = ["$layout/final/ime.final.def", "$layout/groute/ime.groute.def"]
+release = true
+
+[[fault]]
+name    = "decap_in_channel"
+build   = "python3 tests/faults/spares.py decap_in_channel $layout/groute/ime.groute.def $layout/final/ime.final.def"
+command = "make -o final check-final FINAL_DEF=$layout/final/ime.final.def GROUTE_DEF=$layout/groute/ime.groute.def"
+says    = "FAIL  decap keep-outs"
+needs   = ["$layout/final/ime.final.def", "$layout/groute/ime.groute.def"]
+release = true
+
+[[fault]]
+name    = "decap_packed"
+build   = "python3 tests/faults/spares.py decap_packed $layout/groute/ime.groute.def"
+command = "make -o final check-final FINAL_DEF=$layout/final/ime.final.def GROUTE_DEF=$layout/groute/ime.groute.def"
+says    = "FAIL  decap bin fill"
+needs   = ["$layout/final/ime.final.def", "$layout/groute/ime.groute.def"]
+release = true
+
 # A header that the framing drops carries its QP into the next macroblock
 [[fault]]
 patch   = "tests/faults/header_qp_dropped_leak.patch"
