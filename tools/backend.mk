@@ -10,7 +10,7 @@ BACKEND_ENV := $(LAYOUT_ENV) LAYOUT_HOOKS=tools/laypnr_hooks.tcl
 BACKEND_RUN  = $(BACKEND_ENV) $(LAYPNR) -threads $(1) -exit
 
 # Scan stitching and the channel upkeep are sourced by the placement script
-PLACE_INPUTS += flow/scan_stitch.tcl flow/channels.tcl flow/clock_trace.tcl
+PLACE_INPUTS += flow/scan_stitch.tcl flow/spares.tcl flow/channels.tcl flow/clock_trace.tcl
 
 CORNER_VIEWS := \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -50,13 +50,30 @@ cts: place
 	@grep -h "^clock arrival\|^worst slack\|^tns" $(CTS_DIR)/cts.log
 
 # ----------------------------------------------------------------------------
-#  Routing
+#  Global routing, its repair, antennas and decap
 # ----------------------------------------------------------------------------
-ROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
-  flow/route.tcl flow/scenes.tcl flow/channels.tcl flow/parasitics.tcl
+GROUTE_DIR := $(BUILD)/groute
+GROUTE_DB  := $(GROUTE_DIR)/ime.groute.odb
+GROUTE_DEF := $(GROUTE_DIR)/ime.groute.def
+
+GROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+  flow/groute.tcl flow/decap.tcl flow/scenes.tcl flow/channels.tcl flow/parasitics.tcl
+
+.PHONY: groute
+groute: cts
+	@$(call layout_stage,groute)
+	@mkdir -p $(GROUTE_DIR)
+	@$(call redo,$(GROUTE_DB),$(GROUTE_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/groute.tcl,$(GROUTE_DIR)/groute.log))
+	@grep -h "^global route\|^worst slack\|^tns\|^decap" $(GROUTE_DIR)/groute.log
+
+# ----------------------------------------------------------------------------
+#  Detailed routing, repair on routed wires and fill
+# ----------------------------------------------------------------------------
+ROUTE_INPUTS := $(GROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+  flow/route.tcl flow/scenes.tcl flow/parasitics.tcl
 
 .PHONY: route
-route: cts
+route: groute
 	@$(call layout_stage,route)
 	@mkdir -p $(ROUTE_DIR)
 	@$(call redo,$(ROUTE_DB),$(ROUTE_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/route.tcl,$(ROUTE_DIR)/route.log))
@@ -171,3 +188,16 @@ views: final abstract spef
 	  $(MAKE) --no-print-directory -o spef timing-views GRADE=$$grade || exit 1; \
 	done
 	@ls $(FINAL_GDS) $(ABSTRACT_OUT) $(FINAL_DIR)/ime.final.v $(FINAL_DIR)/*.spef
+
+# ----------------------------------------------------------------------------
+#  Floorplan check of the final layout
+# ----------------------------------------------------------------------------
+# The spare-cell items again on the final layout, with the clock leaves,
+# scan-enable and reset nets that a spare flop would join, and the decap
+# items, which read the layout before detailed routing too. Runs on every
+# call, like check-placed.
+.PHONY: check-final
+check-final: final
+	@$(call layout_stage,check-final)
+	@SPARES_STAGE=final SPARES_DEF=$(FINAL_DEF) GROUTE_DEF=$(GROUTE_DEF) $(LAYPNR_RUN) checks/check_spares.tcl
+

@@ -43,13 +43,14 @@ scan-shift:
 	@$(call need,$(SCAN_CHAINS),scan-shift)
 	@echo "scan-shift on $(CHECK_NETLIST) with $(SCAN_CHAINS)"
 	@failed=0; \
-	scan=$$(grep -cE '^ *sg13g2_sdf' $(CHECK_NETLIST) || true); \
+	scan=$$(grep -E '^ *sg13g2_sdf' $(CHECK_NETLIST) | grep -cvE '^ *\S+ +spare_c[0-9]+_' || true); \
+	spare=$$(grep -cE '^ *sg13g2_sdf\S* +spare_c[0-9]+_' $(CHECK_NETLIST) || true); \
 	plain=$$(grep -cE '^ *sg13g2_df' $(CHECK_NETLIST) || true); \
 	listed=$$(awk '$$1 ~ /^[0-9]+$$/ {sum += $$2} END {print sum + 0}' $(SCAN_CHAINS)); \
 	if [ "$$plain" -eq 0 ] && [ "$$scan" -gt 0 ] && [ "$$scan" -eq "$$listed" ]; then \
-	  echo "PASS  $$scan scan flops and no other flops in the netlist, $$listed in the chain list"; \
+	  echo "PASS  $$scan scan flops of the function and no other flops in the netlist, $$listed in the chain list, $$spare spare flops apart"; \
 	else \
-	  echo "FAIL  $$scan scan flops and $$plain other flops in the netlist, $$listed in the chain list"; \
+	  echo "FAIL  $$scan scan flops of the function and $$plain other flops in the netlist, $$listed in the chain list, $$spare spare flops apart"; \
 	  failed=1; \
 	fi; \
 	$(call simulate,$(CHECK_DIR)/scan_shift/scan_shift.log,scan-shift, \

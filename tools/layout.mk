@@ -80,4 +80,7 @@ picture: place
 .PHONY: check-placed
 check-placed: place
 	@$(call layout_stage,check-placed)
-	@FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) $(LAYPNR_RUN) checks/check_placed.tcl
+	@status=0; \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) $(LAYPNR_RUN) checks/check_placed.tcl || status=1; \
+	SPARES_STAGE=placed SPARES_DEF=$(PLACED_DEF) $(LAYPNR_RUN) checks/check_spares.tcl || status=1; \
+	exit $$status
