@@ -303,6 +303,25 @@ gate-duties:
 	$(or $(PYTHON_EXE),python3) flow/gate_duties.py $(POWER_DIR)/gates.tsv > $(POWER_DIR)/gate_duties.rst
 	@echo "gate-duties: $(POWER_DIR)/gate_duties.rst"
 
+# The decoupling that the 160 MHz peak case needs and its first droop, from
+# the 160 MHz breakdown, the final layout and its typical-corner extraction
+# (flow/decap_budget.py). POWER_DIR is the 160 MHz breakdown here at every
+# GRADE, since the case is that grade's.
+DECAP_DEF  ?= $(FINAL_DEF)
+DECAP_SPEF ?= $(FINAL_DIR)/ime_typ.spef
+
+.PHONY: decap-budget
+decap-budget: POWER_DIR = $(POWER_DIR_160)
+decap-budget:
+	@test -n "$(DECAP_DEF)" || { echo "decap-budget FAIL  no final DEF is named, tools/backend.mk is missing" >&2; exit 1; }
+	@for file in $(POWER_DIR)/summary.txt $(POWER_DIR)/units.tsv $(POWER_DIR)/macros.tsv $(DECAP_DEF) $(DECAP_SPEF); do \
+	  test -f $$file || { echo "decap-budget FAIL  $$file is missing" >&2; exit 1; }; \
+	done
+	@rm -f $(POWER_DIR)/decap_budget.txt
+	$(or $(PYTHON_EXE),python3) flow/decap_budget.py $(POWER_DIR) --def $(DECAP_DEF) --spef $(DECAP_SPEF) \
+	  --out $(POWER_DIR)/decap_budget.txt
+	@echo "decap-budget: $(POWER_DIR)/decap_budget.txt"
+
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
