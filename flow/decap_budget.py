@@ -642,7 +642,7 @@ def report(args, result):
             f"{region['decap_pf']:10.1f}{region_needed:11.0f}{max(0.0, region_needed - capacitance):10.0f}"
             f"{region['fits_pf']:9.1f}{millivolts(droop_mv(region['burst_pc'], capacitance)):>10} ESTIMATE")
     lines += ["  A region's intrinsic capacitance is its nets' (by driving cell) less what its cells switch,",
-              "  and never below zero. fits is the decap that the region's free sites would take.", ""]
+              "  and never below zero. fits is the decap that the region's free sites would take cell by cell.", ""]
 
     # Free sites
     fill = result["fill"]
@@ -655,18 +655,25 @@ def report(args, result):
     fits_cells = sum(result["fits"].values())
     gap_cells = sum(result["gap_fits"].values())
     with_fits = block["intrinsic_pf"] + block["decap_pf"] + block["fits_pf"]
-    lines += [
-        f"  cell by cell        {fits_cells} decap cells, {block['fits_pf']:.1f} pF (each fill_8 one decap_8 of 7 "
-        f"sites, each fill_4 one decap_4)",
-        f"  gap by gap          {gap_cells} decap cells, {block['gap_fits_pf']:.1f} pF (abutting fill cells "
-        f"of a row as one gap of {result['gaps']} gaps, filled with decap_8 and one decap_4)",
-        f"  with every fill_8 and fill_4 as decap, droop {millivolts(droop_mv(block['burst_pc'], with_fits))} mV "
-        f"ESTIMATE with {with_fits:.1f} pF",
-        ""]
+    if fill:
+        lines += [
+            f"  cell by cell        {fits_cells} decap cells, {block['fits_pf']:.1f} pF (each fill_8 takes one "
+            f"decap_8 of 7 sites, each fill_4 one decap_4)",
+            f"  gap by gap          {gap_cells} decap cells, {block['gap_fits_pf']:.1f} pF ({result['gaps']} gaps of "
+            f"abutting fill cells, each filled with decap_8 and a decap_4 where 4 sites remain)",
+            f"  with the free sites as decap cell by cell, droop "
+            f"{millivolts(droop_mv(block['burst_pc'], with_fits))} mV ESTIMATE with {with_fits:.1f} pF",
+            ""]
+    else:
+        lines += ["  The DEF holds no fill cells, so the free sites are not counted here. A final DEF, written",
+                  "  after the fill, gives them.", ""]
 
     # Verdict
     if shortfall <= 0:
         lines.append(f"Budget CLOSES: {present:.0f} pF against {needed:.0f} pF needed for {budget_v * 1e3:.0f} mV.")
+    elif not fill:
+        lines.append(f"Budget DOES NOT CLOSE: {shortfall:.0f} pF short of the {needed:.0f} pF needed for "
+                     f"{budget_v * 1e3:.0f} mV.")
     else:
         remaining = max(0.0, needed - with_fits)
         lines.append(f"Budget DOES NOT CLOSE: {shortfall:.0f} pF short of the {needed:.0f} pF needed for "
