@@ -30,6 +30,10 @@ TRACE_FANOUT = 32
 # apart from the buffers that timing, slew and hold repair insert.
 CLOCK_TREE = re.compile(r"^clk(buf|inv)_")
 REPAIR     = re.compile(r"^(rebuffer|hold|fanout|load_slew|max_cap|input|output|split|wire)\d+$|_buffer\d*$")
+SPARE      = re.compile(r"^(spare_c\d+)_")
+
+# Capacitance of each decap master in fF, an estimate from its gate area
+DECAP_FEMTOFARADS = {"sg13g2_decap_8": 35.0, "sg13g2_decap_4": 17.5}
 
 UNIT_COLOURS = {
     "u_input":       (78, 121, 167),
@@ -41,9 +45,13 @@ UNIT_COLOURS = {
     "u_registers":   (255, 157, 167),
     "u_bist":        (156, 117, 95),
 }
-SPARE_COLOURS  = [(188, 189, 34), (23, 190, 207), (127, 60, 141), (140, 86, 75)]
+EXTRA_COLOURS  = [(188, 189, 34), (23, 190, 207), (127, 60, 141), (140, 86, 75)]
 CLOCK_COLOUR   = (80, 80, 80)
 REPAIR_COLOUR  = (185, 185, 185)
+DECAP_COLOUR   = (212, 230, 165)
+DECAP_EDGE     = (150, 172, 95)
+SPARE_COLOUR   = (230, 0, 126)
+MIN_SPARE_PX   = 5
 MACRO_FILL     = (226, 230, 236)
 MACRO_EDGE     = (60, 60, 60)
 VDD_COLOUR     = (200, 0, 0)
@@ -213,13 +221,18 @@ def trace_units(groups, nets):
 
 
 def classify(design, classes):
-    groups, macros = {}, []
+    groups, macros, decaps = {}, [], []
+    spares = collections.defaultdict(list)
     for name, master, x, y, orient in design["cells"]:
         kind = classes.get(master, "")
         if kind.startswith("BLOCK"):
             macros.append(name)
+        elif master in DECAP_FEMTOFARADS:
+            decaps.append(name)
         elif kind.startswith("CORE SPACER") or kind.startswith("CORE WELLTAP") or kind.startswith("ENDCAP"):
             continue
+        elif SPARE.match(name):
+            spares[SPARE.match(name).group(1)].append(name)
         elif unit_of(name):
             groups[name] = "unit"
         elif CLOCK_TREE.search(name):
@@ -236,7 +249,7 @@ def classify(design, classes):
             colour_of[name] = units.get(name, "untraced")
         else:
             colour_of[name] = group
-    return colour_of, macros
+    return colour_of, macros, spares, decaps
 
 
 # ==============================================================================
@@ -256,7 +269,7 @@ def mvg_text(x, y, text, size, colour=TEXT_COLOUR, anchor="start", font=FONT):
             f"text {x:.1f},{y:.1f} '{text}'"]
 
 
-def legend_entries(design, counts, names, palette, macros):
+def legend_entries(design, counts, names, palette, macros, spares, decaps):
     """Legend columns: the cell groups, then the floorplan's own shapes."""
     cells = [(unit, palette[unit], f"{unit}, {counts[unit]:,} cells") for unit in names]
     for group, colour, text in [("clock tree", CLOCK_COLOUR, "clock tree"),
@@ -264,8 +277,14 @@ def legend_entries(design, counts, names, palette, macros):
                                 ("untraced", (0, 0, 0), "not traced to a unit")]:
         if counts[group]:
             cells.append(("cells", colour, f"{text}, {counts[group]:,} cells"))
+    if decaps:
+        placed = {name: master for name, master, *rest in design["cells"]}
+        nanofarads = sum(DECAP_FEMTOFARADS[placed[name]] for name in decaps) / 1e6
+        cells.append(("decap", DECAP_COLOUR, f"decap cells, {len(decaps):,} ({nanofarads:.3g} nF)"))
 
     shapes = [("macro", MACRO_FILL, f"SRAM macros ({len(macros)}), labelled by instance")]
+    if spares:
+        shapes.append(("spare", SPARE_COLOUR, f"spare clusters ({len(spares)})"))
     taps = design["supply"]
     for net in sorted({net for net, layer, rect in taps}, key=lambda net: net != "VDD"):
         layers = "/".join(sorted({layer for tap_net, layer, rect in taps if tap_net == net}))
@@ -283,7 +302,7 @@ def legend_entries(design, counts, names, palette, macros):
     return [column for column in columns if column], rows
 
 
-def draw(design, sizes, colour_of, macros, title, out_path):
+def draw(design, sizes, colour_of, macros, spares, decaps, title, out_path):
     dbu = design["dbu"]
     die_x0, die_y0, die_x1, die_y1 = (value / dbu for value in design["die"])
     die_w = WIDTH - 2 * MARGIN
@@ -295,14 +314,14 @@ def draw(design, sizes, colour_of, macros, title, out_path):
     counts = collections.Counter(colour_of.values())
     names = [unit for unit in UNIT_COLOURS if counts[unit]]
     names += sorted(unit for unit in counts if unit not in UNIT_COLOURS and unit not in ("clock tree", "repair", "untraced"))
-    spare = iter(SPARE_COLOURS)
-    palette = {unit: UNIT_COLOURS.get(unit) or next(spare) for unit in names}
-    palette.update({"clock tree": CLOCK_COLOUR, "repair": REPAIR_COLOUR, "untraced": (0, 0, 0)})
+    extra = iter(EXTRA_COLOURS)
+    palette = {unit: UNIT_COLOURS.get(unit) or next(extra) for unit in names}
+    palette.update({"clock tree": CLOCK_COLOUR, "repair": REPAIR_COLOUR, "untraced": (0, 0, 0), "decap": DECAP_COLOUR})
     keys = ["background"] + list(palette)
     index = {key: number for number, key in enumerate(keys)}
     colours = numpy.array([(255, 255, 255)] + [palette[key] for key in keys[1:]], dtype=numpy.float32)
 
-    columns, rows = legend_entries(design, counts, names, palette, macros)
+    columns, rows = legend_entries(design, counts, names, palette, macros, spares, decaps)
     legend_top = top + die_h + 12
     height = legend_top + rows * ROW_HEIGHT + 24
     image = numpy.full((height, WIDTH, 3), 255.0, dtype=numpy.float32)
@@ -334,11 +353,11 @@ def draw(design, sizes, colour_of, macros, title, out_path):
         image[py0:py1, px0:px1][~stripes] = (255, 255, 255)
         outline(px0, py0, px1, py1, colour)
 
-    # standard cells, averaged over a finer grid
+    # standard cells over the decap cells, averaged over a finer grid
     placed = {name: (master, x, y, orient) for name, master, x, y, orient in design["cells"]}
     fine = scale * SUPERSAMPLE
     grid = numpy.zeros((die_h * SUPERSAMPLE, die_w * SUPERSAMPLE), dtype=numpy.uint8)
-    for name, group in colour_of.items():
+    for name, group in [(name, "decap") for name in decaps] + list(colour_of.items()):
         x0, y0, x1, y1 = footprint(name)
         gx0 = int(round((x0 - die_x0) * fine))
         gx1 = max(gx0 + 1, int(round((x1 - die_x0) * fine)))
@@ -374,6 +393,20 @@ def draw(design, sizes, colour_of, macros, title, out_path):
         image[py0:py1, px0:px1] = VDD_COLOUR if net == "VDD" else VSS_COLOUR
         outline(px0, py0 - 1, px1, py1 + 1, (255, 255, 255))
 
+    # spare clusters, no smaller than MIN_SPARE_PX
+    # They are drawn over the supply taps, so that no cluster is hidden under one.
+    for members in spares.values():
+        x0s, y0s, x1s, y1s = zip(*(footprint(name) for name in members))
+        px0, py0, px1, py1 = box(min(x0s), min(y0s), max(x1s), max(y1s))
+        if px1 - px0 < MIN_SPARE_PX:
+            px0 = (px0 + px1) // 2 - MIN_SPARE_PX // 2
+            px1 = px0 + MIN_SPARE_PX
+        if py1 - py0 < MIN_SPARE_PX:
+            py0 = (py0 + py1) // 2 - MIN_SPARE_PX // 2
+            py1 = py0 + MIN_SPARE_PX
+        image[py0:py1, px0:px1] = SPARE_COLOUR
+        outline(px0 - 1, py0 - 1, px1 + 1, py1 + 1, (255, 255, 255))
+
     outline(left, top, left + die_w, top + die_h, DIE_EDGE)
 
     # legend
@@ -387,6 +420,11 @@ def draw(design, sizes, colour_of, macros, title, out_path):
                 outline(x, y + 2, x + 16, y + 14, colour)
             elif key == "tap":
                 image[y + 6:y + 11, x:x + 16] = colour
+            elif key == "spare":
+                image[y + 4:y + 12, x + 2:x + 14] = colour
+            elif key == "decap":
+                image[y + 2:y + 14, x:x + 16] = colour
+                outline(x, y + 2, x + 16, y + 14, DECAP_EDGE)
             else:
                 image[y + 2:y + 14, x:x + 16] = colour
                 outline(x, y + 2, x + 16, y + 14, MACRO_EDGE if key == "macro" else colour)
@@ -429,11 +467,11 @@ def main():
     if missing:
         sys.exit("floorplan_picture: no LEF size for " + ", ".join(missing[:5]))
 
-    colour_of, macros = classify(design, classes)
+    colour_of, macros, spares, decaps = classify(design, classes)
     if not colour_of:
         sys.exit("floorplan_picture: no placed standard cells in " + arguments.def_file)
     title = arguments.title or f"{design.get('name', '')} floorplan, {arguments.def_file}"
-    entries = draw(design, sizes, colour_of, macros, title, arguments.png_file)
+    entries = draw(design, sizes, colour_of, macros, spares, decaps, title, arguments.png_file)
 
     for key, colour, text in entries:
         print(f"legend  {text}")
