@@ -160,6 +160,22 @@ timing-views: spef
 	@cat $(GRADE_VIEWS_DONE)
 
 # ----------------------------------------------------------------------------
+#  Spare-cell view
+# ----------------------------------------------------------------------------
+# Every spare cell of the final DEF with its place and region, for metal-only
+# changes. The target takes FINAL_DEF as it stands and builds no layout stage.
+# The old view is removed first, so that a failed run leaves none to hand off.
+SPARE_VIEW         := $(VIEWS_DIR)/ime.spares.tsv
+SPARE_VIEW_INPUTS   = $(FINAL_DEF) flow/spare_view.py
+SPARE_VIEW_COMMAND  = rm -f $(SPARE_VIEW) && $(or $(PYTHON_EXE),python3) flow/spare_view.py $(FINAL_DEF) $(SPARE_VIEW)
+
+.PHONY: spare-view
+spare-view:
+	@test -f $(FINAL_DEF) || { echo "spare-view: $(FINAL_DEF) is missing, run make final" >&2; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	@$(call redo,$(SPARE_VIEW),$(SPARE_VIEW_INPUTS),,$(SPARE_VIEW_COMMAND))
+
+# ----------------------------------------------------------------------------
 #  Hand-off views
 # ----------------------------------------------------------------------------
 # The layout's own views once, and the timing views of every grade. The
@@ -167,7 +183,8 @@ timing-views: spef
 # them as they stand.
 .PHONY: views
 views: final abstract spef
+	@$(MAKE) --no-print-directory spare-view
 	@for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory -o spef timing-views GRADE=$$grade || exit 1; \
 	done
-	@ls $(FINAL_GDS) $(ABSTRACT_OUT) $(FINAL_DIR)/ime.final.v $(FINAL_DIR)/*.spef
+	@ls $(FINAL_GDS) $(ABSTRACT_OUT) $(FINAL_DIR)/ime.final.v $(FINAL_DIR)/*.spef $(SPARE_VIEW)
