@@ -168,6 +168,7 @@ signoff: views
 	cat build/signoff/ime_bist_power.log build/signoff/ime_bist_power_160.log; \
 	$(STEP_MAKE) power-breakdown GRADE=133 || status=1; \
 	$(STEP_MAKE) power-breakdown GRADE=160 || status=1; \
+	$(STEP_MAKE) decap-budget || status=1; \
 	rm -rf $(BUILD)/ir && \
 	$(call keep_power_run,build/signoff/ime_160,$(BUILD)/ir/workload) && \
 	$(call keep_power_run,build/signoff/ime_bist_power_160,$(BUILD)/ir/bist) && \

@@ -18,7 +18,8 @@
 #   spare keep-outs     no spare cell in the monitor keep-out or a channel mouth
 #   spare reach         (final) a core_clk clock leaf, a scan-enable net and a
 #                       core reset net with fewer than 8 loads, and a scan link,
-#                       each with a pin within 150 um of the cluster's centre
+#                       each with a pin within 150 um of the cluster's centre,
+#                       for each cluster with a register within 100 um
 #   decap keep-outs     (final) no decap cell in a channel, a channel mouth, the
 #                       monitor keep-out or a spare cluster
 #   decap bin fill      (final) decap on at most 80% of the sites of each bin
@@ -406,9 +407,24 @@ if {$stage eq "placed"} {
       dict lappend candidates $kind [list [$net getName] $points]
     }
   }
+  # A spare flop stands in for or beside a register of the function, so a
+  # cluster with no such register within reach is not judged
+  set registers {}
+  foreach inst $function {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} { lappend registers [centre $inst] }
+  }
   set unreached {}
+  set idle {}
   set farthest {clock 0 enable 0 reset 0 link 0}
   dict for {cluster point} $cluster_centre {
+    set serves 0
+    foreach register $registers {
+      if {[distance $point $register] <= $reach} { set serves 1; break }
+    }
+    if {!$serves} {
+      lappend idle $cluster
+      continue
+    }
     foreach kind {clock enable reset link} {
       set nearest 1e18
       foreach candidate [dict get $candidates $kind] {
@@ -421,8 +437,9 @@ if {$stage eq "placed"} {
     }
   }
   judge "spare reach" [expr {[dict size $clusters] > 0 && [llength $unreached] == 0}] \
-    [format "%d of %d cluster needs unmet [lrange $unreached 0 19]; core_clk leaves %d, scan-enable nets %d, core reset nets %d with under %d loads; scan links %d" \
-      [llength $unreached] [expr {4 * [dict size $clusters]}] [llength [dict get $candidates clock]] \
+    [format "%d of %d cluster needs unmet [lrange $unreached 0 19]; %d clusters with no register within %.0f um not judged [lrange $idle 0 9]; core_clk leaves %d, scan-enable nets %d, core reset nets %d with under %d loads; scan links %d" \
+      [llength $unreached] [expr {4 * ([dict size $clusters] - [llength $idle])}] [llength $idle] $reach \
+      [llength [dict get $candidates clock]] \
       [llength [dict get $candidates enable]] [llength [dict get $candidates reset]] $fanout_limit \
       [llength [dict get $candidates link]]]
   puts [format "      nearest net, farthest of the clusters: clock %.1f um, enable %.1f um, reset %.1f um, link %.1f um" \

@@ -12,14 +12,18 @@
 #    decap_target pF.
 # 2. Decap is then taken out of the six macro channels and the channel
 #    mouths (the repair on routed wires puts its hold buffers at the macro
-#    inputs there), the monitor keep-out and the spare clusters, each with
-#    decap_clearance um round it.
+#    inputs there) and the spare clusters, each with decap_clearance um
+#    round it, and out of decap_edge um round the macros and the monitor
+#    keep-out. The repair on routed wires failed to legalize its round
+#    (DPL-0002) where decap stood in the row under a macro's corner.
 # 3. In every bin of decap_bin_sites sites by decap_bin_rows rows, decap
 #    fills at most decap_fill of the sites that were free before step 1, so
 #    that the repair on routed wires keeps room for its buffers. A bin over
 #    that share loses its last-inserted cells, where the drop was lowest.
-# 4. The cells left are fixed, so that no later legalization moves them, and
-#    joined to the supplies.
+# 4. The cells left are locked and kept from repair, so that no later
+#    legalization moves them and the repair on routed wires, which takes
+#    every spacer cell for fill, neither removes them nor lays new ones, and
+#    they are joined to the supplies.
 #
 # The capacitance of a decap cell is an estimate from its transistors' gate
 # area in the kit's netlist: sg13g2_decap_8 has 2.84 um2 of thin gate oxide,
@@ -31,6 +35,7 @@ set decap_fill      0.80
 set decap_bin_sites 84
 set decap_bin_rows  10
 set decap_clearance 2.0
+set decap_edge      5.0
 set decap_prefix    DECAP_
 
 namespace eval decap {}
@@ -46,8 +51,13 @@ proc decap::is_decap {inst} {
 # Boxes, in database units, that take no decap
 proc decap::exclusions {} {
   set block [ord::get_db_block]
-  set clear [expr {round($::decap_clearance * [$block getDbUnitsPerMicron])}]
+  set dbu   [$block getDbUnitsPerMicron]
   set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend boxes [list macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
       lappend boxes [list channel [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -77,6 +87,7 @@ proc decap::exclusions {} {
   set grown {}
   foreach box $boxes {
     lassign $box kind x1 y1 x2 y2
+    set clear [expr {round(($kind in {macro keep-out} ? $::decap_edge : $::decap_clearance) * $dbu)}]
     lappend grown [list $kind [expr {$x1 - $clear}] [expr {$y1 - $clear}] [expr {$x2 + $clear}] [expr {$y2 + $clear}]]
   }
   return $grown
@@ -204,7 +215,10 @@ proc decap::insert {} {
   puts [format "decap removed over %.0f%% of a bin's free sites: %d cells" [expr {100 * $::decap_fill}] $thinned]
 
   # 4. Fixed and joined to the supplies
-  foreach inst $final { $inst setPlacementStatus FIRM }
+  foreach inst $final {
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+  }
   global_connect
   set highest 0.0
   dict for {key sites} $used {

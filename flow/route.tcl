@@ -60,7 +60,11 @@ puts "route violations: [route_violations $out_dir/route_drc.rpt]"
 # ------------------------------------------------------------------------------
 
 # Where the tool can repair, reroute and extract in rounds, its hook does so
-# here.
+# here. Its legalization must leave gaps that the fillers in the design can
+# close, and with only the decap cells in place (7 and 4 sites) a gap of 3,
+# 5 or 6 sites beside a new buffer failed the round (DPL-0002). Plain fill
+# therefore stands before the repair, and fills again after it.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 if {[info procs repair_routed] ne ""} {
   repair_routed $out_dir/route_drc.rpt
   puts "route violations after repair: [route_violations $out_dir/route_drc.rpt]"
@@ -70,9 +74,9 @@ if {[info procs repair_routed] ne ""} {
 #  Fill and supplies
 # ------------------------------------------------------------------------------
 
-# Plain fill takes the sites that are left. Decap stands since the global-
-# route stage: placed after routing, the kit's decap cells break Metal1
-# spacing (M1.b).
+# Plain fill takes the sites that the repair left. Decap stands since the
+# global-route stage: placed after routing, the kit's decap cells break
+# Metal1 spacing (M1.b).
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

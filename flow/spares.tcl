@@ -11,21 +11,16 @@
 # centre between the banks, the east region between the FIFO and line pairs,
 # the strip south of the line pair, and the six channels. A region of W x H
 # um is cut into nx x ny equal tiles, the fewest whose half diagonal is at
-# most spare_reach um, and a cluster stands at the centre of each tile that
-# holds cells of the function or has them within spare_margin um of its
-# edge, so that every such cell lies within spare_reach of one. A tile that
-# the placer leaves empty gets none, because no clock leaf, scan enable or
-# reset net would pass within reach of it. The tiles are judged on a
-# legalized copy of the global placement, since the placer leaves stray
-# cells in areas that legalization empties.
+# most spare_reach um, and a cluster stands at the centre of each tile, so
+# that every site of the region lies within spare_reach of one.
 #
 # Each cluster is placed where its footprint finds the least cell area of the
 # global placement within spare_search um of its grid point (the free sites,
 # by query of the placed cells), and the legalization that follows moves it
 # into its rows. The reach, the search and a few um of legalization stay
-# within the 100 um of the specification. A channel's cluster joins the channel's group, so that the
-# channel upkeep after each repair keeps it there and the fence counts it as
-# the pair's own.
+# within the 100 um of the specification. A channel's cluster joins the
+# channel's group, so that the channel upkeep after each repair keeps it
+# there and the fence counts it as the pair's own.
 #
 # Every input is tied to the cluster's own tie cells and every output is left
 # unloaded, so that every output is static and no input floats. The spare
@@ -36,7 +31,6 @@
 
 set spare_reach  92.0
 set spare_search 5.0
-set spare_margin 20.0
 
 # Cells of a cluster in three rows: master, count and row
 set spare_mix {
@@ -163,27 +157,8 @@ proc spares::create {} {
   set foot_w [tcl::mathfunc::max {*}$widths]
   set foot_h [expr {3 * $row_h}]
 
-  # Cells of the function from a legalized copy of the global placement
-  set places {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { continue }
-    lappend places [list $inst {*}[$inst getLocation]]
-  }
-  detailed_placement
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { continue }
-    set box [$inst getBBox]
-    lappend cells [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]]
-  }
-  foreach place $places {
-    lassign $place inst x y
-    $inst setLocation $x $y
-  }
-
   set index 0
   set in_channels 0
-  set empty 0
   foreach region [regions] {
     lassign $region name x1 y1 x2 y2 channel
     lassign [tiles [expr {$x2 - $x1}] [expr {$y2 - $y1}] $::spare_reach] nx ny
@@ -195,22 +170,6 @@ proc spares::create {} {
       for {set i 0} {$i < $nx} {incr i} {
         set grid_x [expr {$x1 + ($i + 0.5) * $tile_w}]
         set grid_y [expr {$y1 + ($j + 0.5) * $tile_h}]
-        set tile_x1 [expr {$x1 + $i * $tile_w - $::spare_margin}]
-        set tile_y1 [expr {$y1 + $j * $tile_h - $::spare_margin}]
-        set tile_x2 [expr {$x1 + ($i + 1) * $tile_w + $::spare_margin}]
-        set tile_y2 [expr {$y1 + ($j + 1) * $tile_h + $::spare_margin}]
-        set held 0
-        foreach cell $cells {
-          lassign $cell cell_x cell_y
-          if {$cell_x >= $tile_x1 && $cell_x < $tile_x2 && $cell_y >= $tile_y1 && $cell_y < $tile_y2} {
-            set held 1
-            break
-          }
-        }
-        if {!$held} {
-          incr empty
-          continue
-        }
         # The footprint with the least placed cell area near the grid point,
         # kept inside its region
         set best {}
@@ -242,7 +201,7 @@ proc spares::create {} {
       }
     }
   }
-  puts [format "spare clusters: %d, %d of them in channels, %d empty tiles without one" $index $in_channels $empty]
+  puts [format "spare clusters: %d, %d of them in channels" $index $in_channels]
   return $index
 }
 
