@@ -217,4 +217,3 @@ views: final abstract spef
 check-final: final
 	@$(call layout_stage,check-final)
 	@SPARES_STAGE=final SPARES_DEF=$(FINAL_DEF) GROUTE_DEF=$(GROUTE_DEF) $(LAYPNR_RUN) checks/check_spares.tcl
-

@@ -47,10 +47,13 @@ set tool_options(tree) {-max_skew 0.15 -latency_as_skew -max_slew 0.20}
 # violation report anew. Its one extraction serves both corners, so it takes
 # the rules scaled to the slow corner, as sign-off scales them for setup.
 # The fast corner then reads hold up to 35 ps better than sign-off does,
-# which the hold margin covers (run R08).
+# which the hold margin covers (run R08). The setup margin of 0.75 ns holds
+# release 1.3's +0.704 ns at 6.25 ns: the clock leaves of seven sinks that
+# the spare flops need left the worst register paths with less common clock
+# path (run R38).
 proc repair_routed {drc_report} {
   set rules [corner_rules slow [file dirname $drc_report]]
-  repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 \
+  repair_routed_timing -setup_margin 0.75 -hold_margin 0.05 \
     -extract_args [list -ext_model_file $rules] \
     -design_args {-slew_margin 20 -cap_margin 20} \
     -route_args [list -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5]
