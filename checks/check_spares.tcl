@@ -166,7 +166,7 @@ if {$stage eq "final"} {
   set worst_bin {}
   set over 0
   dict for {key sites} $decap {
-    set room [expr {$sites + ([dict exists $free $key] ? [dict get $free $key] : 0)}]
+    set room [expr {[dict exists $free $key] ? [dict get $free $key] : 0}]
     set share [expr {$room > 0 ? double($sites) / $room : 1.0}]
     if {$share > $decap_fill + 1e-9} { incr over }
     if {$share > $worst} { set worst $share; set worst_bin $key }

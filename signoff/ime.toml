@@ -146,8 +146,8 @@ needs   = ["$layout/floorplan/ime.floorplan.def", "$layout/place/ime.place.def"]
 release = true
 
 [[fault]]
-name    = "spare_cluster_unreached"
-build   = "python3 tests/faults/spares.py cluster_unreached $layout/final/ime.final.def"
+name    = "spare_enable_cut"
+build   = "python3 tests/faults/spares.py enable_cut $layout/final/ime.final.def"
 command = "make -o final check-final FINAL_DEF=$layout/final/ime.final.def GROUTE_DEF=$layout/groute/ime.groute.def"
 says    = "FAIL  spare reach"
 needs   = ["$layout/final/ime.final.def", "$layout/groute/ime.groute.def"]

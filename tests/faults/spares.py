@@ -41,7 +41,7 @@ def section(lines, name):
     return start, end
 
 
-PLACE = re.compile(r"^(\s*- (\S+) (\S+) \+ (?:PLACED|FIXED|FIRM) \( )(-?\d+) (-?\d+)( \) \S+ ;.*)$")
+PLACE = re.compile(r"^(\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED|FIRM) \( )(-?\d+) (-?\d+)( \) \S+ ;.*)$")
 
 
 def shift(lines, pattern, dx_um, dy_um, limit=None):
@@ -144,16 +144,18 @@ def main():
         count = shift(lines, r"spare_c000_", dx, dy)
         print(f"{path}: {count} cells of spare_c000 moved into the mouth at ({x1:.2f}, {y1:.2f})")
 
-    # Cluster 0 moved to the middle of the strip south of the line pair,
-    # where no clock leaf, scan enable or reset net runs
-    elif kind == "cluster_unreached":
-        box = region_box(lines, "channel_line_ram_0_line_ram_1")
-        scale = units(lines)
-        first = next(PLACE.match(line) for line in lines if PLACE.match(line) and "spare_c000_" in line)
-        dx = (box[0] + box[2]) / 2 - int(first.group(4)) / scale
-        dy = 70.0 - int(first.group(5)) / scale
-        count = shift(lines, r"spare_c000_", dx, dy)
-        print(f"{path}: {count} cells of spare_c000 moved to ({(box[0] + box[2]) / 2:.2f}, 70)")
+    # The port buffer of the scan enable taken off its port, so that no
+    # scan-enable net traces back to scan_en
+    elif kind == "enable_cut":
+        start, end = section(lines, "NETS")
+        for index in range(start, end):
+            found = re.match(r"\s*- scan_en \( PIN scan_en \) (\( \S+ A \) )", lines[index])
+            if found:
+                lines[index] = lines[index].replace(found.group(1), "", 1)
+                break
+        else:
+            fail("no net scan_en with its port buffer")
+        print(f"{path}: the port buffer of scan_en taken off its net")
 
     # The first decap cell moved one site east in this DEF only
     elif kind == "decap_moved":
@@ -178,16 +180,16 @@ def main():
             print(f"{each}: {name} moved into channel_pixel_ram_0_pixel_ram_1")
         return
 
-    # Twenty more decap cells in the bin of the first one, before detailed routing
+    # A hundred more decap cells in the bin of the first one, before detailed routing
     elif kind == "decap_packed":
         found = first_decap(lines)
         start, end = section(lines, "COMPONENTS")
         count = int(re.match(r"COMPONENTS (\d+) ;", lines[start]).group(1))
         added = [f"    - DECAP_PACKED_{index} sg13g2_decap_8 + FIXED ( {found.group(4)} {found.group(5)} ) N ;"
-                 for index in range(20)]
+                 for index in range(100)]
         lines[start] = f"COMPONENTS {count + len(added)} ;"
         lines[end:end] = added
-        print(f"{path}: 20 sg13g2_decap_8 added at {found.group(2)}")
+        print(f"{path}: 100 sg13g2_decap_8 added at {found.group(2)}")
 
     else:
         fail(f"unknown fault {kind}")
