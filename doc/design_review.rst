@@ -520,3 +520,101 @@ below.
        that the supply sees at the grade
      - Run R32: 23.18 mW against 33.6 mW and 51.01 nJ against 73.92 nJ at
        160 MHz. Run R37: 23.15 mW and 50.93 nJ on the release 1.3 layout
+
+7 Release 1.4: Decoupling and Spare Cells
+=========================================
+
+Release 1.4 adds decoupling and spare cells to the release 1.3 design
+(specification, section 14). The plan for the change was reviewed against
+the requirements, the released project of release 1.3, the PDK's cell views
+and sign-off's notes. The switched-charge arithmetic, the decap cells'
+leakage, a clean M1.b for decap placed before detailed routing, and the
+power of spares and decap against both goals were found to hold. Findings
+D1 to D8 and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The decap budget cannot close at the first case: all fill_8 and
+       fill_4 gaps of release 1.3 as decap give about 2.7 nF, which at 36 mV
+       supplies about 97 pC, and 54.41 mW is the static-drop case, not the
+       peak
+     - Serious
+     - The case is 1.25 x 33.15 mW = 41.4 mW (180 pF, 216 pC a cycle). The
+       burst share comes from the power breakdown, and the specification
+       states the intrinsic capacitance with its basis and derives what is
+       needed. The budget does not close, so the shortfall and the
+       capacitance that the chip must place beside the block are written
+       down and the item stays open
+     - Run R39: ``make decap-budget`` on the release layout, with the decap
+       counted in its final DEF (integration notes, section 3.4)
+   * - D2
+     - Clusters created after global placement belong to no channel group,
+       so the channel upkeep moves them out of the channels and the 100 um
+       rule fails in all six. Kept inside without a group, they fail the
+       fence item
+     - Serious
+     - A channel's clusters are members of its placement group, and the
+       fence rule counts them as the pair's own. Five clusters a channel,
+       30 in all
+     - Runs R38 and R39: the floorplan check's grid, channel and fence items
+       on the placed and final layouts, and their planted faults
+   * - D3
+     - Decap placed after the last repair on global routes still comes
+       before the repair on routed wires, whose hold buffers go to the macro
+       inputs in the channels and north rows, where a drop-led insertion
+       fills first. The repair then finds no sites, or moves decap after
+       routing
+     - Serious
+     - No decap in the channels or their mouths, at most 80% of any bin's
+       free sites, and the decap fixed before the repair on routed wires
+     - Runs R38 and R39: the decap places item (every cell at the same place
+       before detailed routing and in the final DEF), hold at the fast
+       corner in every mode at both grades, and DRC
+   * - D4
+     - Leaves are built with up to eight sinks and sign-off holds clock nets
+       to a fanout of 8, so a spare flop joined to the nearest full leaf
+       fails the electrical check. Scan enable and reset have the same limit
+     - Serious
+     - The specification states how a spare flop reaches a leaf, the scan
+       enable, a reset and a chain link by metal alone, and the floorplan
+       check shows it for every cluster with a register near it. With
+       eight-sink leaves one cluster had no leaf with room within 150 um, so
+       the leaves are built with seven sinks
+     - Run R38: layout S7 (eight sinks, reach fails) against S11 (seven
+       sinks, reach passes). Run R39: the reach item on the release layout
+       and sign-off's electrical check
+   * - D5
+     - The scan stitch takes every cell with a scan data pin and stops on a
+       flop clocked from a tie cell
+     - Minor
+     - The clusters are created after the stitch
+     - Run R39: scan shift through every chain, with the spare flops counted
+       apart
+   * - D6
+     - A spare flop kept from repair stops the clock tree builder
+     - Minor
+     - Only the spare gates, ties and tie nets are kept from repair
+     - Runs R38 and R39: the tree stage of every release 1.4 layout
+   * - D7
+     - A metal-only change cannot add an antenna diode or a delay cell,
+       which rerouted long nets and hold fixes need
+     - Minor
+     - One ``sg13g2_antennanp`` and one ``sg13g2_dlygate4sd3_1`` per cluster
+     - Runs R38 and R39: the floorplan check's mix item and its planted
+       fault
+   * - D8
+     - No release 1.3 footprint is stored, and the scan rule that every flop
+       is on a chain has no place for unclocked spares
+     - Minor
+     - The abstract check compares with the released footprint (release
+       1.1's, which 1.2 and 1.3 equal). The rule reads every flop of the
+       function
+     - Run R39: the abstract check and scan shift

@@ -38,10 +38,13 @@ SPEF               Parasitics extracted from the final routing                  
 SDC                Constraints of the block                                      func, capture, shift
 Power              Drop, tap currents and current density at 1.25 times peak     Workload and BIST window
                    power, as tables and a drop map (section 3.3)
+Spare cells        Every spare cell with its master, instance, place and
+                   cluster, for metal-only changes (section 3.5)
 =================  ============================================================  =============================
 
 ``make views`` writes the GDS, abstract LEF, netlist and SPEF of the layout
-to ``build/ime/final``, and the Liberty and SDC views of each speed grade to
+to ``build/ime/final``, the spare-cell view to ``build/ime/views/ime.spares.tsv``,
+and the Liberty and SDC views of each speed grade to
 ``build/ime/views/133`` and ``build/ime/views/160``. The two grades share
 the GDS, abstract, netlist and SPEF, and their Liberty views hold the same
 arcs, since the arcs do not depend on the period. ``make power-views``
@@ -258,6 +261,51 @@ sg13g2_fill_8   73,011
 sg13g2_decap_4  0
 sg13g2_decap_8  0
 ==============  =========
+
+3.5 Spare Cells
+---------------
+
+The block holds 123 clusters of spare cells for a later metal-only change,
+30 of them in the six macro channels (specification, section 14.3). They
+stand on a regular grid of tiles over the centre region, the east region,
+the strip south of the line pair and the channels, and every cell of the
+function, the clock trees aside, lies within 100 um of a cluster's centre.
+Each cluster holds the 17 cells below.
+
+====================================  ===========
+Cell                                  Per cluster
+====================================  ===========
+``sg13g2_inv_1``                      2
+``sg13g2_nand2_1``                    2
+``sg13g2_nor2_1``                     2
+``sg13g2_a21oi_1``                    1
+``sg13g2_o21ai_1``                    1
+``sg13g2_xor2_1``                     1
+``sg13g2_mux2_1``                     1
+``sg13g2_buf_2``                      1
+``sg13g2_dlygate4sd3_1``              1
+``sg13g2_antennanp``                  1
+``sg13g2_sdfrbp_1``                   2
+``sg13g2_tielo``, ``sg13g2_tiehi``    1 each
+====================================  ===========
+
+The cells are named ``spare_cNNN_MASTER_K``, and the spare-cell view lists
+each with its master, place, orientation and region. The gates' inputs are
+tied to the cluster's ``sg13g2_tiehi`` and the flops' inputs, clock and
+reset included, to its ``sg13g2_tielo`` (nets ``spare_cNNN_tie_hi`` and
+``spare_cNNN_tie_lo``). Every output is unloaded. The spare flops hold Q at 0
+and are on no scan chain, and they draw no clock power.
+
+A metal-only change uses a cluster within 100 um of the logic that it
+alters. It cuts a spare input off its tie net, joins it to the signal, and
+joins the spare's output to the load. A spare flop joins the nearest
+``core_clk`` leaf net, whose buffer drives at most seven sinks, the nearest
+scan-enable and core reset nets with fewer than eight loads, and one link of
+a scan chain (specification, section 14.4). For each cluster that has a
+register of the function within 100 um, such nets lie within 150 um of its
+centre (``make check-final``). A chain that takes a spare flop grows by one
+flop, and the test time by one cycle a pattern. No decap cell stands within
+2 um of a cluster.
 
 4 Clocks, Resets and Timing
 ===========================

@@ -701,6 +701,8 @@ because the channels are the only routes between the macro pins and the centre.
 The channel is a fence for the pair's wrapper cells and for every logic cone
 that feeds only the pair, where taking the cone in lets no more nets cross the
 fence's edge, such as the next-state logic of a collar's address counter.
+The spare clusters of a channel (section 14.3) are members of its fence, and
+no decap cell stands in a channel or a mouth area (section 14.2).
 
 Every wire between a pair and the centre region turns round the macro corners
 at the channel's mouth. The centre region therefore keeps an area 40 um deep
@@ -799,8 +801,9 @@ because it concentrates macro power in one group of four.
 9.1 Scan
 --------
 
-All flip-flops are scan flops in eight chains, on ``scan_in[7:0]`` and
-``scan_out[7:0]``. The block is tested as one module, so its test time is
+All flip-flops of the function are scan flops in eight chains, on
+``scan_in[7:0]`` and ``scan_out[7:0]``. The spare flops of section 14.3 are on
+no chain until a change links them in. The block is tested as one module, so its test time is
 T = (sc + 1) p + sc cycles for p patterns, where sc is the length of the
 longest chain (E. Larsson, Design for Test of Digital Systems, TDDC33, sections
 "Scan Test Application" and "Wrapper Design"). The chains are balanced by flop
@@ -1271,7 +1274,165 @@ Macro clock advance on the flops (ns)      0.90          0.90
 ``reg_clk`` after ``core_clk`` (ns)        0.22          0.22
 =========================================  ============  ============
 
-14 References
+14 Decoupling and Spare Cells
+=============================
+
+Release 1.4 adds decoupling capacitance and spare cells to the release 1.3
+design. Both must be in the base layers before the masks are made, because a
+later change can then only alter metal. The function, RTL, ports, registers,
+cycle counts, outline, pins, supply taps, keep-out, macro placement, power
+grid and the abstract's pins and obstructions are those of release 1.3.
+
+14.1 Decoupling Need
+--------------------
+
+The case is the 160 MHz peak at 1.25 times the workload power with the
+macros at the port states traced in the workload run, 1.25 x 33.15 mW =
+41.4 mW. At 1.2 V the block then switches 180 pF a cycle (P / (V^2 f)) and
+draws 216 pC (P / (V f)). The clock network, the register clock pins, the
+registers' outputs and the macros switch together just after the clock edge,
+so their charge falls in the first part of the cycle. The combinational logic
+settles over the rest of the cycle and is left out of the burst. The power
+breakdown of the 160 MHz run gives the burst groups 82.6% of the cycle's
+charge, 178 pC, of which the macros draw 88 pC.
+
+The grid and the package cannot deliver that burst in time, so the block's
+own capacitance must. The slow corner's 1.08 V is 10% under nominal, and with
+a supply regulated to 5% the chip has 5% for all drop, so the first droop at
+this case is budgeted at 3% of VDD (36 mV) beside the static 2%. The droop is
+estimated by charge sharing, Q / (C_intrinsic + C_decap), because no tool of
+the flow or of sign-off solves the grid in time. It is a bound, since the
+grid delivers part of the charge during the burst.
+
+The intrinsic capacitance is taken as the extracted net capacitance of the
+typical corner (coupling counted once) less the capacitance that switches in
+a cycle. Pin and device capacitance, well junctions, the macros' arrays and
+the grid's own metal are not in the extraction and are left out, so the
+figure is a lower bound. The capacitance of a decap cell is estimated from
+its transistors' gate area in the PDK's netlist: ``sg13g2_decap_8`` has
+2.84 um2 of thin gate oxide, about 35 fF, and ``sg13g2_decap_4`` half of
+that.
+
+With 36 mV the burst needs about 4.95 nF in all. The free rows of release
+1.3 would take about 2.7 nF if every ``sg13g2_fill_8`` and ``sg13g2_fill_4``
+gap held a decap cell, before the room that is kept for repair and spares.
+The budget therefore cannot close inside the outline, and the chip must place
+the shortfall beside the block, mostly along the west bank and the FIFO pair,
+whose macros draw most of the burst. ``make decap-budget`` derives these
+figures from the breakdown, the final DEF and the typical extraction, per
+unit region and for the whole block. The figures of the release layout are
+given in the integration notes, section 3.4.
+
+14.2 Decap Placement
+--------------------
+
+Decap is inserted in the global-route stage, after the last repair on global
+routes and the antenna repair, and before detailed routing. Placed then, the
+router sees the cells and keeps Metal1 spacing (M1.b); placed after routing,
+they are squeezed against wires. The grid analysis solves VDD with the
+session's cell powers, and its decap insertion fills the free sites where the
+drop is highest first, up to 5 nF. The cells are then removed from
+
+* the six macro channels and the channel mouths, where the repair on routed
+  wires puts its hold buffers at the macro inputs,
+* the monitor keep-out,
+* each spare cluster,
+
+each with 2 um of clearance. In every bin of 84 sites by 10 rows (40.32 x
+37.8 um) decap then fills at most 80% of the sites that were free before the
+insertion, so that the repair on routed wires keeps room for its buffers. A
+bin over that share loses its last-inserted cells, where the drop was lowest.
+The remaining cells are fixed and joined to the supplies, and plain fill
+takes the sites that are left after routing. Every decap cell must stand at
+the same place in the DEF before detailed routing and in the final DEF.
+
+14.3 Spare Cells
+----------------
+
+Spare cells stand in clusters on a regular grid over the standard-cell
+regions: the centre between the banks, the east region between the FIFO and
+line pairs, the strip south of the line pair, and the six macro channels. A
+region of W x H um is cut into nx x ny equal tiles, the fewest whose half
+diagonal is at most 92 um, and a cluster stands at the centre of each tile
+that holds cells of the function or has them within 20 um of its edge. The
+tiles are judged on a legalized copy of the global placement, and a tile that
+the placer leaves empty gets no cluster. A cluster may move up to 5 um from
+its grid point to the least occupied footprint, and legalization moves its
+cells a few um more, so every cell of the function lies within 100 um of a
+cluster's centre. The cells of the clock trees are left out of that rule,
+because the tree builder puts trunk buffers in empty areas and no metal-only
+change is planned on a trunk. Each channel of 703 x 94 um is cut into five
+tiles of 141 um.
+
+Each cluster holds the cells below, chosen for a register field's decode or
+reset value, a qualifier on a handshake, a polarity, a hold fix, an antenna
+fix on a rerouted net and one registered bit.
+
+======================================================  ===========
+Cell                                                    Per cluster
+======================================================  ===========
+``sg13g2_inv_1``                                        2
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``                   2 each
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``                  1 each
+``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``  1 each
+``sg13g2_dlygate4sd3_1``, ``sg13g2_antennanp``          1 each
+``sg13g2_sdfrbp_1``                                     2
+``sg13g2_tielo``, ``sg13g2_tiehi``                      1 each
+======================================================  ===========
+
+A cell is named ``spare_cNNN_MASTER_K`` after its cluster, its master without
+the ``sg13g2_`` prefix and its index. The clusters are created after global
+placement and after the scan stitch, which takes every cell with a scan data
+pin, and are legalized with the rest. A channel's clusters are members of
+its placement group, so the channel upkeep after each repair keeps them there
+and the fence rule of section 7.2 counts them as the pair's own. The gates'
+inputs are tied to the cluster's ``sg13g2_tiehi`` and the flops' inputs,
+clock and reset included, to its ``sg13g2_tielo``, so every output is static
+(Q at 0) and no input floats. Outputs are left unloaded. The spare gates, the
+tie cells and their nets are kept from repair. The spare flops are not,
+because a kept flop stops the clock tree builder. They are clocked from a
+tie, so they draw no clock power and stay out of the trees, and they are on
+no scan chain. Spare cells are counted apart from the function's cells, and
+the cell count after synthesis does not change.
+
+14.4 Using a Spare Flop
+-----------------------
+
+A spare flop that is brought into use must reach a clock leaf of its domain,
+the scan enable and a reset, and be linked into a scan chain, by metal alone.
+Sign-off holds every net, clock nets included, to a fanout of 8, so the
+clock leaves are built with at most seven sinks. The flop is then joined as
+follows.
+
+* Its clock pin goes to the nearest ``core_clk`` leaf net, which has room for
+  one more sink.
+* Its scan enable and reset pins go to the nearest scan-enable and core reset
+  nets with fewer than eight loads.
+* It is linked into a chain by cutting one link from a chain flop's Q to the
+  next flop's scan data pin and passing it through the spare flop. The chain
+  grows by one flop. Up to nine flops can be added to one chain before the
+  lengths differ by more than the ten flops of section 9.1.
+
+The floorplan check shows, for every cluster, a net of each of these four
+kinds with a pin within 150 um of the cluster's centre. At 150 um a
+Metal2 or Metal3 connection adds under 30 fF and a few ps. A change in the
+``reg_clk`` domain joins a leaf of that tree in the same way, where the
+register file's flops stand.
+
+14.5 Timing and Checks
+----------------------
+
+Neither the decap nor the spares change a path of the function, but both take
+sites that the repairs and the router would otherwise use, and the clock
+leaves of seven sinks give a different tree. The layout is therefore judged
+again at both grades in every mode at both corners (section 13.5 gives the
+release 1.3 figures). The floorplan check holds the placed layout, in CI,
+and the final layout, in ``make signoff``, to the grid rule, the mix, the
+ties, the channel membership and the keep-outs of this section, and the
+final layout to the reach of section 14.4 and the decap rules of section
+14.2. Each of its items fails once on a planted fault.
+
+15 References
 =============
 
 * ITU-T H.264, Advanced video coding for generic audiovisual services, clauses
