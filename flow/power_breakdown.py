@@ -28,7 +28,7 @@ UNIT_TITLES = {
     "output": "Output (u_output)",
     "registers": "Register port and file (u_registers)",
     "bist": "BIST (u_bist and 12 collars)",
-    "top": "Top level (reset synchronizers, lockup latch)",
+    "top": "Top level (reset synchronizers, lockup latch, spare and decap cells)",
 }
 TOP_UNITS = {
     "u_input": "input",
@@ -129,6 +129,8 @@ def instance_unit(name):
     """Unit of an instance with a hierarchical name, None for generic names."""
     if ".u_collar." in name:
         return "bist"
+    if name.startswith("spare_c"):
+        return "top"
     top = name.split(".")[0]
     lane = re.fullmatch(r"u_lane\[(\d+)\]", top)
     if lane:
@@ -490,7 +492,8 @@ def breakdown(args, report, figures, signoff_mw, window_ns, period_ns, activity,
     deviation = mw(total) / signoff_mw - 1.0
 
     macros = sorted(name for name in clock_pin if cell[name].startswith("RM_"))
-    registers = sorted(name for name in clock_pin if name not in macros)
+    # The spare flops are clocked from a tie and stand on no tree
+    registers = sorted(name for name in clock_pin if name not in macros and not name.startswith("spare_c"))
     clock_cells, sinks = netlist.clock_tree()
     gates = sorted(name for name in clock_cells if cell[name].startswith("sg13g2_slgcp"))
 
