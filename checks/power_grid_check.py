@@ -850,6 +850,7 @@ def densities(path, net, technology, wires, via_places, taps=(), added=None):
     worst = {}
     tap_current = [0.0] * len(taps)
     unmatched = collections.Counter()
+    series = collections.Counter()
     via_current = collections.defaultdict(float)
     via_cuts = {}
 
@@ -857,7 +858,18 @@ def densities(path, net, technology, wires, via_places, taps=(), added=None):
         if layer not in worst or share > worst[layer][0]:
             worst[layer] = (share, value, where)
 
-    for number, row, extra in read_summed(path, added, CURRENT_COLUMNS, 6):
+    # The solver may put a cell's pin node in series with a rail, so that the
+    # rail's current runs through a segment off the rail wire. A segment from
+    # a rail wire to a node that is no dead end, both ends under that rail's
+    # span, is therefore taken at the rail's width; a dead-end segment to a
+    # pin carries only that cell's current and stays at the minimum width.
+    rows = list(read_summed(path, added, CURRENT_COLUMNS, 6))
+    degree = collections.Counter()
+    for number, row, extra in rows:
+        degree[(row[0], row[1], row[2])] += 1
+        degree[(row[3], row[4], row[5])] += 1
+
+    for number, row, extra in rows:
         try:
             x0, y0, x1, y1 = (float(row[index]) for index in (1, 2, 4, 5))
             current_ma = (abs(float(row[6])) + abs(float(extra))) * 1000.0
@@ -877,6 +889,12 @@ def densities(path, net, technology, wires, via_places, taps=(), added=None):
         if lower == upper:
             start = {id(box): width for box, width in wires[net][lower].at(x0, y0)}
             widths = [width for box, width in wires[net][lower].at(x1, y1) if id(box) in start]
+            if not widths and min(degree[(row[0], row[1], row[2])], degree[(row[3], row[4], row[5])]) >= 2:
+                ends = wires[net][lower].at(x0, y0) + wires[net][lower].at(x1, y1)
+                widths = [width for box, width in ends
+                          if box[0] <= min(x0, x1) and box[2] >= max(x0, x1) and box[2] - box[0] > box[3] - box[1]]
+                if widths:
+                    series[lower] += 1
             if widths:
                 value = current_ma / max(widths)
                 note(lower, value / technology.limit[lower], value, (x0, y0))
@@ -902,6 +920,8 @@ def densities(path, net, technology, wires, via_places, taps=(), added=None):
     for (cut, centre), current_ma in via_current.items():
         value = current_ma / via_cuts[(cut, centre)]
         note(cut, value / technology.limit[cut], value, centre)
+    if series:
+        print(f"{os.path.basename(path)}: {sum(series.values())} segments in series with a rail taken at its width")
     return worst, unmatched, tap_current
 
 
