@@ -3,35 +3,35 @@ ime,bench_bist_done_ns,90052
 ime,bench_bist_start_ns,31972
 ime,bench_cycles_per_macroblock,352
 ime,bench_loop_cycles,22
-ime,cell_area_um2,641998
+ime,cell_area_um2,674412
 ime,core_area_um2,3.06758e+06
 ime,die_area_um2,3.07891e+06
-ime,energy_per_macroblock_nj,51.1949
+ime,energy_per_macroblock_nj,52.2338
 ime,excepted_endpoints,864
 ime,exceptions,32
-ime,hold_slack_ns,0.03608
+ime,hold_slack_ns,0.057997
 ime,max_delays_ns,7.5
 ime,period_ns,7.5
-ime,power_mw,19.392
-ime,setup_slack_ns,1.45515
+ime,power_mw,19.7855
+ime,setup_slack_ns,1.47086
 ime,synth_cells,30106
 ime,timed_endpoints,35949
-ime,wire_length_um,2.60614e+06
+ime,wire_length_um,2.69656e+06
 ime_160,bench_bist_done_ns,75312
 ime_160,bench_bist_start_ns,27072
 ime_160,bench_cycles_per_macroblock,352
 ime_160,bench_loop_cycles,22
-ime_160,cell_area_um2,641998
+ime_160,cell_area_um2,674412
 ime_160,core_area_um2,3.06758e+06
 ime_160,die_area_um2,3.07891e+06
-ime_160,energy_per_macroblock_nj,50.9269
+ime_160,energy_per_macroblock_nj,51.9292
 ime_160,excepted_endpoints,864
 ime_160,exceptions,32
-ime_160,hold_slack_ns,0.03608
+ime_160,hold_slack_ns,0.057997
 ime_160,max_delays_ns,6.25
 ime_160,period_ns,6.25
-ime_160,power_mw,23.1486
-ime_160,setup_slack_ns,0.704444
+ime_160,power_mw,23.6042
+ime_160,setup_slack_ns,0.760514
 ime_160,synth_cells,30106
 ime_160,timed_endpoints,35949
-ime_160,wire_length_um,2.60614e+06
+ime_160,wire_length_um,2.69656e+06
