@@ -1293,8 +1293,8 @@ draws 216 pC (P / (V f)). The clock network, the register clock pins, the
 registers' outputs and the macros switch together just after the clock edge,
 so their charge falls in the first part of the cycle. The combinational logic
 settles over the rest of the cycle and is left out of the burst. The power
-breakdown of the 160 MHz run gives the burst groups 82.6% of the cycle's
-charge, 178 pC, of which the macros draw 88 pC.
+breakdown of the 160 MHz run of the release 1.4 layout gives the burst groups
+83.0% of the cycle's charge, 179 pC, of which the macros draw 87 pC.
 
 The grid and the package cannot deliver that burst in time, so the block's
 own capacitance must. The slow corner's 1.08 V is 10% under nominal, and with
@@ -1313,7 +1313,7 @@ its transistors' gate area in the PDK's netlist: ``sg13g2_decap_8`` has
 2.84 um2 of thin gate oxide, about 35 fF, and ``sg13g2_decap_4`` half of
 that.
 
-With 36 mV the burst needs about 4.95 nF in all. The free rows of release
+With 36 mV the burst needs about 4.97 nF in all. The free rows of release
 1.3 would take about 2.7 nF if every ``sg13g2_fill_8`` and ``sg13g2_fill_4``
 gap held a decap cell, before the room that is kept for repair and spares.
 The budget therefore cannot close inside the outline, and the chip must place
@@ -1431,6 +1431,25 @@ and the final layout, in ``make signoff``, to the grid rule, the mix, the
 ties, the channel membership and the keep-outs of this section, and the
 final layout to the reach of section 14.4 and the decap rules of section
 14.2. Each of its items fails once on a planted fault.
+
+The leaves of seven sinks left the worst register paths with less common
+clock path, and the repair on routed wires could keep no round until plain
+fill stood ahead of it and the decap was locked (run R38). It aims at
+0.75 ns of setup. The release 1.4 layout gives the figures below, from
+sign-off's runs of both grades (run R39).
+
+=========================================  ============  ============
+Item                                       133 MHz       160 MHz
+=========================================  ============  ============
+Core period (ns)                           7.5           6.25
+Worst setup slack, every mode (ns)         +1.471        +0.761
+Worst hold slack, every mode (ns)          +0.058        +0.058
+``core_clk`` insertion, flops' mean (ns)   1.951         1.951
+``reg_clk`` after ``core_clk`` (ns)        0.19          0.19
+Decap cells                                56,074        56,074
+Decap capacitance, estimate (nF)           1.875         1.875
+Spare clusters (in channels)               123 (30)      123 (30)
+=========================================  ============  ============
 
 15 References
 =============

@@ -389,3 +389,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 641,998
      - r37_release_1_3.rst
+   * - R38
+     - 2903208 to 8870c99
+     - Spare cells and decap: layouts S1 to S11, floorplan check, sign-off slack and electrical of both grades on S11
+     - +0.761 (6.25 ns), +1.471 (7.5 ns) on S11
+     - 0
+     - +0.058
+     - 0
+     - 0 (router)
+     - -
+     - r38_spares_decap.rst
