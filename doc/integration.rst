@@ -8,11 +8,11 @@ Kerkrade-IME Intra 4x4 Mode Estimator: Integration Notes
 The mode estimator is one hard block, the flat top module ``ime`` in IHP
 SG13G2, with a core clock of 133.3 MHz, a register clock of 50 MHz and twelve
 two-port SRAM macros. The same layout is offered in a 160 MHz grade, with a
-core clock of 6.25 ns (section 7). The transcoder contains one instance. Its
-function is given in the specification and its ports and registers in the
-interface specification.
+core clock of 6.25 ns (specification, section 13). The transcoder contains
+one instance. Its function is given in the specification and its ports and
+registers in the interface specification.
 
-The figures in these notes are measured on the release 1.3 layout (run R37)
+The figures in these notes are measured on the release 1.4 layout (run R39)
 by the make targets of section 6. Sign-off's own figures are quoted from the
 same run.
 
@@ -96,12 +96,12 @@ grades).
 ==================  ==========================================  ==========================================
 View                133 MHz                                     160 MHz
 ==================  ==========================================  ==========================================
-ime_func.sdc        Loads without a warning, setup 1.504 ns,    Loads without a warning, setup 0.711 ns,
-                    hold 0.217 ns                               hold 0.217 ns
-ime_capture.sdc     Loads without a warning, setup 1.504 ns,    Loads without a warning, setup 0.711 ns,
-                    hold 0.217 ns                               hold 0.217 ns
-ime_shift.sdc       Loads without a warning, setup 7.205 ns,    The same as at 133 MHz
-                    hold 0.156 ns
+ime_func.sdc        Loads without a warning, setup 1.501 ns,    Loads without a warning, setup 0.763 ns,
+                    hold 0.143 ns                               hold 0.143 ns
+ime_capture.sdc     Loads without a warning, setup 1.501 ns,    Loads without a warning, setup 0.763 ns,
+                    hold 0.143 ns                               hold 0.143 ns
+ime_shift.sdc       Loads without a warning, setup 7.326 ns,    The same as at 133 MHz
+                    hold 0.143 ns
 ime_slow.lib        Loads without a warning, 201 pins equal     The same as at 133 MHz
                     to the 201 ports
 ime_typ.lib         Loads without a warning, 201 pins equal     The same as at 133 MHz
@@ -161,36 +161,36 @@ measured from these pins, which corresponds to 2% at 1.25 times peak power. The
 drop of the chip grid up to the pins adds to it. The chip's budget for the
 supply path to the block must therefore include the block's 1.6%. The peak
 case is the sustained workload of the block's testbench at 160 MHz, with the
-macros at the port states traced in that run (33.15 mW: sign-off's 23.15 mW
+macros at the port states traced in that run (33.60 mW: sign-off's 23.60 mW
 and 10.00 mW more in the macros). The memory BIST run at 160 MHz is a second
-case, with one march group of four macros at a time under test (30.00 to
-30.09 mW). Each case is solved at 54.41 mW, which is more than 1.25 times
+case, with one march group of four macros at a time under test (30.49 to
+30.57 mW). Each case is solved at 54.41 mW, which is more than 1.25 times
 either peak, so the 133 MHz grade is covered by the same figures.
 
 The figures below come from ``make power-views`` on the release layout and
-the segment currents of the 160 MHz drop runs of run R37
+the segment currents of the 160 MHz drop runs of run R39
 (``signoff/ime_160.toml`` and ``signoff/ime_bist_power_160.toml``). A tap's
 current is the sum over the grid segments that leave its pin. The five taps
-of each net together carry the case's current at 1.2 V (45.34 mA) to within
-0.01%.
+of each net together carry 45.28 mA in every case, 0.13 to 0.15% less than
+the case's current at 1.2 V (45.34 mA).
 
 ===  ===  ======  ===========  ===========  ===========  ===========  ===========
 Tap  Net  x (um)  Workload,    Workload,    BIST group   BIST group   BIST group
                   peak (mA)    case (mA)    0, case      1, case      2, case
                                             (mA)         (mA)         (mA)
 ===  ===  ======  ===========  ===========  ===========  ===========  ===========
-0    VDD  103.8   6.238        10.240       11.898       12.001       9.230
-1    VSS  311.3   5.087        8.351        10.337       10.304       7.096
-2    VDD  518.9   6.444        10.578       12.065       12.188       9.669
-3    VSS  726.4   4.174        6.852        7.632        7.546        6.085
-4    VDD  934.0   6.674        10.956       10.269       10.127       10.807
-5    VSS  1141.5  6.962        11.428       10.885       10.868       10.950
-6    VDD  1349.1  4.104        6.737        5.529        5.480        7.304
-7    VSS  1556.6  6.233        10.232       8.947        8.999        11.033
-8    VDD  1764.2  4.162        6.832        5.580        5.543        8.329
-9    VSS  1971.7  5.165        8.479        7.541        7.624        10.179
-All  VDD          27.622       45.343       45.341       45.339       45.339
-All  VSS          27.621       45.342       45.342       45.341       45.343
+0    VDD  103.8   6.280        10.169       11.794       11.904       9.183
+1    VSS  311.3   5.091        8.244        10.174       10.151       7.051
+2    VDD  518.9   6.491        10.510       11.966       12.096       9.621
+3    VSS  726.4   4.230        6.849        7.581        7.507        6.114
+4    VDD  934.0   6.745        10.922       10.251       10.119       10.769
+5    VSS  1141.5  6.997        11.329       10.815       10.800       10.909
+6    VDD  1349.1  4.159        6.735        5.566        5.506        7.298
+7    VSS  1556.6  6.246        10.114       8.944        8.982        10.943
+8    VDD  1764.2  4.291        6.948        5.703        5.654        8.406
+9    VSS  1971.7  5.403        8.748        7.766        7.838        10.259
+All  VDD          27.966       45.284       45.280       45.279       45.277
+All  VSS          27.967       45.284       45.280       45.278       45.276
 ===  ===  ======  ===========  ===========  ===========  ===========  ===========
 
 The worst drop of each rail at the case power, and the pin where it lies, is
@@ -199,38 +199,42 @@ given below. Every place is a Metal1 cell pin.
 ========  ===  ===========  ============  =======  ===================
 Case      Net  Peak (mV)    Case (mV)     Case     Place x, y (um)
 ========  ===  ===========  ============  =======  ===================
-Workload  VDD  3.217        5.281         0.440%   481.440, 1315.440
-Workload  VSS  3.460        5.680         0.473%   338.640, 1288.980
-BIST 0    VDD  3.812        6.906         0.576%   346.560, 1292.760
-BIST 0    VSS  4.435        8.035         0.670%   357.600, 1288.980
-BIST 1    VDD  3.781        6.838         0.570%   409.920, 181.440
-BIST 1    VSS  4.184        7.567         0.631%   442.080, 185.220
-BIST 2    VDD  3.572        6.479         0.540%   1595.520, 1292.760
-BIST 2    VSS  3.445        6.249         0.521%   1583.520, 1266.300
+Workload  VDD  3.410        5.522         0.460%   1309.438, 816.900
+Workload  VSS  3.385        5.481         0.457%   555.360, 1258.740
+BIST 0    VDD  3.699        6.594         0.550%   398.880, 1307.880
+BIST 0    VSS  4.140        7.380         0.615%   365.760, 1273.860
+BIST 1    VDD  3.591        6.391         0.533%   407.477, 226.347
+BIST 1    VSS  4.081        7.263         0.605%   464.160, 215.460
+BIST 2    VDD  3.670        6.550         0.546%   1693.920, 1262.520
+BIST 2    VSS  3.575        6.381         0.532%   1664.160, 1266.300
 ========  ===  ===========  ============  =======  ===================
 
 The worst current density at the case power, over both rails, is given below
 as a share of the DC limit (DCCURRENTDENSITY AVERAGE of the PDK's technology
 LEF), with the highest of the three BIST groups. The check allows 70%. Metal1
-is listed twice: the grid's rail wires, and the short segments from a rail to
-a cell pin, which are taken at the minimum width. Via1 to Via4 form the
-stacks from the rails to Metal5 and carry the same current. Metal2 and Metal3
-carry no grid wire. The highest share is that of the Metal1 segments to the
-cell pins, 66.6% of the limit in BIST group 1 and 62.8% in the workload case.
-The BIST case adds the currents of its two solves as magnitudes, so it reads
-high beside idle macros.
+is listed twice. The rails row holds the grid's rail wires and also the
+segments that the solver puts in series with a rail, from a rail wire to a
+pin node that joins further segments, with both ends under the rail. These
+carry the rail's current and are taken at the rail's width. The pins row
+holds the short dead-end segments from a rail to a cell pin, which carry only
+that cell's current and are taken at the minimum width. Via1 to Via4 form
+the stacks from the rails to Metal5 and carry the same current. Metal2 and
+Metal3 carry no grid wire. The highest share is that of the Metal1 segments
+to the cell pins, 69.2% of the limit in BIST group 1, just under the 70%
+allowed, and 53.4% in the workload case. The BIST case adds the currents of
+its two solves as magnitudes, so it reads high beside idle macros.
 
 ==========  ==========  ==============  ========  ==============
 Layer       DC limit    Workload        BIST      Unit
 ==========  ==========  ==============  ========  ==============
-Metal1      1           22.8%           30.3%     mA/um, rails
-Metal1      1           62.8%           66.6%     mA/um, pins
-Via1 to 4   0.4         2.3%            3.3%      mA/cut
-Metal4      2           7.1%            10.4%     mA/um
-Metal5      2           11.3%           15.9%     mA/um
-TopVia1     1.4         12.6%           17.7%     mA/cut
-TopMetal1   15          7.5%            11.8%     mA/um
-TopVia2     10          8.4%            10.3%     mA/cut
+Metal1      1           25.4%           31.9%     mA/um, rails
+Metal1      1           53.4%           69.2%     mA/um, pins
+Via1 to 4   0.4         2.7%            3.1%      mA/cut
+Metal4      2           7.0%            10.2%     mA/um
+Metal5      2           11.1%           15.6%     mA/um
+TopVia1     1.4         12.4%           17.4%     mA/cut
+TopMetal1   15          7.5%            11.6%     mA/um
+TopVia2     10          8.2%            10.2%     mA/cut
 TopMetal2   16          3.4%            3.3%      mA/um
 ==========  ==========  ==============  ========  ==============
 
@@ -240,27 +244,68 @@ value, and ``drop_map.png``, a map of the drop at the case power with the
 taps and macros drawn in. In the workload case the drop is lowest beside the
 taps and highest in the north rows, in the channel between the two
 north-west coefficient macros and at the north end of the centre channel.
+The worst VDD pin of the workload case stands apart from this pattern. It
+lies about 70 um north of tap 6, where the map shows about 3 mV around it.
 
 3.4 Decoupling
 --------------
 
-The block carries no decoupling cells. Its free row space is filled with plain
-fill cells only, because the PDK's decap cells can break rule M1.b of the
-PDK's DRC deck, as sign-off's help on its decks notes for IHP. The chip
-provides all decoupling of the supply. The final DEF of the release layout
-holds the cells below
-(``make integration-figures``, file ``4_fill_decap.txt``).
+The block holds 56,074 decap cells between VDD and VSS, about 1.875 nF by the
+gate area of their transistors in the PDK's netlist (35 fF a
+``sg13g2_decap_8``, 17.5 fF a ``sg13g2_decap_4``). They are placed before
+detailed routing and are clean of rule M1.b (sign-off's DRC). No decap stands
+in the macro channels, their mouths, the keep-out, within 5 um of a macro or
+round a spare cluster, and plain fill takes the rest of the free sites (file
+``4_fill_decap.txt``).
 
-==============  =========
-Master          Instances
-==============  =========
-sg13g2_fill_1   9,697
-sg13g2_fill_2   8,726
-sg13g2_fill_4   8,173
-sg13g2_fill_8   73,011
-sg13g2_decap_4  0
-sg13g2_decap_8  0
-==============  =========
+=================  =========
+Master             Instances
+=================  =========
+sg13g2_decap_8     51,069
+sg13g2_decap_4     5,005
+sg13g2_fill_8      25,827
+sg13g2_fill_4      3,337
+sg13g2_fill_2      9,176
+sg13g2_fill_1      10,245
+=================  =========
+
+The first droop after a clock edge is estimated at the 160 MHz peak case of
+1.25 x 33.15 mW, with the macros at their traced port states, by charge
+sharing, because neither the flow nor sign-off solves the grid in time. The
+case is release 1.3's peak. Release 1.4 draws 33.60 mW at the same
+workload, so its own case would raise each burst and droop below by 1.4%. The
+burst of the clock network, registers and macros draws 179 pC a cycle, 83%
+of the cycle's charge (specification, section 14.1). The block's intrinsic
+capacitance, the extracted net capacitance that does not switch in a cycle,
+is 245 pF, a lower bound. The estimates per unit region and for the block
+are given below (``make decap-budget``, run R39). A region takes the decap
+cells that stand nearest to its cells.
+
+===============  ========  ==========  ========  ============  =========  ==========
+Region           Burst pC  Intrinsic   Decap pF  Droop mV      Needed pF  Short pF
+                           pF                    (estimate)    (36 mV)
+===============  ========  ==========  ========  ============  =========  ==========
+u_input          81.4      61.6        58.8      676           2,261      2,141
+u_output         38.8      23.6        263.7     135           1,078      790
+u_reconstruct    32.2      91.0        994.4     30            894        0
+u_feature        13.4      14.6        288.6     44            371        68
+u_lane[1]        4.9       18.5        131.6     32            135        0
+u_registers      3.6       11.4        61.1      50            101        28
+u_bist           3.6       19.8        14.1      105           99         65
+u_lane[0]        1.0       4.8         19.7      41            28         4
+Top level        0.3       0.0         43.0      6             7          0
+Block            179.1     245.3       1,875.0   84            4,974      2,853
+===============  ========  ==========  ========  ============  =========  ==========
+
+The budget does not close. The block's first droop is estimated at 84 mV
+against the 36 mV budget, and the 36 mV needs about 2.85 nF more than the
+block holds. The free sites left after routing would take only 0.96 nF more.
+The chip must therefore place about 2.9 nF of decoupling beside the block,
+most of it along the west bank of coefficient and pixel macros (u_input,
+2.1 nF) and beside the FIFO pair (u_output, 0.8 nF), whose macros draw most
+of the burst. The region figures treat each region alone and the block figure
+treats the block as one node, so both are bounds, and the grid's delivery
+during the burst is left out.
 
 3.5 Spare Cells
 ---------------
@@ -343,39 +388,39 @@ figures on the release layout are below (``make integration-figures``, file
 Clock     Corner  Flops,     Flops,          Flops,     Port flops,     Port
                   mean (ns)  range (ns)      skew (ns)  range (ns)      skew (ns)
 ========  ======  =========  ==============  =========  ==============  =========
-core_clk  slow    2.242      2.117 to 2.319  0.201      2.163 to 2.283  0.120
-core_clk  typ     1.410      1.317 to 1.489  0.172      1.352 to 1.434  0.082
-core_clk  fast    0.931      0.855 to 1.002  0.148      0.879 to 0.946  0.068
-reg_clk   slow    2.460      2.453 to 2.467  0.015      2.453 to 2.467  0.015
-reg_clk   typ     1.526      1.522 to 1.530  0.008      1.522 to 1.530  0.008
-reg_clk   fast    1.033      1.030 to 1.036  0.006      1.030 to 1.036  0.006
+core_clk  slow    1.951      1.861 to 2.015  0.153      1.870 to 2.004  0.134
+core_clk  typ     1.263      1.192 to 1.324  0.132      1.212 to 1.308  0.097
+core_clk  fast    0.870      0.811 to 0.934  0.123      0.825 to 0.910  0.085
+reg_clk   slow    2.138      2.130 to 2.144  0.014      2.130 to 2.144  0.014
+reg_clk   typ     1.332      1.326 to 1.337  0.011      1.326 to 1.337  0.011
+reg_clk   fast    0.900      0.894 to 0.904  0.010      0.894 to 0.904  0.010
 ========  ======  =========  ==============  =========  ==============  =========
 
 ``core_clk`` reaches 4,985 flops, 133 of them port flops, and the 24 clock pins
-of the macros, at 1.345, 0.843 and 0.555 ns on average at the slow, typical
+of the macros, at 1.082, 0.713 and 0.501 ns on average at the slow, typical
 and fast corner. The macros are clocked about 0.9 ns ahead of the flops at
 the slow corner, which gives their read paths the time that they need at
 6.25 ns (specification, section 13). ``reg_clk`` reaches 81 flops, 79 of them
 port flops. Its tree starts with a buffer chain that gives it the insertion
 delay of the core tree, so that shift, where both clocks come in phase from
 the tester, needs no hold delay cells between them. After routing it ends
-0.22 ns (slow) and 0.10 ns (fast) after the mean of ``core_clk``.
+0.19 ns (slow) and 0.03 ns (fast) after the mean of ``core_clk``.
 
 Sign-off extracts the layout itself and scales its capacitance by the same
-factors as the SPEF views. Its mean arrivals in run R37 (func mode, equal at
+factors as the SPEF views. Its mean arrivals in run R39 (func mode, equal at
 both grades) are given below.
 
 ========  ===========  ===========  ===========
 Clock     Slow (ns)    Typ (ns)     Fast (ns)
 ========  ===========  ===========  ===========
-core_clk  2.266        1.425        0.940
-reg_clk   2.452        1.522        1.030
+core_clk  1.969        1.274        0.877
+reg_clk   2.132        1.329        0.898
 ========  ===========  ===========  ===========
 
-Sign-off's arrivals of ``core_clk`` lie 9 to 24 ps (1.0 to 1.1%) above the
-flop means of the SPEF views, and those of ``reg_clk`` within 8 ps of them.
-Sign-off's run R37 gives a clock skew of 0.370 ns, which includes the macros'
-advance, and a port skew of 0.128 ns (figures ``clock_skew_ns`` and
+Sign-off's arrivals of ``core_clk`` lie 7 to 18 ps (0.8 to 0.9%) above the
+flop means of the SPEF views, and those of ``reg_clk`` 2 to 6 ps below them.
+Sign-off's run R39 gives a clock skew of 0.302 ns, which includes the macros'
+advance, and a port skew of 0.085 ns (figures ``clock_skew_ns`` and
 ``port_skew_ns``).
 
 5 Test Access
@@ -420,7 +465,7 @@ section 6). The host proceeds as follows:
 5. Resume the decoder stream with a picture-start header, since the input
    searches for a picture start after a run.
 
-In the testbench's BIST test of each grade's sign-off run in R37
+In the testbench's BIST test of each grade's sign-off run in R39
 (``run.test=bist.log``), the run takes the times below from the write of
 START to the first read with BUSY at 0, and at least the time to the last
 read with BUSY at 1 (``make integration-figures``, file ``6_bist.txt``). The
@@ -469,79 +514,77 @@ by the command below.
 
 The release run's ``make signoff`` runs this target among the project's own
 checks at both grades, after the sign-off runs. The figures of these notes
-were measured by it on the layout and the sign-off runs of R37.
+were measured by it on the layout and the sign-off runs of R39.
 ``view-changes`` compares the grade's Liberty views with those of an earlier
 release in the folder ``RELEASED_VIEWS``, and is run by hand.
 
-7 Release 1.3
+7 Release 1.4
 =============
 
 7.1 Changes for the Chip
 ------------------------
 
-Release 1.3 is release 1.2's design closed at 160 MHz and laid out again
-from synthesis at 6.25 ns in the outline of release 1.2 (specification,
-section 13). The function, the ports, the registers and the cycle counts are
-unchanged. The changes that the chip sees are listed below.
+Release 1.4 is release 1.3's design with decap cells and spare cells in its
+base layers, laid out again from synthesis at 6.25 ns in the outline of
+release 1.3 (specification, section 14). The function, the ports, the
+registers and the cycle counts are unchanged. The changes that the chip sees
+are listed below.
 
 =========================  ===================================================
-Item                       Release 1.3 against release 1.2
+Item                       Release 1.4 against release 1.3
 =========================  ===================================================
 Abstract LEF               Pins and obstructions equal (abstract check against
-                           the footprint of release 1.2); antenna figures of
-                           the pins follow the new routing
+                           the released footprint); antenna figures of the
+                           pins follow the new routing
 Outline, taps, keep-out    Unchanged
-Speed grades               133 MHz and 160 MHz on the one layout, with timing
-                           views and constraints for each
-Workload power             19.39 mW at 133 MHz and 23.15 mW at 160 MHz,
-                           sign-off's figures at the typical corner
-Drop and density case      54.41 mW at 160 MHz (45.34 mW at 133 MHz in
-                           release 1.2)
-Scan chains                Unchanged in length: 5,066 scan flops, chains of
-                           633 and 634 flops, T = 635 p + 634 cycles
-Clock trees                ``core_clk`` about 0.24 ns later at the slow corner
-                           (2.242 ns on the flops' mean); ``reg_clk`` about
-                           2 ns later, given the core tree's insertion delay
+Decoupling                 1.875 nF of decap cells in the block (none before);
+                           the chip must place about 2.9 nF beside it
+                           (section 3.4)
+Spare cells                123 clusters of 17 cells, listed in the spare-cell
+                           view for metal-only changes (section 3.5)
+Workload power             19.79 mW at 133 MHz and 23.60 mW at 160 MHz,
+                           sign-off's figures at the typical corner (19.39 and
+                           23.15 mW before)
+Scan chains                Unchanged in length: 5,066 scan flops of the
+                           function, chains of 633 and 634 flops; the 246
+                           spare flops are on no chain
+Clock trees                Leaves of seven sinks; ``core_clk`` about 0.29 ns
+                           earlier at the slow corner (1.951 ns on the flops'
+                           mean), ``reg_clk`` 0.19 ns after ``core_clk``
 =========================  ===================================================
 
 7.2 Timing Views
 ----------------
 
-The Liberty views of release 1.3 were compared table by table with those of
-release 1.2 by ``make view-changes`` (file ``7_view_changes.txt``, run R37).
-The arcs are the same. The main changes are given below for the slow corner,
-with the typical and fast corners in proportion. The two grades' views hold
-the same tables.
+The Liberty views of release 1.4 were compared table by table with those of
+release 1.3 by ``make view-changes`` (file ``7_view_changes.txt``). The arcs
+are the same. The largest changes of each kind are given below for the slow
+corner at 133 MHz, with the typical and fast corners in proportion.
 
-=======================================  ====================  ==============
-Arc                                      Release 1.2           Release 1.3
-=======================================  ====================  ==============
-``core_clk`` clock tree path, late       2.05 to 2.56 ns       2.19 to 2.70 ns
-``core_clk`` clock tree path, early      1.06 to 1.57 ns       1.16 to 1.67 ns
-``core_clk`` minimum period              6.474 ns              5.540 ns
-``reg_clk`` clock tree path, late        0.40 to 0.97 ns       2.43 to 3.03 ns
-Stream input hold (``s_axis_tdata[7]``)  0.73 to 1.74 ns       0.50 to 1.44 ns
-Stream input setup (same)                -1.31 to -0.30 ns     -0.95 to -0.01 ns
-Clock to ``scan_out[7]``                 3.46 to 5.27 ns       3.85 to 5.66 ns
-``reg_req`` setup                        2.15 to 3.16 ns       -0.55 to 0.48 ns
-``reg_req`` hold                         -0.75 to 0.26 ns      1.41 to 2.46 ns
-Clock to ``reg_rdata[28]``               0.84 to 2.72 ns       3.12 to 5.03 ns
-=======================================  ====================  ==============
+=====================================  ===============  ===============
+Arc type                               Largest change   At pin
+=====================================  ===============  ===============
+Input setup                            0.643 ns         ``scan_in[2]``
+Input hold                             0.641 ns         ``scan_in[2]``
+Clock to output                        0.660 ns         ``scan_out[3]``
+Clock tree path, late and early        0.326 ns         ``reg_clk``
+Minimum pulse width                    0.106 ns         ``core_clk``
+Minimum period                         0.053 ns         ``core_clk``
+=====================================  ===============  ===============
 
-The register port's window moves about 2.2 ns later with the ``reg_clk``
-tree: its inputs need that much more hold and less setup, and its outputs
-come that much later. The core clock's ports move by up to 0.4 ns. The port
-budgets of the specification (sections 6.3 and 13) are met in every mode at
-both grades (sign-off's slack check, run R37). A chip that balanced its
-clocks to the views of release 1.2 must be balanced again to these views,
-the register clock above all.
+The scan ports move most, since their chain ends were placed again. The
+register clock's tree path changes by about 0.3 ns, so a chip that balanced
+its clocks to the views of release 1.3 must balance them again to these
+views. The port budgets of the specification (sections 6.3 and 13) are met
+in every mode at both grades (sign-off's slack check).
 
 8 Status
 ========
 
-The release 1.3 layout passes the whole sign-off run of both grades
-(SIGNOFF PASS for ``signoff/ime.toml`` and ``signoff/ime_160.toml`` in
-``make signoff``) and the project's own checks at both grades, on a clean
-clone (run R37). Every figure of sections 2 to 7 was measured on that
-layout by ``make integration-figures`` and ``make view-changes``. The open
-items are listed in the project README.
+The release 1.4 layout was built on a clean clone and run through the whole
+sign-off of both grades (``signoff/ime.toml`` and ``signoff/ime_160.toml`` in
+``make signoff``, run R39). Every figure of sections 2 to 7 was measured on
+that layout by ``make integration-figures``, ``make view-changes`` and
+``make decap-budget``, and sign-off's own figures come from the same runs.
+The sign-off verdict of the release and the open items are given in the
+project README.
