@@ -122,7 +122,7 @@ def fill_cells(arguments):
     unknown = [name for name in kit_decaps if counts.get(name, 0) and name not in estimate_ff]
     if unknown:
         raise InputError(f"{arguments.def_path}: no capacitance estimate for {', '.join(unknown)}")
-    capacitance_nf = sum(counts.get(name, 0) * value for name, value in estimate_ff.items()) / 1000.0
+    capacitance_nf = sum(counts.get(name, 0) * value for name, value in estimate_ff.items()) / 1e6
     text = [f"Fill and decoupling cells in {arguments.def_path}",
             f"Kit masters from {arguments.cell_lef}", "",
             table(["master", "instances"], rows), "",
