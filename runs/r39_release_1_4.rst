@@ -61,4 +61,44 @@ leakage in the BIST run.
 3 Release Run
 =============
 
-RELEASERUN
+A clean clone of fb1cfd6 beside the working tree, with an empty build
+folder, ran ``make signoff`` and then ``make release``.
+
+.. code-block:: text
+
+   git clone /work/main r39f && cd r39f && ln -s EMPTY_FOLDER build
+   make signoff      # exit 0 after 111 minutes
+   make release
+
+``make signoff`` gave SIGNOFF PASS for ``ime`` and ``ime_160`` (30 checks
+each, record included). Both BIST power cases passed (12.42 and 14.84 mW),
+and both power breakdowns equal sign-off (19.786 and 23.604 mW). The own
+checks passed at both grades: the floorplan check on the placed layout (46
+and 6 items) and on the final one (10 items), scan shift through 8 of 8
+chains with the 246 spare flops counted apart, the four-state and BIST
+netlist runs at 7.5 and 6.25 ns, drop and density (52 items), the abstract
+check against the released footprint, and the integration figures of both
+grades. The decoupling budget reads 84 mV of first droop (estimate) against
+36 mV, 2.85 nF short. The final DEF and GDS equal layout S11's byte for byte.
+
+RELEASELINE
+
+The figures of the release layout are below.
+
+=========================================  ============  ============
+Figure                                     133 MHz       160 MHz
+=========================================  ============  ============
+Setup slack, every mode (ns)               +1.471        +0.761
+Hold slack, every mode (ns)                +0.058        +0.058
+Workload power, sign-off (mW)              19.79         23.60
+Energy per macroblock (nJ)                 52.23         51.93
+Cells after synthesis                      30,106        30,106
+Cell area (um2)                            674,412       674,412
+Wire length (um)                           2.6966e6      2.6966e6
+Decap cells, estimate (nF)                 1.875         1.875
+Worst static drop at the case (%)          0.62          0.62
+Worst density, Metal1 pin segments (%)     69.2          69.2
+=========================================  ============  ============
+
+The static drop and density are judged once, on the 160 MHz runs, for both
+grades.

@@ -399,3 +399,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0 (router)
      - -
      - r38_spares_decap.rst
+   * - R39
+     - fb1cfd6
+     - Release 1.4: a first clean clone of 8870c99 failed on record and two own steps; after the fixes and the record, make signoff and make release of both grades on a clean clone of fb1cfd6
+     - +0.761 (6.25 ns), +1.471 (7.5 ns)
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 674,412
+     - r39_release_1_4.rst
