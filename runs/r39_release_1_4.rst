@@ -84,7 +84,7 @@ grades. The decoupling budget reads 84 mV of first droop (estimate) against
 ``make release`` then gave SIGNOFF PASS for ``ime`` (31 checks, all 53
 planted faults caught, the nine spare and decap faults among them) and for
 ``ime_160`` (30 checks; its configuration lists no faults), exit 0 after
-71 minutes. It first checked that the copies in ``build/ime/ir`` were made
+65 minutes. It first checked that the copies in ``build/ime/ir`` were made
 from the current DEF and inputs.
 
 The figures of the release layout are below.
