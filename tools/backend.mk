@@ -20,12 +20,15 @@ CORNER_VIEWS := \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-CTS_DIR   := $(BUILD)/cts
-ROUTE_DIR := $(BUILD)/route
-FINAL_DIR := $(BUILD)/final
-VIEWS_DIR := $(BUILD)/views
+CTS_DIR    := $(BUILD)/cts
+GROUTE_DIR := $(BUILD)/groute
+ROUTE_DIR  := $(BUILD)/route
+FINAL_DIR  := $(BUILD)/final
+VIEWS_DIR  := $(BUILD)/views
 
 CTS_DB     := $(CTS_DIR)/ime.cts.odb
+GROUTE_DB  := $(GROUTE_DIR)/ime.groute.odb
+GROUTE_DEF := $(GROUTE_DIR)/ime.groute.def
 ROUTE_DB   := $(ROUTE_DIR)/ime.route.odb
 ECO_DIR    := $(BUILD)/eco
 ECO_DB     := $(ECO_DIR)/ime.eco.odb
@@ -35,6 +38,8 @@ FINAL_PNG  := $(FINAL_DIR)/ime.final.png
 
 # $(call backend_run_log,THREADS,SCRIPT,LOG) runs one stage and shows the log's end if it fails
 backend_run_log = $(call BACKEND_RUN,$(1)) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+ifeq ($(VARIANT),base)
 
 # ----------------------------------------------------------------------------
 #  Clock trees and timing repair
@@ -52,10 +57,6 @@ cts: place
 # ----------------------------------------------------------------------------
 #  Global routing, its repair, antennas and decap
 # ----------------------------------------------------------------------------
-GROUTE_DIR := $(BUILD)/groute
-GROUTE_DB  := $(GROUTE_DIR)/ime.groute.odb
-GROUTE_DEF := $(GROUTE_DIR)/ime.groute.def
-
 GROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
   flow/groute.tcl flow/decap.tcl flow/scenes.tcl flow/channels.tcl flow/parasitics.tcl
 
@@ -91,6 +92,8 @@ eco: route
 	@mkdir -p $(ECO_DIR)
 	@$(call redo,$(ECO_DB),$(ECO_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),$(call backend_run_log,$(ROUTE_THREADS),flow/eco.tcl,$(ECO_DIR)/eco.log))
 	@grep -h "^eco\|^worst slack\|^tns" $(ECO_DIR)/eco.log
+
+endif
 
 # ----------------------------------------------------------------------------
 #  Final layout and netlists
@@ -216,4 +219,5 @@ views: final abstract spef
 .PHONY: check-final
 check-final: final
 	@$(call layout_stage,check-final)
-	@SPARES_STAGE=final SPARES_DEF=$(FINAL_DEF) GROUTE_DEF=$(GROUTE_DEF) $(LAYPNR_RUN) checks/check_spares.tcl
+	@SPARES_STAGE=final SPARES_DEF=$(FINAL_DEF) GROUTE_DEF=$(GROUTE_DEF) $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) \
+	  $(LAYPNR_RUN) checks/check_spares.tcl

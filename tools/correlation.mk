@@ -6,7 +6,7 @@
 # routing stage does it, one corner in each laypnr session, and joined
 # endpoint by endpoint with the reports of the sign-off run of the grade in
 # CORRELATION_SIGNOFF.
-CORRELATION_SIGNOFF ?= build/signoff/ime$(GRADE_SUFFIX)
+CORRELATION_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)$(GRADE_SUFFIX)
 CORRELATION_DB      ?= $(BUILD)/eco/ime.eco.odb
 CORRELATION_DIR     ?= $(BUILD)/correlation_$(GRADE)
 CORRELATION_COUNT   ?= 50

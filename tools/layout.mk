@@ -30,6 +30,10 @@ PLACED_PNG    := $(PLACE_DIR)/ime.place.png
 # $(call layout_run,SCRIPT,LOG) runs one stage and shows the log's end if it fails
 layout_run = $(LAYOUT_ENV) $(LAYPNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# The stages of the base layout. An ECO layout takes them from the base
+# layout's own build (tools/eco.mk).
+ifeq ($(VARIANT),base)
+
 # ----------------------------------------------------------------------------
 #  Floorplan, macros and pins
 # ----------------------------------------------------------------------------
@@ -68,6 +72,8 @@ place: pdn
 	@mkdir -p $(PLACE_DIR)
 	@$(call redo,$(PLACED_DB),$(PLACE_INPUTS),GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION),LAYOUT_HOOKS=tools/laypnr_hooks.tcl $(call layout_run,flow/place.tcl,$(PLACE_DIR)/place.log))
 	@grep -h "^worst slack\|^tns\|^Design area" $(PLACE_DIR)/place.log
+
+endif
 
 # ----------------------------------------------------------------------------
 #  Picture and floorplan check

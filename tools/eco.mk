@@ -1,0 +1,59 @@
+# ============================================================================
+#  eco.mk    Metal-only ECO on the routed base layout with laypnr
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+#  Patched RTL
+# ----------------------------------------------------------------------------
+# The frozen RTL is copied into the ECO's build folder and patched there
+ECO_RTL_DONE := $(ECO_RTL_DIR)/patched.txt
+
+ECO_RTL_COMMAND = rm -f $(ECO_RTL_DIR)/*.sv && cp $(FROZEN_RTL_FILES) $(ECO_RTL_DIR)/ && \
+  patch --no-backup-if-mismatch --fuzz=0 -s -p1 -d $(BUILD) < $(ECO_RTL_PATCH) && \
+  ls $(RTL_FILES) > $(ECO_RTL_DONE)
+
+.PHONY: eco-rtl
+eco-rtl:
+	@mkdir -p $(ECO_RTL_DIR)
+	@$(call redo,$(ECO_RTL_DONE),$(FROZEN_RTL_FILES) $(ECO_RTL_PATCH),,$(ECO_RTL_COMMAND))
+
+synth rtl-lint four-state: eco-rtl
+
+# ----------------------------------------------------------------------------
+#  Base layout
+# ----------------------------------------------------------------------------
+# The base layout is built by a make call of its own. The checks that read
+# its earlier stages find copies of them beside the ECO layout, which the ECO
+# leaves as they are.
+BASE_COPIES := floorplan/ime.floorplan.def place/ime.place.def place/scan_chains.txt groute/ime.groute.def
+
+.PHONY: base floorplan pdn place cts groute route
+base:
+	@$(MAKE) --no-print-directory VARIANT=base final
+	@for file in $(BASE_COPIES); do \
+	  mkdir -p $(BUILD)/$$(dirname $$file); \
+	  cmp -s $(BASE_BUILD)/$$file $(BUILD)/$$file || cp $(BASE_BUILD)/$$file $(BUILD)/$$file || exit 1; \
+	done
+
+floorplan pdn place cts groute route: base
+
+# ----------------------------------------------------------------------------
+#  ECO
+# ----------------------------------------------------------------------------
+# The ECO script reads the base layout's final database and DEF and writes
+# the ECO's routed database, which the final stage takes as it takes the
+# base layout's. Its held-net route runs at ROUTE_THREADS.
+ECO_SCRIPTS := $(sort $(wildcard eco/$(VARIANT)/*.tcl eco/$(VARIANT)/*.py))
+ECO_INPUTS  := $(BASE_BUILD)/eco/ime.eco.odb $(BASE_BUILD)/final/ime.final.def $(LAYOUT_VIEWS) $(CORNER_VIEWS) \
+  $(SDC_FILES) $(ECO_SCRIPTS) tools/eco.mk tools/laypnr_hooks.tcl flow/scenes.tcl flow/parasitics.tcl
+SPARES_USED := $(ECO_DIR)/spares_used.tsv
+
+.PHONY: eco
+eco: base
+	@$(call layout_stage,eco)
+	@mkdir -p $(ECO_DIR)
+	@$(call redo,$(ECO_DB),$(ECO_INPUTS),VARIANT=$(VARIANT) GRADE=$(LAYOUT_GRADE) $(LAYPNR_VERSION) threads $(ROUTE_THREADS),BASE_DIR=$(BASE_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) $(call backend_run_log,$(ROUTE_THREADS),eco/$(VARIANT)/eco.tcl,$(ECO_DIR)/eco.log))
+	@grep -h "^eco" $(ECO_DIR)/eco.log
+
+# Sign-off compares the ECO netlist with the patched RTL synthesized again
+views: synth
