@@ -21,7 +21,7 @@ KIT_SIM_MODELS   = -DFUNCTIONAL $(KIT_CELL_MODELS)
 # items. It fails on an error, a time-out or a log without NAME PASS.
 simulate = { \
   status=0; $(CHECK_SIM) $(3) > $(1) 2>&1 || status=$$?; \
-  grep -E '^(PASS|FAIL|stuck cell)' $(1) || true; \
+  grep -E '^(PASS|FAIL|stuck cell|stream release)' $(1) || true; \
   if [ $$status -eq 124 ]; then \
     echo "FAIL  time-out after $(CHECK_TIMEOUT) s, see $(1)"; false; \
   elif grep -q '^$(2) PASS' $(1) && [ $$status -eq 0 ]; then \
@@ -92,6 +92,10 @@ four-state:
 # ----------------------------------------------------------------------------
 # The second run replaces every macro by the project's model, which carries
 # one stuck cell in BIST_STUCK_MACRO, and expects FAIL to name BIST_EXPECT.
+# Both runs offer a header on the decoder stream through the run and time
+# the release from the last fall of a macro BIST enable pin. No beat may be
+# accepted and no functional macro access made before the sixth core cycle
+# after it, and a beat must be accepted by the eighth.
 BIST_EXPECT        := u_reconstruct.u_line_ram_1
 BIST_STUCK_MACRO   ?= $(BIST_EXPECT)
 BIST_STUCK_ADDRESS ?= 77
@@ -142,8 +146,8 @@ GRID_SOLVER  := openroad
 LAYOUT_BUILD ?= $(BUILD)
 SIGNOFF_RUNS ?= build/signoff
 IR_DEF       ?= $(LAYOUT_BUILD)/final/ime.final.def
-IR_WORKLOAD  ?= $(SIGNOFF_RUNS)/ime_160
-IR_BIST      ?= $(SIGNOFF_RUNS)/ime_bist_power_160
+IR_WORKLOAD  ?= $(SIGNOFF_RUNS)/$(LAYOUT_NAME)_160
+IR_BIST      ?= $(SIGNOFF_RUNS)/$(LAYOUT_NAME)_bist_power_160
 IR_TRACED    ?= $(POWER_DIR)/macros.tsv
 
 # March groups, each as GROUP:PREFIX,PREFIX (specification, section 3.2)
@@ -234,7 +238,7 @@ view-check:
 # time is counted in core cycles of the grade, from its own bench run.
 INTEGRATION_DIR ?= $(BUILD)/views/$(GRADE)/integration
 CHAIN_LIST      ?= $(LAYOUT_BUILD)/place/scan_chains.txt
-GRADE_SIGNOFF   ?= $(SIGNOFF_RUNS)/ime$(GRADE_SUFFIX)
+GRADE_SIGNOFF   ?= $(SIGNOFF_RUNS)/$(LAYOUT_NAME)$(GRADE_SUFFIX)
 BIST_LOG        ?= $(GRADE_SIGNOFF)/bench/run.test=bist.log
 KIT_LIBERTY      = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
   $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \

@@ -57,3 +57,20 @@ eco: base
 
 # Sign-off compares the ECO netlist with the patched RTL synthesized again
 views: synth
+
+# ----------------------------------------------------------------------------
+#  ECO reports
+# ----------------------------------------------------------------------------
+# The masks that the ECO changed, with the nets on each, and the slack of the
+# stream ready path before and after it at both grades, for the run record
+ECO_REPORTS := $(ECO_DIR)/mask_changes.rpt $(ECO_DIR)/slack_report.txt
+
+.PHONY: eco-report
+eco-report: final spef
+	@$(call layout_stage,eco-report)
+	@$(MAKE) --no-print-directory VARIANT=base spef
+	$(PYTHON_EXE) eco/$(VARIANT)/mask_changes.py $(BASE_BUILD)/final/ime.final.gds $(FINAL_GDS) \
+	  $(BASE_BUILD)/final/ime.final.def $(FINAL_DEF) $(ECO_DIR)/mask_changes.rpt
+	BASE_DIR=$(BASE_BUILD) BUILD_DIR=$(BUILD) eco/$(VARIANT)/slack_report.sh $(ECO_DIR)/slack_report.txt
+
+signoff: eco-report
