@@ -42,13 +42,35 @@ endif
 layout_stage = echo "$(1): layout grade $(LAYOUT_GRADE), core period $(LAYOUT_CORE_PERIOD) ns"
 grade_check  = echo "$(1): grade $(GRADE), core period $(CORE_PERIOD) ns, layout grade $(LAYOUT_GRADE)"
 
+# ----------------------------------------------------------------------------
+#  Layouts
+# ----------------------------------------------------------------------------
+# VARIANT names the layout that is built and signed off. Release 1.5 is the
+# metal-only ECO bist_exit (eco/bist_exit) on the routed layout of release
+# 1.4, which VARIANT=base builds from the frozen RTL. The ECO's RTL is the
+# frozen RTL with the ECO's patch, applied to a copy in its build folder.
+# Configurations, design files, build folders and sign-off runs take the
+# layout's name.
+VARIANT  ?= bist_exit
+VARIANTS := base bist_exit
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT $(VARIANT) is none of $(VARIANTS))
+endif
+
+LAYOUT_NAME   := $(TOP)$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+DESIGN_PREFIX := design$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+
 # Sign-off configurations, design files and sign-off runs of the 133 MHz
 # grade carry no suffix
 GRADE_SUFFIX := $(if $(filter-out 133,$(GRADE)),_$(GRADE))
-BUILD        := build/$(TOP)
+BUILD        := build/$(LAYOUT_NAME)
+BASE_BUILD   := build/$(TOP)
 KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FROZEN_RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ECO_RTL_DIR      := $(BUILD)/rtl
+ECO_RTL_PATCH    := eco/$(VARIANT)/rtl.patch
+RTL_FILES        := $(if $(filter base,$(VARIANT)),$(FROZEN_RTL_FILES),$(addprefix $(ECO_RTL_DIR)/,$(notdir $(FROZEN_RTL_FILES))))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
 SYNTH_DIR      := $(BUILD)/synth
@@ -83,6 +105,9 @@ include tools/layout.mk
 -include tools/backend.mk
 -include tools/abstract.mk
 -include tools/correlation.mk
+ifneq ($(VARIANT),base)
+include tools/eco.mk
+endif
 else
 .PHONY: floorplan place
 floorplan place:
@@ -92,7 +117,7 @@ endif
 
 # The drop check judges the 160 MHz runs, which draw the most current, with
 # the macros at the traced port states of that run's power breakdown
-POWER_DIR_160 := build/power_breakdown_160
+POWER_DIR_160 := build/power_breakdown$(if $(filter-out base,$(VARIANT)),_$(VARIANT))_160
 IR_TRACED     ?= $(POWER_DIR_160)/macros.tsv
 
 -include tools/checks.mk
@@ -103,21 +128,28 @@ include tools/unit.mk
 # ----------------------------------------------------------------------------
 # One layout serves both grades. Each grade has its own sign-off
 # configuration, and the configuration of the grade judges the early checks.
-SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
+SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME)$(GRADE_SUFFIX).toml
 
 # The testbench with its mutants and coverage, and the specification checks,
 # for each grade. The two runs go one after the other, since two at -j 4
 # took longer than both at -j 8. The mutants of the 160 MHz grade are left
 # to make signoff, whose whole run of signoff/ime_160.toml includes them,
 # to keep CI near 20 minutes.
+# The ECO's runs in CI check the patched RTL with the locked bench, and its
+# mutants and coverage are left to make signoff.
+ifeq ($(VARIANT),base)
 BENCH_CHECKS     ?= lock,design,bench,mutants,coverage
 BENCH_CHECKS_160 ?= lock,design,bench,coverage
+else
+BENCH_CHECKS     ?= lock,design,bench
+BENCH_CHECKS_160 ?= lock,design,bench
+endif
 
 .PHONY: bench
-bench:
+bench: $(if $(filter base,$(VARIANT)),,eco-rtl)
 	status=0; \
-	GRADE=133 signoff run signoff/ime.toml -j 8 --only $(BENCH_CHECKS) --out $(BUILD)/bench || status=1; \
-	GRADE=160 signoff run signoff/ime_160.toml -j 8 --only $(BENCH_CHECKS_160) --out $(BUILD)/bench_160 || status=1; \
+	GRADE=133 signoff run signoff/$(LAYOUT_NAME).toml -j 8 --only $(BENCH_CHECKS) --out $(BUILD)/bench || status=1; \
+	GRADE=160 signoff run signoff/$(LAYOUT_NAME)_160.toml -j 8 --only $(BENCH_CHECKS_160) --out $(BUILD)/bench_160 || status=1; \
 	exit $$status
 
 # The whole sign-off of both grades on the one final layout, the BIST power
@@ -143,7 +175,7 @@ bench:
 STEP_MAKE       = $(MAKE)
 OWN_CHECKS     := check-placed check-final scan-shift four-state bist-netlist ir-density check-abstract integration-figures
 OWN_CHECKS_160 := four-state bist-netlist integration-figures
-RELEASE_SOURCES = $(SYNTH_NETLIST) $(FINAL_DEF) $(SDC_FILES) design_160.json
+RELEASE_SOURCES = $(SYNTH_NETLIST) $(FINAL_DEF) $(SDC_FILES) $(DESIGN_PREFIX)_160.json
 RELEASE_RECORD  = $(BUILD)/ir/sources.sha256
 
 # $(call keep_power_run,RUN,FOLDER) copies what the drop check reads of a power run
@@ -156,22 +188,22 @@ signoff: views
 	status=0; \
 	sources=$$(sha256sum $(RELEASE_SOURCES)); \
 	mkdir -p build/signoff; \
-	GRADE=133 signoff run signoff/ime.toml -j 7 -D layout=$(BUILD) > build/signoff/ime.log 2>&1 & first=$$!; \
-	GRADE=160 signoff run signoff/ime_160.toml -j 7 -D layout=$(BUILD) > build/signoff/ime_160.log 2>&1 & second=$$!; \
+	GRADE=133 signoff run signoff/$(LAYOUT_NAME).toml -j 7 -D layout=$(BUILD) > build/signoff/$(LAYOUT_NAME).log 2>&1 & first=$$!; \
+	GRADE=160 signoff run signoff/$(LAYOUT_NAME)_160.toml -j 7 -D layout=$(BUILD) > build/signoff/$(LAYOUT_NAME)_160.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	cat build/signoff/ime.log build/signoff/ime_160.log; \
-	GRADE=133 signoff run signoff/ime_bist_power.toml -j 4 -D layout=$(BUILD) --only power,ir \
-	  --out build/signoff/ime_bist_power > build/signoff/ime_bist_power.log 2>&1 & first=$$!; \
-	GRADE=160 signoff run signoff/ime_bist_power_160.toml -j 4 -D layout=$(BUILD) --only power,ir \
-	  --out build/signoff/ime_bist_power_160 > build/signoff/ime_bist_power_160.log 2>&1 & second=$$!; \
+	cat build/signoff/$(LAYOUT_NAME).log build/signoff/$(LAYOUT_NAME)_160.log; \
+	GRADE=133 signoff run signoff/$(LAYOUT_NAME)_bist_power.toml -j 4 -D layout=$(BUILD) --only power,ir \
+	  --out build/signoff/$(LAYOUT_NAME)_bist_power > build/signoff/$(LAYOUT_NAME)_bist_power.log 2>&1 & first=$$!; \
+	GRADE=160 signoff run signoff/$(LAYOUT_NAME)_bist_power_160.toml -j 4 -D layout=$(BUILD) --only power,ir \
+	  --out build/signoff/$(LAYOUT_NAME)_bist_power_160 > build/signoff/$(LAYOUT_NAME)_bist_power_160.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	cat build/signoff/ime_bist_power.log build/signoff/ime_bist_power_160.log; \
+	cat build/signoff/$(LAYOUT_NAME)_bist_power.log build/signoff/$(LAYOUT_NAME)_bist_power_160.log; \
 	$(STEP_MAKE) power-breakdown GRADE=133 || status=1; \
 	$(STEP_MAKE) power-breakdown GRADE=160 || status=1; \
 	$(STEP_MAKE) decap-budget || status=1; \
 	rm -rf $(BUILD)/ir && \
-	$(call keep_power_run,build/signoff/ime_160,$(BUILD)/ir/workload) && \
-	$(call keep_power_run,build/signoff/ime_bist_power_160,$(BUILD)/ir/bist) && \
+	$(call keep_power_run,build/signoff/$(LAYOUT_NAME)_160,$(BUILD)/ir/workload) && \
+	$(call keep_power_run,build/signoff/$(LAYOUT_NAME)_bist_power_160,$(BUILD)/ir/bist) && \
 	cp $(POWER_DIR_160)/macros.tsv $(BUILD)/ir/workload/ && \
 	echo "$$sources" > $(RELEASE_RECORD) || status=1; \
 	$(STEP_MAKE) $(OWN_CHECKS) GRADE=133 || status=1; \
@@ -190,10 +222,10 @@ RELEASE_NEEDS := $(BUILD)/ir/workload/report.json $(BUILD)/ir/workload/macros.ts
 release: release-inputs
 	status=0; \
 	mkdir -p build/signoff; \
-	GRADE=133 signoff run signoff/ime.toml -j 7 -D layout=$(BUILD) --release > build/signoff/ime_release.log 2>&1 & first=$$!; \
-	GRADE=160 signoff run signoff/ime_160.toml -j 7 -D layout=$(BUILD) --release > build/signoff/ime_160_release.log 2>&1 & second=$$!; \
+	GRADE=133 signoff run signoff/$(LAYOUT_NAME).toml -j 7 -D layout=$(BUILD) --release > build/signoff/$(LAYOUT_NAME)_release.log 2>&1 & first=$$!; \
+	GRADE=160 signoff run signoff/$(LAYOUT_NAME)_160.toml -j 7 -D layout=$(BUILD) --release > build/signoff/$(LAYOUT_NAME)_160_release.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	cat build/signoff/ime_release.log build/signoff/ime_160_release.log; \
+	cat build/signoff/$(LAYOUT_NAME)_release.log build/signoff/$(LAYOUT_NAME)_160_release.log; \
 	exit $$status
 
 release-inputs:
@@ -203,8 +235,8 @@ release-inputs:
 	for folder in $(BUILD)/ir/workload $(BUILD)/ir/bist; do \
 	  ls $$folder/ir/*.csv > /dev/null 2>&1 || { echo "release: $$folder/ir holds no drop tables, run make signoff first" >&2; exit 1; }; \
 	done; \
-	grep -q '"name": "ime_160"' $(BUILD)/ir/workload/report.json && \
-	grep -q '"name": "ime_bist_power_160"' $(BUILD)/ir/bist/report.json || \
+	grep -q '"name": "$(LAYOUT_NAME)_160"' $(BUILD)/ir/workload/report.json && \
+	grep -q '"name": "$(LAYOUT_NAME)_bist_power_160"' $(BUILD)/ir/bist/report.json || \
 	  { echo "release: $(BUILD)/ir holds copies of other runs than the 160 MHz ones, run make signoff first" >&2; exit 1; }
 	@sha256sum $(RELEASE_SOURCES) | diff $(RELEASE_RECORD) - >&2 || \
 	  { echo "release: the copies in $(BUILD)/ir were made from other files than the current ones (above), run make signoff first" >&2; exit 1; }
@@ -263,7 +295,7 @@ repair-census:
 # failing, by class and unit: on the final layout with the SPEF of the grade's
 # sign-off run, or on a placement (PATHS_SPEF empty) with estimated wires
 PATHS_DEF       ?= $(FINAL_DEF)
-PATHS_SPEF      ?= build/signoff/$(TOP)$(GRADE_SUFFIX)/parasitics/slow_1p08V_125C.spef
+PATHS_SPEF      ?= build/signoff/$(LAYOUT_NAME)$(GRADE_SUFFIX)/parasitics/slow_1p08V_125C.spef
 PATHS_MODE      ?= func
 PATHS_SLACK_MAX ?= 0.5
 PATHS_DIR       := $(BUILD)/paths_$(GRADE)
@@ -285,9 +317,9 @@ path-classes:
 # The workload power of a sign-off run by group, unit, register bank, clock
 # gate and macro, with the run's own activity and corner and a cycle trace of
 # the RTL workload run. Each grade has its own run, design file and folder.
-POWER_SIGNOFF ?= build/signoff/$(TOP)$(GRADE_SUFFIX)
-POWER_DESIGN  ?= design$(GRADE_SUFFIX).json
-POWER_DIR     ?= build/power_breakdown$(GRADE_SUFFIX)
+POWER_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)$(GRADE_SUFFIX)
+POWER_DESIGN  ?= $(DESIGN_PREFIX)$(GRADE_SUFFIX).json
+POWER_DIR     ?= build/power_breakdown$(if $(filter-out base,$(VARIANT)),_$(VARIANT))$(GRADE_SUFFIX)
 
 .PHONY: power-breakdown
 power-breakdown:
@@ -327,16 +359,19 @@ decap-budget:
 #  Continuous integration
 # ----------------------------------------------------------------------------
 # The test command. Each step runs alone, so that no two tools share the
-# cores, and a failing step does not stop the rest. The routed layout and
-# its abstract check are left to make signoff, to keep CI near 20 minutes.
-CI_STEPS := rtl-lint bench unit-bench place equivalence-place early-grades check-placed
+# cores, and a failing step does not stop the rest. A step is named with the
+# layout that it checks: the base layout up to placement, and the ECO's
+# patched RTL with the locked bench. The routed layouts and their checks are
+# left to make signoff, to keep CI near 20 minutes.
+CI_STEPS := base:rtl-lint base:bench base:unit-bench base:place base:equivalence-place base:early-grades \
+  base:check-placed bist_exit:rtl-lint bist_exit:bench
 
 .PHONY: ci
 ci:
 	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory VARIANT=$${step%%:*} $${step#*:}; then \
 	    passed=$$((passed + 1)); echo "=== $$step: PASS ($$((SECONDS - start)) s)"; \
 	  else \
 	    failed="$$failed $$step"; echo "=== $$step: FAIL ($$((SECONDS - start)) s)"; \
