@@ -12,7 +12,9 @@
 #                       within 100 um of a cluster's centre
 #   spare ties          every spare input is on a tie net of its own cluster,
 #                       the tie nets reach nothing else, and every other spare
-#                       output is unloaded
+#                       output is unloaded; the pins that a metal-only change
+#                       lists in SPARES_USED (cell, master, pin, net) must be
+#                       on exactly the listed nets instead
 #   spare channels      a cluster that stands in a channel has every cell in
 #                       that channel's group, and no cluster straddles a fence
 #   spare keep-outs     no spare cell in the monitor keep-out or a channel mouth
@@ -84,9 +86,13 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
-proc cluster_of {inst} {
-  if {[regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} { return $cluster }
+proc cluster_of_name {name} {
+  if {[regexp {^(spare_c[0-9]+)_} $name -> cluster]} { return $cluster }
   return ""
+}
+
+proc cluster_of {inst} {
+  return [cluster_of_name [$inst getName]]
 }
 
 # Boxes of the layout that keep cells out, in database units: kind x1 y1 x2 y2
@@ -289,6 +295,35 @@ judge "spare grid" [expr {[dict size $clusters] > 0 && $worst <= $reach}] \
 
 # ---- ties and unloaded outputs
 set tie_faults {}
+set used_pins  [dict create]
+set used_cells [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file readable $::env(SPARES_USED)]} { error "cannot read SPARES_USED $::env(SPARES_USED)" }
+  set file [open $::env(SPARES_USED)]
+  set lines [split [read $file] \n]
+  close $file
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#" || $line eq "cell\tmaster\tpin\tnet"} { continue }
+    set fields [split $line \t]
+    if {[llength $fields] != 4} { error "$::env(SPARES_USED):$number: not cell, master, pin and net" }
+    lassign $fields cell master pin net
+    if {[cluster_of_name $cell] eq ""} { error "$::env(SPARES_USED):$number: $cell is no spare cell" }
+    dict set used_pins $cell/$pin $net
+    dict set used_cells $cell $master
+  }
+  if {[dict size $used_pins] == 0} { error "SPARES_USED $::env(SPARES_USED) lists no pin" }
+}
+dict for {cell master} $used_cells {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    lappend tie_faults "$cell is listed as used but is not in the layout"
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    lappend tie_faults "$cell is listed as a $master but is a [[$inst getMaster] getName]"
+  }
+}
+set accepted 0
 dict for {cluster insts} $clusters {
   set tie_nets {}
   foreach inst $insts {
@@ -304,6 +339,17 @@ dict for {cluster insts} $clusters {
       if {[[$pin getMTerm] getSigType] in {POWER GROUND}} { continue }
       set net [$pin getNet]
       set name "[$inst getName]/[[$pin getMTerm] getName]"
+      if {[dict exists $used_pins $name]} {
+        set listed [dict get $used_pins $name]
+        set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        if {$actual ne $listed} {
+          lappend tie_faults "$name on $actual, listed on $listed"
+        } else {
+          incr accepted
+        }
+        dict unset used_pins $name
+        continue
+      }
       if {[$pin isInputSignal] || [[$pin getMTerm] getIoType] eq "INOUT"} {
         if {$net eq "NULL"} {
           lappend tie_faults "$name floats"
@@ -327,8 +373,9 @@ dict for {cluster insts} $clusters {
   }
   if {[llength $tie_nets] != 2} { lappend tie_faults "$cluster has [llength $tie_nets] tie nets" }
 }
+dict for {name net} $used_pins { lappend tie_faults "$name is listed on $net but is no pin of the layout" }
 judge "spare ties" [expr {[dict size $clusters] > 0 && [llength $tie_faults] == 0}] \
-  "[llength $tie_faults] faults [lrange $tie_faults 0 2]"
+  "[llength $tie_faults] faults [lrange $tie_faults 0 2]; $accepted listed pins of [dict size $used_cells] used cells accepted"
 
 # ---- channel membership
 set membership {}

@@ -63,6 +63,24 @@ def shift(lines, pattern, dx_um, dy_um, limit=None):
     return moved
 
 
+# Entries of NETS as (name, first line, last line, pins)
+def net_entries(lines, start, end):
+    entries = []
+    index = start + 1
+    while index < end:
+        found = re.match(r"\s*- (\S+) ", lines[index])
+        if not found:
+            fail(f"line {index + 1}: no net entry starts here")
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+        head = " ".join(lines[first:index + 1]).split(" + ", 1)[0]
+        pins = [(inst, pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head) if inst != "PIN"]
+        entries.append((found.group(1), first, index, pins))
+        index += 1
+    return entries
+
+
 def region_box(lines, name):
     scale = units(lines)
     start, end = section(lines, "REGIONS")
@@ -190,6 +208,39 @@ def main():
         lines[start] = f"COMPONENTS {count + len(added)} ;"
         lines[end:end] = added
         print(f"{path}: 100 sg13g2_decap_8 added at {found.group(2)}")
+
+    # A spare that a metal-only change did not take joins the change's net:
+    # its first input leaves its tie net for a net of a used spare
+    elif kind == "other_spare_untied":
+        start, end = section(lines, "NETS")
+        entries = net_entries(lines, start, end)
+        used = set()
+        for name, first, last, pins in entries:
+            for inst, _ in pins:
+                cluster = re.match(r"(spare_c\d+)_", inst)
+                if cluster and name not in (cluster.group(1) + "_tie_lo", cluster.group(1) + "_tie_hi"):
+                    used.add(inst)
+        if not used:
+            fail("no used spare cell")
+        cluster = re.match(r"(spare_c\d+)_", sorted(used)[0]).group(1)
+        target = next((name, first) for name, first, last, pins in entries
+                      if any(inst in used for inst, _ in pins)
+                      and any(not inst.startswith("spare_c") for inst, _ in pins))
+        tie = next(((first, last, pins) for name, first, last, pins in entries if name == cluster + "_tie_hi"), None)
+        if tie is None:
+            fail(f"no net {cluster}_tie_hi")
+        victim = next(((inst, pin) for inst, pin in tie[2]
+                       if inst not in used and not inst.startswith(cluster + "_tiehi")), None)
+        if victim is None:
+            fail(f"no free spare on {cluster}_tie_hi")
+        text = f"( {victim[0]} {victim[1]} ) "
+        index = next((index for index in range(tie[0], tie[1] + 1) if text in lines[index]), None)
+        if index is None:
+            fail(f"pin {victim[0]} {victim[1]} not found on {cluster}_tie_hi")
+        lines[index] = lines[index].replace(text, "", 1)
+        head = f"- {target[0]} "
+        lines[target[1]] = lines[target[1]].replace(head, head + text, 1)
+        print(f"{path}: {victim[0]}/{victim[1]} moved from {cluster}_tie_hi to {target[0]}")
 
     else:
         fail(f"unknown fault {kind}")
