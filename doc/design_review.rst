@@ -618,3 +618,79 @@ D1 to D8 and their coverage are listed below.
        1.1's, which 1.2 and 1.3 equal). The rule reads every flop of the
        function
      - Run R39: the abstract check and scan shift
+
+8 Release 1.5: Stream Release After BIST
+========================================
+
+Release 1.5 makes one functional change in metal alone on the routed layout
+of release 1.4, through its spare cells (specification, section 12.4). The
+plan for the change was reviewed against the requirements, the released
+project of release 1.4 and sign-off's notes on frozen checks and ECOs, with
+the run's end worked through the RTL cycle by cycle. It was found that
+release 1.4 holds ``s_axis_tready`` at 1 in M + 7 and M + 8 while the
+collars hold the ports, that every functional access after a run starts from
+an accepted beat, that no case of the locked testbench checks ready timing
+after a reset or a run, and that every spare cluster holds the inverter and
+NOR2 that the change needs. Findings B1 to B5 and their coverage are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - Gating only ``s_axis_tready`` does not meet the rule of release 1.2
+       as written (every collar back to functional access before
+       ``bist_active`` falls): ``bist_active`` falls at M + 6 and the
+       collars' functional enables rise at M + 9, so an assertion of that
+       rule fails in every run, and ``bist_active`` still releases the FIFO
+       read and BUSY three cycles early
+     - Serious
+     - The rule is restated as what is enforced: no functional request
+       while a collar holds its ports, and no stream release while the
+       collar clock enable is 1. An assertion holds the FIFO count at 0
+       while the enable is 1
+     - Run R40: both assertions in the testbench's ``bist`` run at both
+       periods, the ready assertion seen to fail on the release 1.4 RTL
+   * - B2
+     - The netlist check as first planned (no beat and no write before the
+       BIST enables fall) passes on release 1.4 too, because the last BIST
+       enable pins fall at M + 5 and the first beat is at M + 7
+     - Minor
+     - No beat and no functional macro access before the sixth cycle after
+       the last BIST enable pin falls (M + 11)
+     - Runs R40 and R41: the BIST check on release 1.4's final netlist
+       (fails) and on the ECO's (passes) at both periods
+   * - B3
+     - After the change ``s_axis_tready`` is also low in M + 7 to M + 10
+       with BUSY 0, and one cycle longer after a core reset when an ENABLE
+       write waited through it, and the interface's list of low cycles had
+       neither case
+     - Minor
+     - The interface lists both cases (sections 2.2, 5.3 and 6.3)
+     - Run R40: the testbench's reset and BIST runs, unchanged, and the
+       cycles measured after a run and after a core reset
+   * - B4
+     - The mask target covered only the enable tap, while the register's
+       old data net and the cluster's tie net are rerouted too, sign-off
+       compares the frozen layers shape by shape, and the flow's only ECO
+       stage routes up to Metal5
+     - Minor
+     - The old wiring of every rerouted net is read before the cluster is
+       chosen, and the changed nets are routed with Metal4 as their top
+       layer while every other net is held as special wiring, in the ECO's
+       own script
+     - Run R41: sign-off's frozen layers items for Via4 and above, and the
+       mask report
+   * - B5
+     - ``bist_clock_enable`` has 13 loads, so the buffer-tree net nearest
+       the register may already carry eight, and one more input breaks
+       sign-off's fanout limit of 8
+     - Minor
+     - The tap has at most seven loads
+     - Run R41: sign-off's electrical check at both grades

@@ -103,8 +103,11 @@ coefficient beat take one cycle and each pixel beat takes two, because
 macroblock then takes 129 cycles.
 
 ``s_axis_tready`` is also low while the core is in reset, while CONTROL.ENABLE
-is 0, during a BIST run and for three cycles at each BIST start, and while the
-input has no free slot for the next macroblock. The input holds up to four
+is 0, during a BIST run and for three cycles at each BIST start, for four
+cycles after each run while the collars hand the macros back (BUSY is
+already 0 in the last three, section 6.3), in the first cycle in which a
+CONTROL write that waited through a core reset could have raised it
+(section 5.3), and while the input has no free slot for the next macroblock. The input holds up to four
 macroblocks. Beats that the input discards are handshaken like accepted beats.
 
 2.3 Framing
@@ -476,7 +479,11 @@ register side leaves reset. After a core reset the access is performed once the
 core leaves reset.
 
 A core reset clears ENABLE, so ``s_axis_tready`` stays 0 until the host writes
-CONTROL with ENABLE at 1. The host writes the settings, including WIDTH, before
+CONTROL with ENABLE at 1. With R the first core cycle in which the synchronized
+core reset is released, the BIST collar clocks run up to R + 3. A CONTROL
+write that waited through the reset is performed at R + 2, and
+``s_axis_tready`` rises at R + 5, one cycle later than in release 1.4 and
+before ``reg_ack`` of the write rises. The host writes the settings, including WIDTH, before
 ENABLE, so that the next picture uses them. In version 2 the reset also clears
 HEADER_QP, so a host that uses the header's QP writes CONTROL with both bits
 at 1, or macroblocks after the reset take the QP register. The input then
@@ -553,7 +560,10 @@ afterwards unless it has ``picture_start`` 1 (section 2.3).
 
 During the run ``s_axis_tready`` and ``m_axis_tvalid`` are 0. The macros are
 marched in three groups, as given in the specification, section 9.2. At the end
-BUSY falls to 0 and DONE rises to 1. FAIL is cleared at the start and is final
+BUSY falls to 0 and DONE rises to 1. With M the last march cycle, BUSY falls
+and DONE rises at M + 7, and ``s_axis_tready`` stays 0 until the collars have handed every
+macro back, so the first beat after a run is accepted at M + 11 at the
+earliest (release 1.5; release 1.4 took it from M + 7). FAIL is cleared at the start and is final
 when DONE is 1, with one bit per macro as listed below.
 
 ========  ==================================  =====

@@ -1118,15 +1118,39 @@ The collar clock enable is a register of ``u_bist``. It is set by the start
 request, in the cycle in which the first command with its fail clear is
 loaded, and held while the sequencer is not idle and for three cycles after,
 so that the idle command has reached every collar's macro pins before it
-falls. With M the last march cycle, the last compare is at M + 5,
-``bist_active`` falls at M + 6, functional access returns at M + 9 and the
-enable falls one cycle later. It is set after reset with the same tail. The
-sequencer's state and command registers, the start decoder and the status
-flops stay ungated, and ``bist_active`` keeps driving ``s_axis_tready``, the
-FIFO read and BUSY. An assertion in each macro wrapper checks that no
-functional read or write is requested while its collar holds the ports, so
-every simulation of the RTL checks the margin between M + 9 and the earliest
-functional access.
+falls. With M the last march cycle, the last compare is at M + 5 and the
+last BIST enable pins of the macros fall at M + 5, ``bist_active`` falls at
+M + 6, functional access returns at M + 9 and the enable falls at M + 10. It
+is set after reset with the same tail. The sequencer's state and command
+registers, the start decoder and the status flops stay ungated.
+
+No functional request reaches a macro while its collar holds the ports, and
+the decoder stream is not released while the collar clock enable is 1. From
+release 1.5 on, ``s_axis_tready`` is registered from both ``bist_active``
+and the collar clock enable, so it stays 0 in the three tail cycles after a
+run and the first beat after a run is accepted at M + 11 at the earliest. Its
+header is written to coefficient RAM 0 two cycles later. ``bist_active``
+still releases the FIFO read at M + 6, and BUSY falls with the one-cycle done
+pulse at M + 7. BUSY is status only, and the FIFO is empty at every start and
+stays empty until a beat has been accepted.
+In release 1.4 ``s_axis_tready`` followed ``bist_active`` alone, so a header
+accepted at M + 7 was written at M + 9, the cycle in which the collar of
+coefficient RAM 0 returned its ports, with no cycle of margin.
+
+Three assertions check the rule in every simulation of the RTL: each macro
+wrapper's, that no functional read or write is requested while its collar
+holds the ports, one at the top level, that ``s_axis_tready`` is 0 in every
+cycle in which a collar holds its ports, and one in the output unit, that the
+FIFO holds no word while the collar clock enable is 1. The BIST check on the
+final netlist offers a header during the run and requires that no beat be
+accepted and no functional access reach a macro pin before the sixth cycle
+after the last BIST enable pin falls, and that the header be accepted by the
+eighth.
+
+The change is made in metal through the spare cells of section 14.3 (one
+``sg13g2_inv_1`` and one ``sg13g2_nor2_1`` give the register's data input
+AND NOT the enable). The frozen RTL stays that of release 1.4, and the
+release 1.5 RTL is the frozen RTL with the ECO's patch.
 
 12.5 Verification
 -----------------
