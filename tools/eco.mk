@@ -74,3 +74,34 @@ eco-report: final spef
 	BASE_DIR=$(BASE_BUILD) BUILD_DIR=$(BUILD) eco/$(VARIANT)/slack_report.sh $(ECO_DIR)/slack_report.txt
 
 signoff: eco-report
+
+# ----------------------------------------------------------------------------
+#  Stream release cycles
+# ----------------------------------------------------------------------------
+# The cycles of the stream release after a BIST run and a core reset on the
+# frozen RTL (release 1.4) and the patched RTL (release 1.5), at both core
+# periods and two register clock phases, against the figures that the
+# specification gives (tests/release_cycles)
+CYCLES_DIR    := $(CHECK_DIR)/release_cycles
+CYCLES_PHASES := 3.3 16.6
+
+.PHONY: release-cycles
+release-cycles: eco-rtl
+	@mkdir -p $(CYCLES_DIR)
+	@failed=0; \
+	for release in 1.4 1.5; do \
+	  if [ $$release = 1.4 ]; then files="$(FROZEN_RTL_FILES)"; else files="$(RTL_FILES)"; fi; \
+	  for grade in $(GRADES); do \
+	    period=$$(tclsh constraints/ime_grades.tcl $$grade core_period); \
+	    for phase in $(CYCLES_PHASES); do \
+	      log=$(CYCLES_DIR)/r$${release}_$${period}_p$$phase.log; \
+	      timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify --threads 4 --top release_cycles_tb \
+	        tests/release_cycles/release_cycles_tb.sv $$files $(KIT_SIM_MODELS) \
+	        +release=$$release +core_period_ns=$$period +reg_phase_ns=$$phase > $$log 2>&1 || failed=$$((failed + 1)); \
+	      grep -E '^release-cycles (PASS|FAIL)' $$log || { echo "FAIL  no verdict in $$log"; failed=$$((failed + 1)); }; \
+	    done; \
+	  done; \
+	done; \
+	$(PYTHON) tests/release_cycles/table.py $(CYCLES_DIR) | tee $(CYCLES_DIR)/table.txt || failed=$$((failed + 1)); \
+	if [ $$failed -eq 0 ]; then echo "release-cycles PASS  both releases at both periods"; \
+	else echo "release-cycles FAIL  $$failed runs"; exit 1; fi
