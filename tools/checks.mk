@@ -156,7 +156,7 @@ BIST_GROUPS  := 0:u_input.u_coefficient_ram_ \
                 2:u_reconstruct.u_line_ram_,u_output.u_fifo_ram_
 BIST_GROUP_NAMES := $(foreach group,$(BIST_GROUPS),$(firstword $(subst :, ,$(group))))
 
-IR_ARGUMENTS  = --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) --def $(IR_DEF) \
+IR_ARGUMENTS  = --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) --cell-lef $(CELL_LEF) --def $(IR_DEF) \
   --case workload $(IR_WORKLOAD) --traced workload $(IR_TRACED) --case bist $(IR_BIST) \
   $(foreach group,$(BIST_GROUPS),--group bist $(subst :, ,$(group))) \
   $(foreach lef,$(filter %.lef,$(LAYOUT_VIEWS)),--grid-lef $(lef)) --solver $(GRID_SOLVER)
