@@ -27,6 +27,7 @@ DENSITY_LIMIT    = 0.70
 SUPPLY_V         = 1.20
 NETS             = ("VDD", "VSS")
 BUCKET_UM        = 20.0
+PIN_BUCKET_UM    = 2.0
 TOLERANCE_UM     = 0.005
 VIA_SLACK_UM     = 3.0
 MACRO_PREFIX     = "RM_"
@@ -121,18 +122,21 @@ class Technology:
 class Shapes:
     """Rectangles of one layer, bucketed on a coarse grid."""
 
-    def __init__(self):
+    def __init__(self, bucket_um=BUCKET_UM):
+        self.bucket_um = bucket_um
         self.buckets = collections.defaultdict(list)
 
     def add(self, box, item):
         x0, y0, x1, y1 = box
-        for bx in range(int(x0 // BUCKET_UM), int(x1 // BUCKET_UM) + 1):
-            for by in range(int(y0 // BUCKET_UM), int(y1 // BUCKET_UM) + 1):
+        size = self.bucket_um
+        for bx in range(int((x0 - TOLERANCE_UM) // size), int((x1 + TOLERANCE_UM) // size) + 1):
+            for by in range(int((y0 - TOLERANCE_UM) // size), int((y1 + TOLERANCE_UM) // size) + 1):
                 self.buckets[(bx, by)].append((box, item))
 
     def at(self, x, y):
         found = []
-        for box, item in self.buckets.get((int(x // BUCKET_UM), int(y // BUCKET_UM)), ()):
+        size = self.bucket_um
+        for box, item in self.buckets.get((int(x // size), int(y // size)), ()):
             if (box[0] - TOLERANCE_UM <= x <= box[2] + TOLERANCE_UM
                     and box[1] - TOLERANCE_UM <= y <= box[3] + TOLERANCE_UM):
                 found.append((box, item))
@@ -159,7 +163,7 @@ def placed_box(box, origin, orientation, size):
     elif orientation == "FN":
         corners = [(x + width - x0, y + y0), (x + width - x1, y + y1)]
     else:
-        raise InputError(f"macro orientation {orientation} is not handled")
+        raise InputError(f"orientation {orientation} is not handled")
     (ax, ay), (bx, by) = corners
     return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
 
@@ -386,12 +390,17 @@ def read_block_pins(statements, units):
     return shapes
 
 
-def read_layout(def_path, technology, macro_lefs):
+def read_layout(def_path, technology, macro_lefs, cell_lefs):
     units, sections = def_sections(def_path)
     vias = read_def_vias(sections["VIAS"], units, technology)
     macros = {}
     for path in macro_lefs:
         macros.update(read_macro_pins(path))
+    cells = {}
+    for path in cell_lefs:
+        cells.update(read_macro_pins(path))
+    if not cells:
+        raise InputError(f"no cell with supply pins in {', '.join(cell_lefs)}")
 
     wires = {net: collections.defaultdict(Shapes) for net in NETS}
     via_places = {net: collections.defaultdict(Shapes) for net in NETS}
@@ -403,6 +412,25 @@ def read_layout(def_path, technology, macro_lefs):
     for net in NETS:
         if net not in pins:
             raise InputError(f"{def_path}: no special net {net}")
+
+    # Supply pin shapes of the placed cells
+    pin_shapes = {net: collections.defaultdict(lambda: Shapes(PIN_BUCKET_UM)) for net in NETS}
+    placed_cells = 0
+    for words in sections["COMPONENTS"]:
+        if words[2] not in cells or words[2] in macros:
+            continue
+        try:
+            place = words.index("(")
+        except ValueError:
+            raise InputError(f"cell {words[1]} is not placed")
+        origin = (float(words[place + 1]) / units, float(words[place + 2]) / units)
+        size, supply_pins = cells[words[2]]
+        for net in NETS:
+            for pin in pins[net]:
+                for layer, box in supply_pins.get(pin, ()):
+                    placed = placed_box(box, origin, words[place + 4], size)
+                    pin_shapes[net][layer].add(placed, words[1])
+        placed_cells += 1
 
     placed_macros = []
     for words in sections["COMPONENTS"]:
@@ -427,7 +455,7 @@ def read_layout(def_path, technology, macro_lefs):
         raise InputError(f"{def_path}: no DIEAREA")
     outline = (min(die[0::2]) / units, min(die[1::2]) / units, max(die[0::2]) / units, max(die[1::2]) / units)
     return {"wires": wires, "via_places": via_places, "macros": placed_macros, "outline": outline,
-            "pin_statements": sections["PINS"], "units": units}
+            "pin_shapes": pin_shapes, "cells": placed_cells, "pin_statements": sections["PINS"], "units": units}
 
 
 # ----------------------------------------------------------------------------
@@ -841,16 +869,23 @@ def inside(box, x, y):
             and box[1] - TOLERANCE_UM <= y <= box[3] + TOLERANCE_UM)
 
 
+def overlap(first, second):
+    return (first[0] < second[2] - TOLERANCE_UM and second[0] < first[2] - TOLERANCE_UM
+            and first[1] < second[3] - TOLERANCE_UM and second[1] < first[3] - TOLERANCE_UM)
+
+
 # The solver writes the size of each segment current and not its direction.
 # So the currents of the two solutions add as sizes, which never reads less
 # than the true sum.
-def densities(path, net, technology, wires, via_places, taps=(), added=None):
+def densities(path, net, technology, wires, via_places, pin_shapes, taps=(), added=None):
     """Worst density per layer as a share of its DC limit, at peak, and the
     current of each tap in taps, a list of (layer, box), in mA."""
     worst = {}
     tap_current = [0.0] * len(taps)
     unmatched = collections.Counter()
     series = collections.Counter()
+    refused = collections.Counter()
+    worst_refused = None
     via_current = collections.defaultdict(float)
     via_cuts = {}
 
@@ -859,10 +894,20 @@ def densities(path, net, technology, wires, via_places, taps=(), added=None):
             worst[layer] = (share, value, where)
 
     # The solver may put a cell's pin node in series with a rail, so that the
-    # rail's current runs through a segment off the rail wire. A segment from
-    # a rail wire to a node that is no dead end, both ends under that rail's
-    # span, is therefore taken at the rail's width; a dead-end segment to a
-    # pin carries only that cell's current and stays at the minimum width.
+    # rail's current runs through a segment off the rail wire. Such a segment
+    # is taken at the rail's width only if it runs from the rail wire to a
+    # node that is no dead end, lies under the rail's span, and ends inside a
+    # supply pin shape of a placed cell that overlaps that rail wire. Every
+    # other segment off the grid wires stays at the minimum width.
+    def rails_spanned(layer, start, end):
+        found = []
+        for rail_end, pin_end in ((start, end), (end, start)):
+            for box, width in wires[net][layer].at(*rail_end):
+                if (box[0] <= min(start[0], end[0]) and box[2] >= max(start[0], end[0])
+                        and box[2] - box[0] > box[3] - box[1]):
+                    found.append((box, width, pin_end))
+        return found
+
     rows = list(read_summed(path, added, CURRENT_COLUMNS, 6))
     degree = collections.Counter()
     for number, row, extra in rows:
@@ -890,11 +935,16 @@ def densities(path, net, technology, wires, via_places, taps=(), added=None):
             start = {id(box): width for box, width in wires[net][lower].at(x0, y0)}
             widths = [width for box, width in wires[net][lower].at(x1, y1) if id(box) in start]
             if not widths and min(degree[(row[0], row[1], row[2])], degree[(row[3], row[4], row[5])]) >= 2:
-                ends = wires[net][lower].at(x0, y0) + wires[net][lower].at(x1, y1)
-                widths = [width for box, width in ends
-                          if box[0] <= min(x0, x1) and box[2] >= max(x0, x1) and box[2] - box[0] > box[3] - box[1]]
+                rails = rails_spanned(lower, (x0, y0), (x1, y1))
+                widths = [width for box, width, pin_end in rails
+                          if any(overlap(box, pin) for pin, _ in pin_shapes[net][lower].at(*pin_end))]
                 if widths:
                     series[lower] += 1
+                elif rails:
+                    refused[lower] += 1
+                    share = current_ma / technology.width[lower] / technology.limit[lower]
+                    if worst_refused is None or share > worst_refused[0]:
+                        worst_refused = (share, lower, (x0, y0), (x1, y1))
             if widths:
                 value = current_ma / max(widths)
                 note(lower, value / technology.limit[lower], value, (x0, y0))
@@ -920,8 +970,13 @@ def densities(path, net, technology, wires, via_places, taps=(), added=None):
     for (cut, centre), current_ma in via_current.items():
         value = current_ma / via_cuts[(cut, centre)]
         note(cut, value / technology.limit[cut], value, centre)
-    if series:
-        print(f"{os.path.basename(path)}: {sum(series.values())} segments in series with a rail taken at its width")
+    name = os.path.basename(path)
+    print(f"{name}: {sum(series.values())} segments in series with a rail taken at its width")
+    if refused:
+        share, layer, start, end = worst_refused
+        print(f"{name}: {sum(refused.values())} segments from a rail to a node in no pin shape over that rail "
+              f"kept at the minimum width, the highest {layer} ({start[0]:.3f}, {start[1]:.3f}) to "
+              f"({end[0]:.3f}, {end[1]:.3f}) at {share * 100.0:.1f}% of the limit at peak")
     return worst, unmatched, tap_current
 
 
@@ -1154,6 +1209,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro-lef", action="append", default=[])
+    parser.add_argument("--cell-lef", action="append", required=True,
+                        help="standard-cell LEF, whose supply pins mark the pin nodes in series with a rail")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--case", nargs=2, action="append", metavar=("NAME", "RUN"), required=True,
                         help="folder of a sign-off power and drop run")
@@ -1180,12 +1237,13 @@ def main():
 
     try:
         technology = Technology(arguments.lef)
-        layout = read_layout(arguments.def_path, technology, arguments.macro_lef)
+        layout = read_layout(arguments.def_path, technology, arguments.macro_lef, arguments.cell_lef)
     except (InputError, OSError, StopIteration, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  layout not read: {error}")
         print(f"{check} FAIL  the layout could not be read")
         return 1
-    print(f"layout {arguments.def_path}: {len(layout['macros'])} macros, limits from {arguments.lef}")
+    print(f"layout {arguments.def_path}: {len(layout['macros'])} macros, {layout['cells']} cells with supply pins, "
+          f"limits from {arguments.lef}")
 
     # The block pins are read only for the views, so ir-density asks nothing more of the DEF
     layout["pins"] = {net: [] for net in NETS}
@@ -1296,7 +1354,7 @@ def main():
                                                added and os.path.join(added, f"{net}.voltage.csv"))
                 worst, unmatched, tap_current = densities(os.path.join(folder, f"{net}.current.csv"), net,
                                                           technology, layout["wires"], layout["via_places"],
-                                                          layout["pins"][net],
+                                                          layout["pin_shapes"], layout["pins"][net],
                                                           added and os.path.join(added, f"{net}.current.csv"))
             except (InputError, OSError, StopIteration) as error:
                 report(False, f"{case['name']} {net}: {error}")

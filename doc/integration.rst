@@ -213,16 +213,19 @@ The worst current density at the case power, over both rails, is given below
 as a share of the DC limit (DCCURRENTDENSITY AVERAGE of the PDK's technology
 LEF), with the highest of the three BIST groups. The check allows 70%. Metal1
 is listed twice. The rails row holds the grid's rail wires and also the
-segments that the solver puts in series with a rail, from a rail wire to a
-pin node that joins further segments, with both ends under the rail. These
-carry the rail's current and are taken at the rail's width. The pins row
-holds the short dead-end segments from a rail to a cell pin, which carry only
-that cell's current and are taken at the minimum width. Via1 to Via4 form
-the stacks from the rails to Metal5 and carry the same current. Metal2 and
-Metal3 carry no grid wire. The highest share is that of the Metal1 segments
-to the cell pins, 69.2% of the limit in BIST group 1, just under the 70%
-allowed, and 53.4% in the workload case. The BIST case adds the currents of
-its two solves as magnitudes, so it reads high beside idle macros.
+segments that the solver puts in series with a rail, from a rail wire to a pin
+node that joins further segments, with both ends under the rail. The pin node
+must lie in a supply pin shape of a placed cell (the port of the cell LEF,
+placed by the instance's location and orientation) that overlaps the rail
+wire. These segments carry the rail's current and are taken at the rail's
+width, and any other segment off the grid wires is taken at the minimum width.
+The pins row holds the short dead-end segments from a rail to a cell pin,
+which carry only that cell's current and are taken at the minimum width. Via1
+to Via4 form the stacks from the rails to Metal5 and carry the same current.
+Metal2 and Metal3 carry no grid wire. The highest share is that of the Metal1
+segments to the cell pins, 69.2% of the limit in BIST group 1, just under the
+70% allowed, and 53.4% in the workload case. The BIST case adds the currents
+of its two solves as magnitudes, so it reads high beside idle macros.
 
 ==========  ==========  ==============  ========  ==============
 Layer       DC limit    Workload        BIST      Unit
