@@ -409,3 +409,23 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 674,412
      - r39_release_1_4.rst
+   * - R40
+     - b5487d1 to 3aeb233
+     - Stream release after BIST: the locked bench on the patched RTL at both periods, the assertion without the tready term, the release cycles on both RTL versions, the BIST check on release 1.4's netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r40_bist_exit_rtl.rst
+   * - R41
+     - 139f994 to 12f416e
+     - Metal-only ECO on release 1.4's routed layout: three versions, sign-off's slack, electrical, frozen, equiv, rtl and structure of both grades, figures recorded; drop check rule by pin shape
+     - +0.760 (6.25 ns), +1.471 (7.5 ns)
+     - 0
+     - +0.058
+     - 0
+     - 0 (router)
+     - 674,412
+     - r41_bist_exit_layout.rst
