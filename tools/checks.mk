@@ -156,14 +156,18 @@ BIST_GROUPS  := 0:u_input.u_coefficient_ram_ \
                 2:u_reconstruct.u_line_ram_,u_output.u_fifo_ram_
 BIST_GROUP_NAMES := $(foreach group,$(BIST_GROUPS),$(firstword $(subst :, ,$(group))))
 
-IR_ARGUMENTS  = --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) --cell-lef $(CELL_LEF) --def $(IR_DEF) \
+# A cell LEF beside the copies of the power runs takes the kit's place, so
+# that a planted fault can take a pin shape out of it
+IR_CELL_LEF = $(firstword $(wildcard $(dir $(IR_WORKLOAD))cells.lef) $(CELL_LEF))
+
+IR_ARGUMENTS  = --lef $(TECH_LEF) --macro-lef $(SRAM_LEF) --cell-lef $(IR_CELL_LEF) --def $(IR_DEF) \
   --case workload $(IR_WORKLOAD) --traced workload $(IR_TRACED) --case bist $(IR_BIST) \
   $(foreach group,$(BIST_GROUPS),--group bist $(subst :, ,$(group))) \
   $(foreach lef,$(filter %.lef,$(LAYOUT_VIEWS)),--grid-lef $(lef)) --solver $(GRID_SOLVER)
 
 .PHONY: ir-density
 ir-density:
-	@echo "ir-density on $(IR_DEF) with the power runs $(IR_WORKLOAD) and $(IR_BIST), whatever GRADE"
+	@echo "ir-density on $(IR_DEF) with the power runs $(IR_WORKLOAD) and $(IR_BIST) and the cell LEF $(IR_CELL_LEF), whatever GRADE"
 	@$(PYTHON) checks/power_grid_check.py $(IR_ARGUMENTS) --work $(CHECK_DIR)/ir_density
 
 # The same judgement, and for each case a folder of tables and a drop map
