@@ -132,13 +132,14 @@ says    = "FAIL  bist VDD Metal1"
 needs   = ["$layout/final/ime.final.def", "$layout/ir/workload/ir/*.csv", "$layout/ir/bist/ir/*.csv", "$layout/ir/workload/macros.tsv"]
 release = true
 
-# A cell's supply pin shape missing from the check's copy of the cell LEF:
-# the segment from the rail to that pin node is no longer in series with
-# the rail and is judged at Metal1's minimum width (87.6% in release 1.4)
+# A cell's supply pin shape missing from a copy of the cell LEF beside the
+# power runs' copies, which the check then reads: the segment from the rail
+# to that pin node is no longer in series with the rail and is judged at
+# Metal1's minimum width (87.6% in release 1.4)
 [[fault]]
 name    = "ir_pin_shape_missing"
 build   = "python3 tests/faults/ir_pin_shape.py $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $layout/ir/cells.lef sg13g2_buf_2 VSS '1.485 -0.22 1.745 0.965'"
-command = "make ir-density IR_DEF=$layout/final/ime.final.def IR_WORKLOAD=$layout/ir/workload IR_BIST=$layout/ir/bist IR_TRACED=$layout/ir/workload/macros.tsv CELL_LEF=$layout/ir/cells.lef"
+command = "make ir-density IR_DEF=$layout/final/ime.final.def IR_WORKLOAD=$layout/ir/workload IR_BIST=$layout/ir/bist IR_TRACED=$layout/ir/workload/macros.tsv"
 says    = "FAIL  bist VSS Metal1 off the grid wires"
 needs   = ["$layout/final/ime.final.def", "$layout/ir/workload/ir/*.csv", "$layout/ir/bist/ir/*.csv", "$layout/ir/workload/macros.tsv"]
 release = true
