@@ -12,7 +12,7 @@ core clock of 6.25 ns (specification, section 13). The transcoder contains
 one instance. Its function is given in the specification and its ports and
 registers in the interface specification.
 
-The figures in these notes are measured on the release 1.4 layout (run R39)
+The figures in these notes are measured on the release 1.5 layout (run R42)
 by the make targets of section 6. Sign-off's own figures are quoted from the
 same run.
 
@@ -168,29 +168,30 @@ case, with one march group of four macros at a time under test (30.49 to
 either peak, so the 133 MHz grade is covered by the same figures.
 
 The figures below come from ``make power-views`` on the release layout and
-the segment currents of the 160 MHz drop runs of run R39
-(``signoff/ime_160.toml`` and ``signoff/ime_bist_power_160.toml``). A tap's
+the segment currents of the 160 MHz drop runs of run R42
+(``signoff/ime_bist_exit_160.toml`` and
+``signoff/ime_bist_exit_bist_power_160.toml``). A tap's
 current is the sum over the grid segments that leave its pin. The five taps
-of each net together carry 45.28 mA in every case, 0.13 to 0.15% less than
-the case's current at 1.2 V (45.34 mA).
+of each net together carry 45.27 to 45.29 mA in every case, 0.12 to 0.15%
+less than the case's current at 1.2 V (45.34 mA).
 
 ===  ===  ======  ===========  ===========  ===========  ===========  ===========
 Tap  Net  x (um)  Workload,    Workload,    BIST group   BIST group   BIST group
                   peak (mA)    case (mA)    0, case      1, case      2, case
                                             (mA)         (mA)         (mA)
 ===  ===  ======  ===========  ===========  ===========  ===========  ===========
-0    VDD  103.8   6.280        10.169       11.794       11.904       9.183
-1    VSS  311.3   5.091        8.244        10.174       10.151       7.051
-2    VDD  518.9   6.491        10.510       11.966       12.096       9.621
-3    VSS  726.4   4.230        6.849        7.581        7.507        6.114
-4    VDD  934.0   6.745        10.922       10.251       10.119       10.769
-5    VSS  1141.5  6.997        11.329       10.815       10.800       10.909
-6    VDD  1349.1  4.159        6.735        5.566        5.506        7.298
-7    VSS  1556.6  6.246        10.114       8.944        8.982        10.943
-8    VDD  1764.2  4.291        6.948        5.703        5.654        8.406
-9    VSS  1971.7  5.403        8.748        7.766        7.838        10.259
-All  VDD          27.966       45.284       45.280       45.279       45.277
-All  VSS          27.967       45.284       45.280       45.278       45.276
+0    VDD  103.8   6.280        10.169       11.794       11.903       9.183
+1    VSS  311.3   5.091        8.243        10.174       10.148       7.051
+2    VDD  518.9   6.491        10.510       11.966       12.095       9.621
+3    VSS  726.4   4.230        6.849        7.579        7.504        6.112
+4    VDD  934.0   6.746        10.924       10.251       10.122       10.772
+5    VSS  1141.5  6.997        11.329       10.815       10.802       10.909
+6    VDD  1349.1  4.159        6.734        5.566        5.506        7.298
+7    VSS  1556.6  6.246        10.114       8.944        8.983        10.943
+8    VDD  1764.2  4.291        6.948        5.703        5.656        8.407
+9    VSS  1971.7  5.403        8.748        7.766        7.839        10.259
+All  VDD          27.967       45.285       45.280       45.282       45.281
+All  VSS          27.967       45.283       45.278       45.276       45.274
 ===  ===  ======  ===========  ===========  ===========  ===========  ===========
 
 The worst drop of each rail at the case power, and the pin where it lies, is
@@ -275,20 +276,20 @@ sg13g2_fill_1      10,245
 The first droop after a clock edge is estimated at the 160 MHz peak case of
 1.25 x 33.15 mW, with the macros at their traced port states, by charge
 sharing, because neither the flow nor sign-off solves the grid in time. The
-case is release 1.3's peak. Release 1.4 draws 33.60 mW at the same
-workload, so its own case would raise each burst and droop below by 1.4%. The
+case is release 1.3's peak. Releases 1.4 and 1.5 draw 33.60 mW at the same
+workload, so their own case would raise each burst and droop below by 1.4%. The
 burst of the clock network, registers and macros draws 179 pC a cycle, 83%
 of the cycle's charge (specification, section 14.1). The block's intrinsic
 capacitance, the extracted net capacitance that does not switch in a cycle,
 is 245 pF, a lower bound. The estimates per unit region and for the block
-are given below (``make decap-budget``, run R39). A region takes the decap
+are given below (``make decap-budget``, run R42). A region takes the decap
 cells that stand nearest to its cells.
 
 ===============  ========  ==========  ========  ============  =========  ==========
 Region           Burst pC  Intrinsic   Decap pF  Droop mV      Needed pF  Short pF
                            pF                    (estimate)    (36 mV)
 ===============  ========  ==========  ========  ============  =========  ==========
-u_input          81.4      61.6        58.8      676           2,261      2,141
+u_input          81.4      61.6        58.8      676           2,261      2,140
 u_output         38.8      23.6        263.7     135           1,078      790
 u_reconstruct    32.2      91.0        994.4     30            894        0
 u_feature        13.4      14.6        288.6     44            371        68
@@ -297,7 +298,7 @@ u_registers      3.6       11.4        61.1      50            101        28
 u_bist           3.6       19.8        14.1      105           99         65
 u_lane[0]        1.0       4.8         19.7      41            28         4
 Top level        0.3       0.0         43.0      6             7          0
-Block            179.1     245.3       1,875.0   84            4,974      2,853
+Block            179.1     245.4       1,875.0   84            4,974      2,853
 ===============  ========  ==========  ========  ============  =========  ==========
 
 The budget does not close. The block's first droop is estimated at 84 mV
@@ -355,6 +356,11 @@ centre (``make check-final``). A chain that takes a spare flop grows by one
 flop, and the test time by one cycle a pattern. No decap cell stands within
 2 um of a cluster.
 
+Release 1.5 uses ``spare_c035_inv_1_0``, ``spare_c035_inv_1_1`` and
+``spare_c035_nor2_1_1`` (section 8). The spare-cell view marks them as used,
+with the nets of their pins, and leaves them out of the free counts, and the
+floorplan check accepts exactly these pins off their tie net.
+
 4 Clocks, Resets and Timing
 ===========================
 
@@ -410,7 +416,7 @@ the tester, needs no hold delay cells between them. After routing it ends
 0.19 ns (slow) and 0.03 ns (fast) after the mean of ``core_clk``.
 
 Sign-off extracts the layout itself and scales its capacitance by the same
-factors as the SPEF views. Its mean arrivals in run R39 (func mode, equal at
+factors as the SPEF views. Its mean arrivals in run R42 (func mode, equal at
 both grades) are given below.
 
 ========  ===========  ===========  ===========
@@ -422,7 +428,7 @@ reg_clk   2.132        1.329        0.898
 
 Sign-off's arrivals of ``core_clk`` lie 7 to 18 ps (0.8 to 0.9%) above the
 flop means of the SPEF views, and those of ``reg_clk`` 2 to 6 ps below them.
-Sign-off's run R39 gives a clock skew of 0.302 ns, which includes the macros'
+Sign-off's run R42 gives a clock skew of 0.302 ns, which includes the macros'
 advance, and a port skew of 0.085 ns (figures ``clock_skew_ns`` and
 ``port_skew_ns``).
 
@@ -466,9 +472,12 @@ section 6). The host proceeds as follows:
 4. Read FAIL (BIST bits 11 to 0), one bit per macro. FAIL is 0 when every
    macro passed.
 5. Resume the decoder stream with a picture-start header, since the input
-   searches for a picture start after a run.
+   searches for a picture start after a run. From release 1.5 on,
+   ``s_axis_tready`` stays 0 until every collar has handed its macro back,
+   so the first beat is accepted four cycles after BUSY falls at the
+   earliest (M + 11, with M the last march cycle).
 
-In the testbench's BIST test of each grade's sign-off run in R39
+In the testbench's BIST test of each grade's sign-off run in R42
 (``run.test=bist.log``), the run takes the times below from the write of
 START to the first read with BUSY at 0, and at least the time to the last
 read with BUSY at 1 (``make integration-figures``, file ``6_bist.txt``). The
@@ -517,7 +526,7 @@ by the command below.
 
 The release run's ``make signoff`` runs this target among the project's own
 checks at both grades, after the sign-off runs. The figures of these notes
-were measured by it on the layout and the sign-off runs of R39.
+were measured by it on the layout and the sign-off runs of R42.
 ``view-changes`` compares the grade's Liberty views with those of an earlier
 release in the folder ``RELEASED_VIEWS``, and is run by hand.
 
@@ -581,13 +590,54 @@ its clocks to the views of release 1.3 must balance them again to these
 views. The port budgets of the specification (sections 6.3 and 13) are met
 in every mode at both grades (sign-off's slack check).
 
-8 Status
+8 Release 1.5
+=============
+
+8.1 Changes for the Chip
+------------------------
+
+Release 1.5 is release 1.4's layout with one functional change made in metal
+alone through the spare cells (specification, section 12.4). The decoder
+stream is not released while the BIST collar clocks run, so that no beat
+reaches a macro before its collar has handed the ports back. Every cell
+keeps its master and place, and the pins, outline, supply taps, grid, decap
+and abstract are release 1.4's. The changes that the chip sees are listed
+below.
+
+=========================  ===================================================
+Item                       Release 1.5 against release 1.4
+=========================  ===================================================
+First beat after a BIST    Accepted at M + 11 at the earliest, with M the
+run                        last march cycle (M + 7 before). BUSY falls at
+                           M + 7, so ``s_axis_tready`` is 0 for four cycles
+                           with BUSY 0
+After a core reset         A CONTROL write that waited through the reset
+                           gives ``s_axis_tready`` at R + 5, with R the first
+                           cycle out of the synchronized reset (R + 4
+                           before), still before ``reg_ack`` rises
+Masks                      Metal1 to Metal4 and Via1 to Via3 change on six
+                           nets; Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+                           TopMetal2 are unchanged
+Spare cells                ``spare_c035_inv_1_0``, ``spare_c035_inv_1_1`` and
+                           ``spare_c035_nor2_1_1`` are used and marked so in
+                           the spare-cell view; the other 122 clusters keep
+                           their whole mix
+Timing                     The ready register's input path gains two gates;
+                           the block's margins are release 1.4's (run R41)
+=========================  ===================================================
+
+A host that starts the decoder stream at once after DONE needs no change,
+since the stream's own handshake holds the first beat until
+``s_axis_tready`` rises.
+
+9 Status
 ========
 
-The release 1.4 layout was built on a clean clone and run through the whole
-sign-off of both grades (``signoff/ime.toml`` and ``signoff/ime_160.toml`` in
-``make signoff``, run R39). Every figure of sections 2 to 7 was measured on
-that layout by ``make integration-figures``, ``make view-changes`` and
-``make decap-budget``, and sign-off's own figures come from the same runs.
-The sign-off verdict of the release and the open items are given in the
-project README.
+The release 1.5 layout was built on a clean clone, from release 1.4's
+layout rebuilt byte for byte, and run through the whole sign-off of both
+grades (``signoff/ime_bist_exit.toml`` and ``signoff/ime_bist_exit_160.toml``
+in ``make signoff``, run R42). Every figure of sections 2 to 6 was measured
+on that layout by ``make integration-figures`` and ``make decap-budget``,
+and sign-off's own figures come from the same runs. Section 7 gives release
+1.4's changes against release 1.3. The sign-off verdict of the release and
+the open items are given in the project README.
