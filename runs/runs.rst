@@ -429,3 +429,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0 (router)
      - 674,412
      - r41_bist_exit_layout.rst
+   * - R42
+     - 3fded6f, a09a9ef
+     - Release 1.5: make signoff of both ECO configurations on a clean clone of 3fded6f (base layout byte-equal to release 1.4), make release; one fault's clean run fixed in a09a9ef and the 133 MHz release run repeated
+     - +0.760 (6.25 ns), +1.471 (7.5 ns)
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 674,412
+     - r42_release_1_5.rst
