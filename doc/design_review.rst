@@ -173,8 +173,10 @@ which is 685 um. Only the figure was wrong.
 to the macroblock boundary. Block 15 to the next block 0 could then take 90
 cycles, and a loop figure taken only within a macroblock would not show it. The
 boundary work is now done ahead of block 0, the 26-cycle bound holds across the
-boundary whenever the next macroblock is buffered, and ``loop_cycles`` covers
-every pair of successive blocks.
+boundary whenever the feature unit has handed the next macroblock to the loop
+by the end of block 15, and ``loop_cycles`` covers every pair of successive
+blocks, counting a boundary where the next macroblock's last beat was accepted
+before block 0 of the macroblock before it.
 
 **R11.** Rows below y = 140 um spanned the whole core width, so about 37
 Metal1 rails ran through the keep-out, which only TopMetal2 may cross. The rows

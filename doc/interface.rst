@@ -105,10 +105,11 @@ macroblock then takes 129 cycles.
 ``s_axis_tready`` is also low while the core is in reset, while CONTROL.ENABLE
 is 0, during a BIST run and for three cycles at each BIST start, for four
 cycles after each run while the collars hand the macros back (BUSY is
-already 0 in the last three, section 6.3), in the first cycle in which a
+already 0 in all four, section 6.3), in the first cycle in which a
 CONTROL write that waited through a core reset could have raised it
 (section 5.3), and while the input has no free slot for the next macroblock. The input holds up to four
-macroblocks. Beats that the input discards are handshaken like accepted beats.
+macroblocks. Beats that the input discards take one cycle each, without the
+pause after a pixel beat.
 
 2.3 Framing
 -----------
@@ -136,8 +137,9 @@ left neighbors).
    * - Case
      - Outcome
    * - A beat with ``s_axis_tuser`` 0 where a header is expected
-     - The beat and all beats up to and including the next beat with
-       ``s_axis_tlast`` 1 are discarded, and a header is expected again
+     - The beat and all beats up to and including the first beat with
+       ``s_axis_tlast`` 1, this beat included, are discarded, and a header is
+       expected again
    * - A header with ``mb_x`` >= W
      - The macroblock is dropped, and its beats are discarded up to and
        including the next beat with ``s_axis_tlast`` 1
@@ -290,8 +292,8 @@ The fields follow these rules:
   lanes, the default. In version 1 CONTROL bit 1 reads 0 and writes to it are
   ignored. Software written for version 1 must write CONTROL bit 1 as 0, so
   that it runs unchanged on version 2.
-* A value above 51 written to QP is stored as 51. A value of 0 or above 120
-  written to WIDTH is stored as 120.
+* Write data outside a register's fields is ignored. A QP field above 51 is
+  stored as 51, and a WIDTH field of 0 or above 120 as 120.
 * Thresholds and biases are unsigned. A DEFAULT_MODES entry of 9 to 15 is
   unused (specification, section 4.3).
 * FRAMING_ERROR and BIST_REFUSED are sticky and are cleared by writing 1 to
@@ -536,7 +538,9 @@ edge in either grade.
 STATUS.IDLE is 1 when all of the following hold:
 
 * the input holds no macroblock in its slots,
-* no header has been accepted whose macroblock is not yet complete,
+* no header has been accepted whose macroblock is not yet complete (a
+  macroblock dropped for a framing error no longer counts),
+* no beat with ``s_axis_tuser`` 1 was accepted in the cycle before,
 * the feature unit and the loop hold no macroblock,
 * the FIFO is empty, its read pipeline and the output register hold no word,
   and ``m_axis_tvalid`` is 0.

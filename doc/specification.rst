@@ -493,7 +493,8 @@ A macroblock has 480 core cycles. The input unit receives a macroblock in 129
 cycles (one header cycle, 32 pixel beats at two cycles and 64 coefficient beats at one
 cycle). The loop latency from one block's valid neighbors to the next block's
 reconstructed pixels is at most 26 cycles, and this also holds from block 15 to
-block 0 of the next macroblock whenever that macroblock is buffered. The
+block 0 of the next macroblock whenever the feature unit has handed that
+macroblock to the loop by the end of block 15. The
 boundary work (line-buffer read of the above row, above-left save, descriptor
 intake and pixel prefetch) is done ahead of block 0. The 16 blocks therefore
 take at most 16 x 26 = 416 cycles, and 64 cycles of the 480 are margin.
@@ -591,7 +592,8 @@ shift      20 ns         20 ns        1            1          In phase, timed as
 
 Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns in all modes, with
 5% derating on cells and nets. The period must be met at the slow corner, and
-hold at both the slow and the fast corner (1.32 V, -55 C).
+hold at both the slow and the fast corner (1.32 V, cells at -40 C and macros
+at -55 C).
 
 6.2 Clock-Domain Crossings
 --------------------------
@@ -869,8 +871,9 @@ Each run is selected by the plusarg ``test=NAME`` and is listed below.
        ``FIGURE cycles_per_macroblock``, the mean interval between macroblock
        completions after the first, which must not exceed 480, and
        ``FIGURE loop_cycles``, the largest interval between the block words of
-       two successive blocks across macroblock boundaries with the next
-       macroblock buffered, which must not exceed 26. Its activity is the peak
+       two successive blocks, counting a macroblock boundary only where the
+       last beat of the next macroblock was accepted before block 0 of the
+       macroblock before it, which must not exceed 26. Its activity is the peak
        case of the power analysis.
    * - stalls
      - Random gaps in ``s_axis_tvalid`` and random ``m_axis_tready``.
