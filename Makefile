@@ -73,6 +73,17 @@ ECO_RTL_PATCH    := eco/$(VARIANT)/rtl.patch
 RTL_FILES        := $(if $(filter base,$(VARIANT)),$(FROZEN_RTL_FILES),$(addprefix $(ECO_RTL_DIR)/,$(notdir $(FROZEN_RTL_FILES))))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
+# The layout of release 1.5, and the base layout of release 1.4 under it,
+# were synthesized, placed, routed and repaired with the constraints of those
+# releases. The layout stages read those constraints, made in LAYOUT_SDC_DIR
+# from constraints/ with LAYOUT_SDC_PATCH taken back, so that a later change
+# of the constraints leaves the layout as it was built. Sign-off, the timing
+# views and the checks read constraints/.
+LAYOUT_SDC_DIR   := build/layout_constraints
+LAYOUT_SDC_PATCH := flow/layout_constraints.patch
+LAYOUT_SDC_FILES := $(addprefix $(LAYOUT_SDC_DIR)/,$(notdir $(SDC_FILES)))
+LAYOUT_SDC_DONE  := $(LAYOUT_SDC_DIR)/patched.txt
+
 SYNTH_DIR      := $(BUILD)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/ime.synth.v
 PLACED_DEF     := $(BUILD)/place/ime.place.def
@@ -93,6 +104,18 @@ redo = digest=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ) &&
   else \
     rm -f $(1).sha256 && ( $(4) ) && echo "$$digest" > $(1).sha256; \
   fi
+
+# ----------------------------------------------------------------------------
+#  Layout constraints
+# ----------------------------------------------------------------------------
+LAYOUT_SDC_COMMAND = rm -f $(LAYOUT_SDC_DIR)/*.sdc $(LAYOUT_SDC_DIR)/*.tcl && cp $(SDC_FILES) $(LAYOUT_SDC_DIR)/ && \
+  patch -R --no-backup-if-mismatch --fuzz=0 -s -p2 -d $(LAYOUT_SDC_DIR) < $(LAYOUT_SDC_PATCH) && \
+  ls $(LAYOUT_SDC_FILES) > $(LAYOUT_SDC_DONE)
+
+.PHONY: layout-constraints
+layout-constraints:
+	@mkdir -p $(LAYOUT_SDC_DIR)
+	@$(call redo,$(LAYOUT_SDC_DONE),$(SDC_FILES) $(LAYOUT_SDC_PATCH),,$(LAYOUT_SDC_COMMAND))
 
 # ----------------------------------------------------------------------------
 #  Stages

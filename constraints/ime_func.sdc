@@ -49,8 +49,13 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # ----------------------------------------------------------------------------
 #  Register handshake, reg_clk to core_clk
 # ----------------------------------------------------------------------------
-# Request level into its two-flop synchronizer, bounded to one core period
-set_max_delay $core_period -ignore_clock_latency \
+# Request level into its two-flop synchronizer. The first core_clk edge that
+# comes handshake_window or more after the reg_clk edge that launched it, both
+# counted at the clock ports, takes it: the bound includes both clock trees,
+# clock-to-output, wire, setup and uncertainty, so it is set without
+# -ignore_clock_latency. The access times of the register port rest on it
+# (interface specification, sections 4.5, 5.1 and 5.4).
+set_max_delay $handshake_window \
   -from [get_cells u_registers.u_port.request*] \
   -to   [get_cells u_registers.u_request_sync.first_stage*]
 # Request level is asynchronous at the synchronizer, so hold does not apply
@@ -69,8 +74,10 @@ set_false_path -hold \
 # ----------------------------------------------------------------------------
 #  Register handshake, core_clk to reg_clk
 # ----------------------------------------------------------------------------
-# Acknowledge level into its two-flop synchronizer, bounded to one core period
-set_max_delay $core_period -ignore_clock_latency \
+# Acknowledge level into its two-flop synchronizer. The first reg_clk edge that
+# comes handshake_window or more after the core_clk edge that launched it,
+# both counted at the clock ports, takes it, as for the request above.
+set_max_delay $handshake_window \
   -from [get_cells u_registers.u_file.acknowledge*] \
   -to   [get_cells u_registers.u_acknowledge_sync.first_stage*]
 # Acknowledge level is asynchronous at the synchronizer, so hold does not apply

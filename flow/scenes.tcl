@@ -23,11 +23,18 @@ proc read_corners {} {
 
 set modes {}
 
+# The layout stages name their constraints in CONSTRAINTS_DIR (Makefile,
+# LAYOUT_SDC_DIR); other runs read constraints/.
+proc constraints_dir {} {
+  if {[info exists ::env(CONSTRAINTS_DIR)]} { return $::env(CONSTRAINTS_DIR) }
+  return constraints
+}
+
 # Reads a mode's constraints, anew if it has them, and times the mode at
 # both corners. Behind the tree its clocks are propagated.
 proc add_mode {mode} {
   if {$mode ni $::modes} { lappend ::modes $mode }
-  read_sdc -mode $mode constraints/ime_$mode.sdc
+  read_sdc -mode $mode [constraints_dir]/ime_$mode.sdc
   set scenes [lmap scene [sta::scenes] {$scene name}]
   dict for {corner libraries} $::corner_libraries {
     if {"${mode}_$corner" ni $scenes} {

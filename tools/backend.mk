@@ -44,7 +44,7 @@ ifeq ($(VARIANT),base)
 # ----------------------------------------------------------------------------
 #  Clock trees and timing repair
 # ----------------------------------------------------------------------------
-CTS_INPUTS := $(PLACED_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+CTS_INPUTS := $(PLACED_DB) $(CORNER_VIEWS) $(LAYOUT_SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
   flow/cts.tcl flow/scenes.tcl flow/channels.tcl flow/parasitics.tcl
 
 .PHONY: cts
@@ -57,7 +57,7 @@ cts: place
 # ----------------------------------------------------------------------------
 #  Global routing, its repair, antennas and decap
 # ----------------------------------------------------------------------------
-GROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+GROUTE_INPUTS := $(CTS_DB) $(CORNER_VIEWS) $(LAYOUT_SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
   flow/groute.tcl flow/decap.tcl flow/scenes.tcl flow/channels.tcl flow/parasitics.tcl
 
 .PHONY: groute
@@ -70,7 +70,7 @@ groute: cts
 # ----------------------------------------------------------------------------
 #  Detailed routing, repair on routed wires and fill
 # ----------------------------------------------------------------------------
-ROUTE_INPUTS := $(GROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+ROUTE_INPUTS := $(GROUTE_DB) $(CORNER_VIEWS) $(LAYOUT_SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
   flow/route.tcl flow/scenes.tcl flow/parasitics.tcl
 
 .PHONY: route
@@ -83,7 +83,7 @@ route: groute
 # ----------------------------------------------------------------------------
 #  Metal ECO
 # ----------------------------------------------------------------------------
-ECO_INPUTS := $(ROUTE_DB) $(CORNER_VIEWS) $(SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
+ECO_INPUTS := $(ROUTE_DB) $(CORNER_VIEWS) $(LAYOUT_SDC_FILES) tools/backend.mk tools/laypnr_hooks.tcl \
   flow/eco.tcl flow/scenes.tcl flow/parasitics.tcl
 
 .PHONY: eco
@@ -149,7 +149,7 @@ VIEW_MODES       := func capture shift
 GRADE_VIEWS      := $(VIEWS_DIR)/$(GRADE)
 GRADE_VIEWS_DONE := $(GRADE_VIEWS)/views.done
 VIEW_SDC_DIR     := $(GRADE_VIEWS)/sdc
-VIEW_ENV         := $(filter-out GRADE=%,$(BACKEND_ENV)) GRADE=$(GRADE) VIEW_DIR=$(GRADE_VIEWS)
+VIEW_ENV         := $(filter-out GRADE=% SDC_FILE=% CONSTRAINTS_DIR=%,$(BACKEND_ENV)) GRADE=$(GRADE) VIEW_DIR=$(GRADE_VIEWS)
 
 # $(call view_run_log,SCRIPT,LOG) runs one session at GRADE
 view_run_log = $(VIEW_ENV) $(LAYPNR) -threads 4 -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
@@ -161,8 +161,9 @@ TIMING_VIEWS_COMMAND = mkdir -p $(VIEW_SDC_DIR) && \
   cp constraints/ime_func.sdc $(VIEW_SDC_DIR)/ && \
   grep -v "^set_driving_cell" constraints/ime_ports.tcl > $(VIEW_SDC_DIR)/ime_ports.tcl && \
   grade=$$(echo 'source constraints/ime_grades.tcl; puts $$grade' | tclsh) && \
-  printf '\# Grade %s of constraints/ime_grades.tcl, for which the views were written\nset grade       {%s}\nset core_period %s\n' \
-    $(GRADE) "$$grade" $(CORE_PERIOD) > $(VIEW_SDC_DIR)/ime_grades.tcl && \
+  window=$$(tclsh constraints/ime_grades.tcl $(GRADE) handshake_window) && \
+  printf '\# Grade %s of constraints/ime_grades.tcl, for which the views were written\nset grade       {%s}\nset core_period %s\nset handshake_window %s\n' \
+    $(GRADE) "$$grade" $(CORE_PERIOD) "$$window" > $(VIEW_SDC_DIR)/ime_grades.tcl && \
   for corner in $(VIEW_CORNERS); do \
     VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC_DIR)/ime_func.sdc \
       $(call view_run_log,flow/views.tcl,$(GRADE_VIEWS)/views_$$corner.log); \

@@ -45,7 +45,7 @@ floorplan pdn place cts groute route: base
 # base layout's. Its held-net route runs at ROUTE_THREADS.
 ECO_SCRIPTS := $(sort $(wildcard eco/$(VARIANT)/*.tcl eco/$(VARIANT)/*.py))
 ECO_INPUTS  := $(BASE_BUILD)/eco/ime.eco.odb $(BASE_BUILD)/final/ime.final.def $(LAYOUT_VIEWS) $(CORNER_VIEWS) \
-  $(SDC_FILES) $(ECO_SCRIPTS) tools/eco.mk tools/laypnr_hooks.tcl flow/scenes.tcl flow/parasitics.tcl
+  $(LAYOUT_SDC_FILES) $(ECO_SCRIPTS) tools/eco.mk tools/laypnr_hooks.tcl flow/scenes.tcl flow/parasitics.tcl
 SPARES_USED := $(ECO_DIR)/spares_used.tsv
 
 .PHONY: eco

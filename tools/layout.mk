@@ -14,8 +14,10 @@ LAYOUT_VIEWS := \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # The stage scripts find their inputs and outputs through these. Every stage
-# reads the constraints at the grade of the layout, whatever GRADE is set.
-LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/ime_func.sdc GRADE=$(LAYOUT_GRADE)
+# reads the layout constraints (Makefile, LAYOUT_SDC_DIR) at the grade of the
+# layout, whatever GRADE is set.
+LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC_DIR)/ime_func.sdc \
+  CONSTRAINTS_DIR=$(LAYOUT_SDC_DIR) GRADE=$(LAYOUT_GRADE)
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR       := $(BUILD)/pdn
@@ -63,7 +65,7 @@ pdn: floorplan
 # ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
-PLACE_INPUTS := $(PDN_DB) $(LAYOUT_VIEWS) $(SDC_FILES) tools/layout.mk tools/laypnr_hooks.tcl flow/place.tcl \
+PLACE_INPUTS := $(PDN_DB) $(LAYOUT_VIEWS) $(LAYOUT_SDC_FILES) tools/layout.mk tools/laypnr_hooks.tcl flow/place.tcl \
   flow/parasitics.tcl
 
 .PHONY: place

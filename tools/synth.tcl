@@ -43,11 +43,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/ime_func.sdc
+# The layout stages name their constraints in CONSTRAINTS_DIR (Makefile,
+# LAYOUT_SDC_DIR); constraints/ otherwise
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+read_sdc -read_dir /opt/signoff $constraints_dir/ime_func.sdc
 
 # Without GRADE the constraints lose every clock and gatesyn only warns, so
 # the script stops unless core_clk runs at the period of the grade.
-source constraints/ime_grades.tcl
+source $constraints_dir/ime_grades.tcl
 set period [get_property [get_clocks core_clk] period]
 if {$period != $core_period} {
   error "core_clk has a period of $period ns, grade $::env(GRADE) asks for $core_period ns"

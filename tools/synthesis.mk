@@ -18,7 +18,7 @@ KIT_VIEWS := \
   $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) $(KIT_VIEWS) tools/synth.tcl tools/synthesis.mk
+SYNTH_INPUTS := $(RTL_FILES) $(LAYOUT_SDC_FILES) $(KIT_VIEWS) tools/synth.tcl tools/synthesis.mk
 
 # ----------------------------------------------------------------------------
 #  Lint
@@ -37,13 +37,13 @@ rtl-lint:
 # ----------------------------------------------------------------------------
 # A line of the constraints that gatesyn cannot run is only a warning
 # (SDC-002), so any such warning fails the stage.
-SYNTH_COMMAND = GRADE=$(LAYOUT_GRADE) $(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(RTL_FILES) \
+SYNTH_COMMAND = GRADE=$(LAYOUT_GRADE) CONSTRAINTS_DIR=$(LAYOUT_SDC_DIR) $(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(RTL_FILES) \
   > $(SYNTH_DIR)/ime.synth.log 2>&1 \
   || { tail -20 $(SYNTH_DIR)/ime.synth.log; exit 1; } && \
   if grep "SDC-002" $(SYNTH_DIR)/ime.synth.log; then exit 1; fi
 
 .PHONY: synth
-synth:
+synth: layout-constraints
 	@$(call layout_stage,synth)
 	@mkdir -p $(SYNTH_DIR)
 	@$(call redo,$(SYNTH_NETLIST),$(SYNTH_INPUTS),LANES=$(LANES) GRADE=$(LAYOUT_GRADE) $(GATESYN_VERSION),$(SYNTH_COMMAND))
@@ -59,7 +59,7 @@ LANES_COUNTS := $(LANES_DIR)/counts.txt
 
 LANES_COMMAND = for lanes in 2 3 4; do \
     mkdir -p $(LANES_DIR)/lanes_$$lanes; \
-    GRADE=$(LAYOUT_GRADE) $(GATESYN) tools/synth.tcl $$lanes $(LANES_DIR)/lanes_$$lanes $(RTL_FILES) \
+    GRADE=$(LAYOUT_GRADE) CONSTRAINTS_DIR=$(LAYOUT_SDC_DIR) $(GATESYN) tools/synth.tcl $$lanes $(LANES_DIR)/lanes_$$lanes $(RTL_FILES) \
       > $(LANES_DIR)/lanes_$$lanes/ime.synth.log 2>&1 \
       || { tail -20 $(LANES_DIR)/lanes_$$lanes/ime.synth.log; exit 1; }; \
     if grep "SDC-002" $(LANES_DIR)/lanes_$$lanes/ime.synth.log; then exit 1; fi; \
@@ -73,7 +73,7 @@ LANES_COMMAND = for lanes in 2 3 4; do \
     done; } > $(LANES_COUNTS)
 
 .PHONY: lanes
-lanes:
+lanes: layout-constraints
 	@$(call layout_stage,lanes)
 	@mkdir -p $(LANES_DIR)
 	@$(call redo,$(LANES_COUNTS),$(SYNTH_INPUTS),GRADE=$(LAYOUT_GRADE) $(GATESYN_VERSION),$(LANES_COMMAND))
