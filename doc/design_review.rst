@@ -696,3 +696,52 @@ below.
      - Minor
      - The tap has at most seven loads
      - Run R41: sign-off's electrical check at both grades
+
+9 Register Handshake Window
+===========================
+
+The access times of the register port (interface specification, sections
+4.5, 5.1 and 5.4) were worked through against the constraints of the
+handshake's crossings and the delivered layout's clock trees. Findings H1
+and H2 and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The request and acknowledge levels into their first synchronizer
+       stage were bounded to one core period with
+       ``-ignore_clock_latency``, while the access times took the first
+       core edge to miss the request only within the stage's setup time.
+       With ``reg_clk`` later than ``core_clk`` and the flop's
+       clock-to-output time, the window is already wider than the setup
+       time, and at the bound it is a whole core period: an access could
+       then end four core periods after step 2, 10 ns after the next
+       ``reg_clk`` edge at 133 MHz, and no check would fail
+     - Serious
+     - Both levels are bounded to a handshake window of 1.5 ns that counts
+       both clock trees from the clock ports (``set_max_delay`` without
+       ``-ignore_clock_latency``, hold cut), in func and capture at both
+       grades, and the access times are stated for that window. The layout
+       of release 1.5 meets it as it stands
+     - Run R43: sign-off's slack of both grades (request +0.224 ns, acknowledge
+       +0.493 ns at the slow corner), and the early end of the window in
+       the ECO's slack report
+   * - H2
+     - With the window bound, sign-off's worst setup figure of every mode is
+       the request level's window at both grades, so the ECO's goals that
+       held release 1.4's setup figures no longer see the paths timed
+       against the period
+     - Minor
+     - The goals hold the figure that release 1.4's layout gives under the
+       same constraints (+0.224074 ns), and the worst path outside the
+       window is read from sign-off's setup reports of both layouts and
+       printed apart in the ECO's slack report
+     - Run R43: sign-off's slack on both layouts at both grades, and the
+       ECO's slack report

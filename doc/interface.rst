@@ -379,28 +379,42 @@ framing error produces no output, and its ``qp`` has no effect.
 ---------------
 
 The register port links the 20 ns register clock to the core clock of the
-grade. The figures of the handshake that follow from the ratio of the two
-clocks are listed below.
+grade. The request level is taken by the first rising edge of ``core_clk``
+that comes at least the handshake window after the ``reg_clk`` edge that
+changed it, and the acknowledge level by the first rising edge of
+``reg_clk`` that comes at least the window after the ``core_clk`` edge that
+changed it, all edges counted at the block's clock ports. The window holds
+both clock trees, the clock-to-output time, the wire and the setup time of
+the first synchronizer stage. The constraints of both grades bound it to
+1.5 ns at every corner (specification, section 6.2). In the delivered
+layout, at the slow and the fast corner, an edge that comes with or before
+the edge that changed a level does not take the new value (run R43).
+
+The figures of the handshake that follow from the ratio of the two clocks
+and the window are listed below.
 
 =======  ===========  ====================  ================  ================
 Grade    Core period  Latest end of an      Phases of step 2  Phases repeat
                       access after step 2                     every
 =======  ===========  ====================  ================  ================
-133 MHz  7.5 ns       22.5 ns               3                 60 ns
-160 MHz  6.25 ns      18.75 ns              5                 100 ns
+133 MHz  7.5 ns       24.0 ns               3                 60 ns
+160 MHz  6.25 ns      20.25 ns              5                 100 ns
 =======  ===========  ====================  ================  ================
 
 The first rising edge of ``core_clk`` after step 2 comes within one core
-period of it. The access is performed in the cycle that begins at the next
-edge and ends at the edge after that, so no later than three core periods
-after step 2. The third edge of section 4.3 applies only when the first falls
-within the synchronizer's setup time of step 2, and it moves this bound by no
-more than that time.
+period of it. When it comes at least the window after step 2, it takes the
+request, and the access is performed in the cycle that begins at the next
+edge and ends at the edge after that, no later than three core periods after
+step 2. When it comes within the window, the next edge takes the request,
+the third edge of section 4.3 begins the access, and the access ends less
+than three core periods and the window, 1.5 ns, after step 2.
 
 At 133 MHz an access ends after the next ``reg_clk`` edge whenever the first
-core edge comes more than 5 ns after step 2, and it then ends up to 2.5 ns
-after that edge. At 160 MHz every access ends before the next ``reg_clk``
-edge, with at least 1.25 ns to spare.
+core edge comes more than 5 ns after step 2 or within the window of it, and
+it then ends up to 4.0 ns after that edge. At 160 MHz an access ends at
+least 1.25 ns before the next ``reg_clk`` edge whenever the first core edge
+comes at least the window after step 2; when it comes within the window, the
+access ends up to 0.25 ns after that edge.
 
 The phases are the positions that a ``reg_clk`` edge takes within the core
 cycle. The phase of step 2 decides whether the second or the third core edge
@@ -417,11 +431,13 @@ same side of a header (section 7).
 Each reset must stay asserted for at least 80 ns, four ``reg_clk`` cycles, and
 the same holds when both are asserted together. A core reset clears the
 acknowledge level of the handshake, and the register side sees the change
-through two synchronizer flops within three ``reg_clk`` cycles (60 ns). A
-register reset withdraws the request level, and the core sees the change and
-lowers its acknowledge within three core cycles, which is 22.5 ns at 133 MHz
-and 18.75 ns at 160 MHz. Both fit in 80 ns, so the handshake is idle when
-either reset ends. Assertion needs no clock edge. After its port is released,
+through two synchronizer flops within three ``reg_clk`` cycles (60 ns) of
+the change reaching its first stage. A register reset withdraws the request
+level, and the core sees the change and lowers its acknowledge within three
+core cycles of the change reaching its first stage, which is 22.5 ns at
+133 MHz and 18.75 ns at 160 MHz. Both fit in 80 ns with 20 ns or more left
+for the reset to clear the level and for the level to reach that stage, so
+the handshake is idle when either reset ends. Assertion needs no clock edge. After its port is released,
 each domain stays in reset for two more cycles of its clock, through its reset
 synchronizer.
 
@@ -512,12 +528,12 @@ of ``reg_ack`` is given below for each grade.
      - 160 MHz
    * - Up to the second rising edge of ``core_clk`` after step 2
      - Whether the core performs the access is not defined. If it does, the
-       access can end up to 2.5 ns after the next ``reg_clk`` edge
+       access can end up to 4.0 ns after the next ``reg_clk`` edge
      - Whether the core performs the access is not defined. If it does, the
-       access ends before the next ``reg_clk`` edge
+       access can end up to 0.25 ns after the next ``reg_clk`` edge
    * - After the second rising edge of ``core_clk`` after step 2
-     - Performed once, at the latest 2.5 ns after the next ``reg_clk`` edge
-     - Performed once, before the next ``reg_clk`` edge
+     - Performed once, at the latest 4.0 ns after the next ``reg_clk`` edge
+     - Performed once, at the latest 0.25 ns after the next ``reg_clk`` edge
 
 A performed access uses the address and data of the withdrawn access in every
 case, whatever the host drives on ``reg_addr``, ``reg_write`` and

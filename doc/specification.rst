@@ -599,12 +599,18 @@ at -55 C).
 --------------------------
 
 In func the only paths between the clocks belong to the register handshake.
-The request and acknowledge levels pass two-flop synchronizers. The held
-address, write flag, write data and read data are stable while the level that
-qualifies them is sampled. These paths are bounded by
-``set_max_delay -ignore_clock_latency`` of at most 7.5 ns with hold cut, and
-the reset ports are bounded in the same way. No clock groups or other false
-paths are used.
+The request and acknowledge levels pass two-flop synchronizers. Each level
+into the first stage of its synchronizer is bounded by ``set_max_delay`` of
+1.5 ns at both grades, with hold cut and without ``-ignore_clock_latency``,
+so that the bound holds both clock trees from the clock ports, the
+clock-to-output time, the wire, the setup time and the uncertainty. This is
+the handshake window on which the access times of the interface
+specification, sections 4.5 and 5.4, rest. The held address, write flag,
+write data and read data are stable while the level that qualifies them is
+sampled. These paths are bounded by ``set_max_delay -ignore_clock_latency``
+of one core period (at most 7.5 ns) with hold cut, and the reset ports are
+bounded in the same way. Capture mode has the same bounds. No clock groups or
+other false paths are used.
 
 6.3 Port Timing
 ---------------
