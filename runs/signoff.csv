@@ -46,10 +46,10 @@ ime_bist_exit,energy_per_macroblock_nj,52.2358
 ime_bist_exit,excepted_endpoints,864
 ime_bist_exit,exceptions,32
 ime_bist_exit,hold_slack_ns,0.057997
-ime_bist_exit,max_delays_ns,7.5
+ime_bist_exit,max_delays_ns,9
 ime_bist_exit,period_ns,7.5
 ime_bist_exit,power_mw,19.7863
-ime_bist_exit,setup_slack_ns,1.47086
+ime_bist_exit,setup_slack_ns,0.224074
 ime_bist_exit,synth_cells,30257
 ime_bist_exit,timed_endpoints,35949
 ime_bist_exit,wire_length_um,2.69677e+06
@@ -64,10 +64,10 @@ ime_bist_exit_160,energy_per_macroblock_nj,51.9312
 ime_bist_exit_160,excepted_endpoints,864
 ime_bist_exit_160,exceptions,32
 ime_bist_exit_160,hold_slack_ns,0.057997
-ime_bist_exit_160,max_delays_ns,6.25
+ime_bist_exit_160,max_delays_ns,7.75
 ime_bist_exit_160,period_ns,6.25
 ime_bist_exit_160,power_mw,23.6051
-ime_bist_exit_160,setup_slack_ns,0.76046
+ime_bist_exit_160,setup_slack_ns,0.224074
 ime_bist_exit_160,synth_cells,30257
 ime_bist_exit_160,timed_endpoints,35949
 ime_bist_exit_160,wire_length_um,2.69677e+06
