@@ -12,7 +12,8 @@ core clock of 6.25 ns (specification, section 13). The transcoder contains
 one instance. Its function is given in the specification and its ports and
 registers in the interface specification.
 
-The figures in these notes are measured on the release 1.5 layout (run R42)
+The figures in these notes are measured on the layout of releases 1.5 and
+1.6 with the constraints of release 1.6 (run R43)
 by the make targets of section 6. Sign-off's own figures are quoted from the
 same run.
 
@@ -96,9 +97,9 @@ grades).
 ==================  ==========================================  ==========================================
 View                133 MHz                                     160 MHz
 ==================  ==========================================  ==========================================
-ime_func.sdc        Loads without a warning, setup 1.501 ns,    Loads without a warning, setup 0.763 ns,
+ime_func.sdc        Loads without a warning, setup 0.199 ns,    Loads without a warning, setup 0.199 ns,
                     hold 0.143 ns                               hold 0.143 ns
-ime_capture.sdc     Loads without a warning, setup 1.501 ns,    Loads without a warning, setup 0.763 ns,
+ime_capture.sdc     Loads without a warning, setup 0.199 ns,    Loads without a warning, setup 0.199 ns,
                     hold 0.143 ns                               hold 0.143 ns
 ime_shift.sdc       Loads without a warning, setup 7.326 ns,    The same as at 133 MHz
                     hold 0.143 ns
@@ -110,8 +111,10 @@ ime_fast.lib        Loads without a warning, 201 pins equal     The same as at 1
                     to the 201 ports
 ==================  ==========================================  ==========================================
 
-The check was seen to fail on an SDC view with one misspelled port and on a
-Liberty view without the ``scan_en`` pin.
+The worst setup of ``ime_func.sdc`` and ``ime_capture.sdc`` at both grades
+is the request level's handshake window of 1.5 ns (section 4.1). The check
+was seen to fail on an SDC view with one misspelled port and on a Liberty
+view without the ``scan_en`` pin.
 
 3 Physical Integration
 ======================
@@ -168,7 +171,7 @@ case, with one march group of four macros at a time under test (30.49 to
 either peak, so the 133 MHz grade is covered by the same figures.
 
 The figures below come from ``make power-views`` on the release layout and
-the segment currents of the 160 MHz drop runs of run R42
+the segment currents of the 160 MHz drop runs of run R43
 (``signoff/ime_bist_exit_160.toml`` and
 ``signoff/ime_bist_exit_bist_power_160.toml``). A tap's
 current is the sum over the grid segments that leave its pin. The five taps
@@ -282,7 +285,7 @@ burst of the clock network, registers and macros draws 179 pC a cycle, 83%
 of the cycle's charge (specification, section 14.1). The block's intrinsic
 capacitance, the extracted net capacitance that does not switch in a cycle,
 is 245 pF, a lower bound. The estimates per unit region and for the block
-are given below (``make decap-budget``, run R42). A region takes the decap
+are given below (``make decap-budget``, run R43). A region takes the decap
 cells that stand nearest to its cells.
 
 ===============  ========  ==========  ========  ============  =========  ==========
@@ -372,7 +375,11 @@ floorplan check accepts exactly these pins off their tie net.
 in capture at their functional periods. No clock is divided or generated
 inside the block apart from gated clocks. The constraints of each mode, the
 port budgets at the block pins and the single crossing between the clocks are
-given in the specification, section 6.
+given in the specification, section 6. The register handshake's request and
+acknowledge levels are bounded to a window of 1.5 ns counted from the clock
+ports, clock trees included, and the register port's access times rest on
+it (interface specification, section 4.5). A chip that checks the block's
+crossings in flat timing keeps that bound with the block's SDC.
 
 ``core_rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
 released through synchronizers inside the block. Each must be held for at least
@@ -416,7 +423,7 @@ the tester, needs no hold delay cells between them. After routing it ends
 0.19 ns (slow) and 0.03 ns (fast) after the mean of ``core_clk``.
 
 Sign-off extracts the layout itself and scales its capacitance by the same
-factors as the SPEF views. Its mean arrivals in run R42 (func mode, equal at
+factors as the SPEF views. Its mean arrivals in run R43 (func mode, equal at
 both grades) are given below.
 
 ========  ===========  ===========  ===========
@@ -428,7 +435,7 @@ reg_clk   2.132        1.329        0.898
 
 Sign-off's arrivals of ``core_clk`` lie 7 to 18 ps (0.8 to 0.9%) above the
 flop means of the SPEF views, and those of ``reg_clk`` 2 to 6 ps below them.
-Sign-off's run R42 gives a clock skew of 0.302 ns, which includes the macros'
+Sign-off's run R43 gives a clock skew of 0.302 ns, which includes the macros'
 advance, and a port skew of 0.085 ns (figures ``clock_skew_ns`` and
 ``port_skew_ns``).
 
@@ -477,7 +484,7 @@ section 6). The host proceeds as follows:
    so the first beat is accepted four cycles after BUSY falls at the
    earliest (M + 11, with M the last march cycle).
 
-In the testbench's BIST test of each grade's sign-off run in R42
+In the testbench's BIST test of each grade's sign-off run in R43
 (``run.test=bist.log``), the run takes the times below from the write of
 START to the first read with BUSY at 0, and at least the time to the last
 read with BUSY at 1 (``make integration-figures``, file ``6_bist.txt``). The
@@ -526,7 +533,7 @@ by the command below.
 
 The release run's ``make signoff`` runs this target among the project's own
 checks at both grades, after the sign-off runs. The figures of these notes
-were measured by it on the layout and the sign-off runs of R42.
+were measured by it on the layout and the sign-off runs of R43.
 ``view-changes`` compares the grade's Liberty views with those of an earlier
 release in the folder ``RELEASED_VIEWS``, and is run by hand.
 
@@ -630,14 +637,48 @@ A host that starts the decoder stream at once after DONE needs no change,
 since the stream's own handshake holds the first beat until
 ``s_axis_tready`` rises.
 
-9 Status
-========
+9 Release 1.6
+=============
 
-The release 1.5 layout was built on a clean clone, from release 1.4's
-layout rebuilt byte for byte, and run through the whole sign-off of both
-grades (``signoff/ime_bist_exit.toml`` and ``signoff/ime_bist_exit_160.toml``
-in ``make signoff``, run R42). Every figure of sections 2 to 6 was measured
-on that layout by ``make integration-figures`` and ``make decap-budget``,
-and sign-off's own figures come from the same runs. Section 7 gives release
-1.4's changes against release 1.3. The sign-off verdict of the release and
+9.1 Changes for the Chip
+------------------------
+
+Release 1.6 is release 1.5's layout, byte for byte, with new constraints on
+the two crossings of the register handshake. GDS, abstract, netlists, SPEF
+and Liberty views are release 1.5's. The changes that the chip sees are
+listed below.
+
+=========================  ===================================================
+Item                       Release 1.6 against release 1.5
+=========================  ===================================================
+SDC views of func and      The request level into the core's first
+capture                    synchronizer stage and the acknowledge level into
+                           the register side's have ``set_max_delay 1.5``
+                           without ``-ignore_clock_latency`` (one core period
+                           with it before), hold cut as before
+Register access times      An access ends at the latest 24.0 ns after step 2
+                           at 133 MHz (22.5 ns before) and 20.25 ns at
+                           160 MHz (18.75 ns before); at 160 MHz it can end
+                           up to 0.25 ns after the next ``reg_clk`` edge
+                           (interface specification, sections 4.5 and 5.4)
+Worst setup slack of the   The request level's window, +0.224 ns at the slow
+SDC views                  corner at both grades, where the paths timed
+                           against the period gave it before (section 2.3)
+=========================  ===================================================
+
+A host driver written from release 1.5's access times needs no change where
+it waits for ``reg_ack``, since the handshake holds every access until then.
+
+10 Status
+=========
+
+The layout of releases 1.5 and 1.6 was built on a clean clone of release
+1.6, from release 1.4's layout rebuilt byte for byte, equal to release
+1.5's, and run through the whole sign-off of both grades with release 1.6's
+constraints (``signoff/ime_bist_exit.toml`` and
+``signoff/ime_bist_exit_160.toml`` in ``make signoff``, run R43). Every
+figure of sections 2 to 6 was measured on that layout by ``make
+integration-figures`` and ``make decap-budget``, and sign-off's own figures
+come from the same runs. Sections 7 and 8 give the changes of releases 1.4
+and 1.5. The sign-off verdict of the release and
 the open items are given in the project README.
