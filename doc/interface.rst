@@ -405,16 +405,17 @@ The first rising edge of ``core_clk`` after step 2 comes within one core
 period of it. When it comes at least the window after step 2, it takes the
 request, and the access is performed in the cycle that begins at the next
 edge and ends at the edge after that, no later than three core periods after
-step 2. When it comes within the window, the next edge takes the request,
-the third edge of section 4.3 begins the access, and the access ends less
-than three core periods and the window, 1.5 ns, after step 2.
+step 2. When it comes within the window, it can miss the request; the next
+edge then takes it, the third edge of section 4.3 begins the access, and the
+access ends less than three core periods and the window, 1.5 ns, after
+step 2.
 
 At 133 MHz an access ends after the next ``reg_clk`` edge whenever the first
 core edge comes more than 5 ns after step 2 or within the window of it, and
 it then ends up to 4.0 ns after that edge. At 160 MHz an access ends at
 least 1.25 ns before the next ``reg_clk`` edge whenever the first core edge
 comes at least the window after step 2; when it comes within the window, the
-access ends up to 0.25 ns after that edge.
+access ends at the latest 0.25 ns after that edge.
 
 The phases are the positions that a ``reg_clk`` edge takes within the core
 cycle. The phase of step 2 decides whether the second or the third core edge

@@ -439,3 +439,13 @@ that the stage does not give. Area is the standard-cell area without macros.
      - 0
      - 674,412
      - r42_release_1_5.rst
+   * - R43
+     - 95425f0 to f0baf7f
+     - Register handshake window: windows measured on release 1.5's layout, bound of 1.5 ns counting the clock trees, layout stages on the constraints they were built with (layout byte-equal), make signoff and make release of both ECO configurations on a clean clone
+     - +0.224 (request window, both grades); +1.471 (7.5 ns), +0.760 (6.25 ns) outside it
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 674,412
+     - r43_handshake_window.rst
