@@ -661,9 +661,12 @@ Register access times      An access ends at the latest 24.0 ns after step 2
                            160 MHz (18.75 ns before); at 160 MHz it can end
                            up to 0.25 ns after the next ``reg_clk`` edge
                            (interface specification, sections 4.5 and 5.4)
-Worst setup slack of the   The request level's window, +0.224 ns at the slow
-SDC views                  corner at both grades, where the paths timed
-                           against the period gave it before (section 2.3)
+Worst setup slack of the   The request level's window at both grades, where
+SDC views                  the paths timed against the period gave it before:
+                           0.199 ns at the slow corner with the slow SPEF
+                           view (view check, section 2.3), +0.224 ns at the
+                           slow corner with sign-off's own extraction (both
+                           run R43)
 =========================  ===================================================
 
 A host driver written from release 1.5's access times needs no change where

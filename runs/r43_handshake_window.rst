@@ -163,7 +163,9 @@ period, BIST netlist check 2 of 2 at each period (first beat at enable fall
 figures of both grades. The view check reads a worst setup of 0.199 ns for
 the func and capture SDC views of both grades (1.501 and 0.763 ns before),
 the request's window with the flow's SPEF; every other integration figure
-equals run R42's.
+equals run R42's. Sign-off's own extraction gives the same path +0.224 ns,
+25 ps more; the integration notes (section 9.1) give both figures, each with
+its parasitics.
 
 The ECO's slack report with the flow's SPEF, equal on both layouts:
 
